@@ -1,0 +1,46 @@
+# C-plane section decoder top: implementation settings. The specification's limits are in the included file.
+include = "signoff/cpd_top.limits.toml"
+design = "designs/cpd_top.json"
+patience = 4
+
+[files]
+synth = "build/cpd_top/1_synth.v"
+odb = "build/cpd_top/final.odb"
+gds = "build/cpd_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpd_top.shift.sdc"]
+
+# SRAM views of the kit are typical only; the behavioural models are our own
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# Hardened partition, placed eight times
+[[macro]]
+name = "cpd_slice"
+lef = "build/cpd_slice/views/cpd_slice.lef"
+gds = "build/cpd_slice/final.gds"
+lib = { slow = "build/cpd_slice/views/cpd_slice_slow.lib", typical = "build/cpd_slice/views/cpd_slice_typical.lib", fast = "build/cpd_slice/views/cpd_slice_fast.lib" }
+
+# Scan is stitched after synthesis; the RTL ties scan_out low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched in the physical stages"
+
+# Power and IR from the sustained workload, over the weight burst
+[power]
+workload = "test=workload"
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
