@@ -1,0 +1,860 @@
+#!/usr/bin/env python3
+"""Writes the case files of tb/cpd_tb.sv, one per run, from the reference model in model/cpd_ref.
+
+    python3 tests/cases/gen_cases.py            # all runs
+    python3 tests/cases/gen_cases.py workload   # one run
+"""
+
+import os
+import random
+import sys
+
+from scenario import (AmbiguousCase, Scenario, HERE, JUMP_SETTLE, OP_CORE_RESET_OFF, OP_CORE_RESET_ON,
+                      OP_IMAGE_ZERO, OP_REPORT, OP_RING_RESET_OFF, OP_RING_RESET_ON, RING_ANY, RING_FORWARD,
+                      RING_NOT_READY, RING_RETURN, RING_SILENT, slot_fields, sym_time)
+from cpd_ref import Ext1, Ext6, ExtOther, Message, Section, parse_message
+from cpd_ref.model import CREDIT_LATEST, GUARD_AFTER, GUARD_BEFORE, REGISTER_ID
+
+MU = 3
+
+
+def weights(rng, width):
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    return [(rng.randint(low, high), rng.randint(low, high)) for _ in range(64)]
+
+
+def ext1(rng, width=9, exponent=None):
+    code = 0 if width == 16 else width
+    if exponent is None:
+        exponent = rng.randint(0, 8)
+    return Ext1(weights(rng, width), width_code=code, exponent=exponent)
+
+
+def message(symbol, sections, mu=MU, **fields):
+    """Message whose common header names the O-RAN slot and start symbol of a running count."""
+    slot_count = symbol // 14
+    header = slot_fields(slot_count, mu)
+    return Message(start_symbol=symbol % 14, sections=sections, **header, **fields).to_bytes()
+
+
+def prologue(sc, first, settle=True, sparse=False, before=None):
+    """Both resets released, reads on the air slot of every slice, first strobe."""
+    sc.ring_reset_release()
+    sc.core_reset(8)
+    model = sc.model
+    sc.advance(model.ready_window[1] - sc.cycle + 8)
+    sc.reads(0xFF, sparse=sparse)
+    if before:
+        before()
+    sc.strobe_to(first)
+    if settle:
+        sc.advance(JUMP_SETTLE + 8)
+
+
+def during_payload(data, time):
+    """Strobe placement inside a weight payload, clear of the guard windows on both sides."""
+    section = parse_message(data).sections[-1]
+    header = section.ext1["header"] // 8
+    end = section.ext1["end"] // 8
+    beat = header + GUARD_AFTER + 1
+    if end - beat < GUARD_BEFORE + 1:
+        raise AmbiguousCase("payload too short for a strobe inside it")
+    return {beat: time}
+
+
+def credits_back(sc, entries=24):
+    sc.advance(CREDIT_LATEST + entries + 8)
+
+
+# ----------------------------------------------------------------------
+def run_workload():
+    """Sustained case: a 64-beam burst of 9-bit weights while every read port reads every cycle."""
+    rng = random.Random(1)
+    sc = Scenario("workload", 60000)
+    base = ((37 * 10 + 4) << MU) + 3
+    sc.step("first strobe, air in symbol 11 of the slot before")
+    prologue(sc, 14 * (base - 1) + 11)
+
+    sc.step("eight beams for the next slot, full band in all 14 symbols")
+    phase = [Section(section_id=0x100 + beam, beam=beam, start_prb=34 * beam, num_prb=34,
+                     re_mask=0xFFF, num_symbol=14, exts=[ext1(rng)]) for beam in range(8)]
+    sc.send(message(14 * base, phase))
+    sc.walk(14 * base + 12, period=320)
+
+    sc.step("burst of 64 beams for the next slot")
+    credits_back(sc)
+    burst = [Section(section_id=0x200 + beam, beam=beam, start_prb=4 * beam, num_prb=4,
+                     re_mask=0xFFF, num_symbol=1, exts=[ext1(rng, exponent=rng.randint(0, 7))])
+             for beam in range(64)]
+    data = message(14 * (base + 1) + 1, burst)
+    sc.mark(2)
+    sc.send(data, marks={2: 0, (len(data) - 1) // 8: 1})
+    sc.advance(64)
+    sc.mark(3)
+    sc.emit(OP_REPORT, 64)
+
+    sc.step("weights of beams 24 to 63 claimed without extension 1")
+    sc.walk(14 * (base + 1))
+    credits_back(sc)
+    second = [Section(section_id=0x300 + beam, beam=beam, start_prb=4 * (beam - 24), num_prb=4,
+                      re_mask=0xF0F, num_symbol=1) for beam in range(24, 48)]
+    sc.send(message(14 * (base + 1) + 3, second))
+    sc.walk(14 * (base + 1) + 2)
+    credits_back(sc)
+    third = [Section(section_id=0x400 + beam, beam=beam, start_prb=4 * (beam - 48), num_prb=4,
+                     re_mask=0x0F0, num_symbol=1) for beam in range(48, 64)]
+    sc.send(message(14 * (base + 1) + 5, third))
+    sc.walk(14 * (base + 1) + 6)
+    sc.advance(300)
+
+    sc.step("counters")
+    sc.counters(["SECTIONS", "REJ_NO_ENTRY", "WEIGHT_LOADS", "MESSAGES", "REJ_WEIGHTS_LATE"])
+    for node in (1, 8):
+        for name in ("WEIGHT_WORDS", "DESCRIPTORS", "CONFLICTS", "WRITES_DROPPED", "WEIGHT_DROPS"):
+            sc.slice_counter(name, node)
+    return sc
+
+
+# ----------------------------------------------------------------------
+def run_core_reset():
+    """rst_n alone in mid-traffic, then transfers at the first edges after it ends."""
+    rng = random.Random(2)
+    sc = Scenario("core_reset", 60000)
+    base = ((12 * 10 + 7) << MU) + 5
+    prologue(sc, 14 * base + 11)
+
+    sc.step("entries in the air slot and in flight")
+    loads = [Section(section_id=0x10 + beam, beam=beam, start_prb=60 * beam, num_prb=60,
+                     re_mask=0xABC, num_symbol=6, exts=[ext1(rng)]) for beam in range(4)]
+    sc.send(message(14 * (base + 1), loads))
+    sc.walk(14 * (base + 1) + 1)
+    sc.read_reg(0, 0x04)
+    sc.read_reg(3, 0x00)
+
+    sc.step("rst_n in the middle of a weight message, one ring access outstanding")
+    sc.ring([5, 0x00, 0x00, 0, 0, 0, 0], RING_ANY, REGISTER_ID + 5, REGISTER_ID + 5)
+    long_loads = [Section(section_id=0x40 + beam, beam=beam, start_prb=beam, num_prb=1,
+                          num_symbol=1, exts=[ext1(rng)]) for beam in range(10, 16)]
+    data = message(14 * (base + 2), long_loads)
+    cut = data[:8 * 60]
+    sc.send(cut[:8 * 40], modelled=False, unfinished=True)
+    core_reset_with_edges(sc, rng, base + 9)
+    sc.ring_sync()
+
+    sc.step("after the clear: sections admitted and read")
+    sc.advance(max(0, sc.model.ready_window[1] - sc.cycle + 8))
+    fresh = [Section(section_id=0x80 + beam, beam=beam, start_prb=40 * beam, num_prb=40,
+                     num_symbol=3, exts=[ext1(rng)]) for beam in range(3)]
+    sc.send(message(14 * (base + 12) + 1, fresh))
+    sc.walk(14 * (base + 12) + 3)
+    sc.counters(["MESSAGES", "ERR_HEADER", "ERR_TRUNCATED", "TIMING_ERRORS", "REJ_NO_ENTRY", "REJ_LATE",
+                 "WEIGHT_LOADS", "EXT_SKIPPED", "SECTIONS"])
+    sc.read_reg(0, 0x04)
+    sc.read_reg(0, 0x08)
+    sc.read_reg(0, 0x0C)
+    for node in (1, 8):
+        sc.slice_counter("WEIGHT_WORDS", node)
+        sc.slice_counter("DESCRIPTORS", node)
+
+    sc.step("second rst_n with a CONTROL write outstanding, ring frames during the reset")
+    sc.read_reg(2, 0x00)
+    sc.ring([0, 0x01, 0x04, 4, 0, 0, 0], RING_ANY, 4, 4)
+    sc.advance(90)
+    sc.emit(OP_CORE_RESET_ON)
+    sc.advance(10)
+    sc.ring_sync()
+    sc.ring([12, 0x00, 0x04, 1, 2, 3, 4], RING_FORWARD)
+    sc.ring_sync()
+    sc.ring([2, 0x00, 0x08, 9, 9, 9, 9], RING_NOT_READY)
+    sc.ring_sync()
+    sc.ring([0, 0x01, 0x04, 5, 0, 0, 0], RING_NOT_READY)
+    sc.ring_sync()
+    sc.advance(20)
+    assert_cycle = sc.cycle - 120
+    sc.emit(OP_CORE_RESET_OFF)
+    sc.model.core_reset(assert_cycle, sc.cycle)
+    for slot in range(4):
+        sc.emit(OP_IMAGE_ZERO, slot)
+    sc.deferred = []
+    sc.advance(sc.model.ready_window[1] - sc.cycle + 8)
+    sc.read_reg(0, 0x04)
+    sc.counters(["MESSAGES", "TIMING_ERRORS"])
+    sc.strobe_to(14 * (base + 30) + 4)
+    sc.advance(JUMP_SETTLE + 8)
+    sc.read_reg(0, 0x08)
+    return sc
+
+
+def core_reset_with_edges(sc, rng, next_slot):
+    """Assert rst_n, then present transfers at the two ignored edges and the first accepted one."""
+    assert_cycle = sc.cycle
+    sc.emit(OP_CORE_RESET_ON)
+    sc.advance(6)
+    sc.emit(OP_CORE_RESET_OFF)
+    release = sc.cycle
+    sc.model.core_reset(assert_cycle, release)
+    for slot in range(4):
+        sc.emit(OP_IMAGE_ZERO, slot)
+    sc.deferred = []
+    early = 14 * next_slot + 2
+    bad = bytes([0x00] * 8)
+    # edge 1
+    sc.raw_strobe(sym_time(early // 14, early % 14, MU))
+    sc.send(bad, modelled=False)
+    # edge 2
+    sc.raw_strobe(sym_time((early + 20) // 14, (early + 20) % 14, MU))
+    sc.send(bad, modelled=False)
+    # edge 3: first accepted
+    sc.strobe_to(early + 30)
+    weight_section = Section(section_id=0x7F0, beam=33, start_prb=100, num_prb=10, num_symbol=2,
+                             exts=[ExtOther(11, 8), ext1(rng)])
+    slot_next = (early + 30) // 14 + 1
+    sc.send(message(14 * slot_next + 1, [weight_section]))
+    return release
+
+
+# ----------------------------------------------------------------------
+def run_ring_reset():
+    """ring_rst_n alone in mid-traffic, after odd and even access counts and with one outstanding."""
+    rng = random.Random(3)
+    sc = Scenario("ring_reset", 60000)
+    base = ((200 * 10 + 1) << MU) + 6
+    prologue(sc, 14 * base + 10)
+    loads = [Section(section_id=0x20 + beam, beam=beam, start_prb=30 * beam, num_prb=30,
+                     num_symbol=14, exts=[ext1(rng)]) for beam in range(8)]
+    sc.send(message(14 * (base + 1), loads))
+    sc.walk(14 * (base + 1) + 2)
+
+    def traffic(count):
+        for index in range(count):
+            sections = [Section(section_id=0x300 + index, beam=index % 8, start_prb=200 + index,
+                                num_prb=1, num_symbol=2)]
+            sc.send(message(14 * (base + 1) + 8, sections))
+            sc.advance(3)
+
+    def ring_reset(outstanding=None, outcome=None):
+        if outstanding is not None:
+            sc.ring(outstanding, RING_SILENT)
+            sc.advance(86)
+            traffic(2)
+        else:
+            traffic(2)
+        sc.emit(OP_RING_RESET_ON)
+        traffic(3)
+        sc.advance(40)
+        sc.emit(OP_RING_RESET_OFF)
+        if outcome:
+            outcome()
+
+    sc.step("odd count: one write, then a CONTROL write outstanding at the ring reset")
+    sc.write_reg(0, 0x04, 7)
+    ring_reset([0, 0x01, 0x04, 3, 0, 0, 0], lambda: sc.model.write_maybe(0, 0x04, 3))
+    sc.read_reg(0, 0x04)
+    sc.write_reg(0, 0x04, 3)
+    sc.read_reg(0, 0x04)
+    traffic(4)
+    sc.read_reg(0, 0x04)
+
+    sc.step("even count: two accesses, then a counter clear outstanding")
+    sc.counter("MESSAGES")
+    sc.slice_counter("DESCRIPTORS", 4)
+    ring_reset([0, 0x01, 0x10, 0, 0, 0, 0], lambda: sc.model.write_maybe(0, 0x10, 0))
+    sc.counter("MESSAGES")
+    sc.counter("SECTIONS")
+    for node in range(1, 9):
+        sc.slice_counter("DESCRIPTORS", node)
+
+    sc.step("slice counter clear outstanding, then a read at the first edge after release")
+    sc.slice_counter("CONFLICTS", 6)
+    sc.emit(OP_RING_RESET_ON)
+    sc.advance(30)
+    sc.ring([6, 0x01, 0x08, 0, 0, 0, 0], RING_SILENT)
+    sc.advance(20)
+    sc.emit(OP_RING_RESET_OFF)
+    sc.read_reg(7, 0x00)
+    ring_reset([6, 0x01, 0x08, 0, 0, 0, 0], lambda: sc.model.write_maybe(6, 0x08, 0))
+    sc.slice_counter("DESCRIPTORS", 6)
+    sc.slice_counter("DESCRIPTORS", 5)
+
+    sc.step("ring reset with nothing outstanding, then every node")
+    ring_reset()
+    for node in range(9):
+        sc.read_reg(node, 0x00)
+    sc.counters(["MESSAGES", "SECTIONS", "REJ_LATE", "TIMING_ERRORS"])
+    sc.read_reg(0, 0x04)
+    sc.step("a jump after the CONTROL writes, then the air moves on")
+    sc.strobe_to(14 * (base + 1) + 9)
+    sc.advance(JUMP_SETTLE + 600)
+    sc.write_reg(0, 0x44, 0)
+    sc.walk(14 * (base + 1) + 12)
+    return sc
+
+
+# ----------------------------------------------------------------------
+def run_ring():
+    """Ring protocol: forwarding, unknown nodes and addresses, read-only and counter writes, gaps."""
+    sc = Scenario("ring", 60000)
+    base = ((3 * 10 + 2) << MU) + 1
+    prologue(sc, 14 * base + 3)
+    sc.step("ID of every node and frames that only pass")
+    for node in range(9):
+        sc.read_reg(node, 0x00)
+    for node in (9, 15, 200):
+        sc.ring([node, 0x00, 0x04, 0x11, 0x22, 0x33, 0x44], RING_FORWARD)
+        sc.ring_sync()
+    # a response frame that carries a node's own number comes back unchanged, passing that node
+    # by store and forward
+    sc.ring([3, 0x80, 0x04, 0x55, 0x66, 0x77, 0x88], RING_RETURN)
+    sc.ring_sync()
+    sc.ring([0, 0xC1, 0x04, 0x01, 0x00, 0x00, 0x00], RING_RETURN)
+    sc.ring_sync()
+    sc.ring([8, 0x80, 0x00, 0x01, 0x02, 0x03, 0x04], RING_RETURN)
+    sc.ring_sync()
+
+    sc.step("unknown addresses, read-only writes, CONTROL values")
+    for node, address in ((0, 0x4C), (4, 0x1C)):
+        sc.read_reg(node, address, 0)
+        sc.write_reg(node, address, 0xDEADBEEF)
+        sc.read_reg(node, address, 0)
+    sc.write_reg(0, 0x00, 0x12345678)
+    sc.read_reg(0, 0x00)
+    sc.write_reg(5, 0x00, 0x12345678)
+    sc.read_reg(5, 0x00)
+    sc.write_reg(0, 0x08, 0xFFFFFFFF)
+    sc.read_reg(0, 0x08)
+    for value in (0, 4, 7, 3):
+        sc.write_reg(0, 0x04, value)
+        sc.read_reg(0, 0x04)
+
+    sc.step("frames with a gap are abandoned")
+    sc.ring([0, 0x01, 0x04, 6, 0, 0, 0], RING_SILENT, count=3)
+    sc.ring_sync()
+    sc.ring([2, 0x01, 0x08, 0, 0, 0, 0], RING_SILENT, count=5)
+    sc.ring_sync()
+    sc.read_reg(0, 0x04)
+    sc.strobe_to(14 * base + 20)
+    sc.advance(JUMP_SETTLE + 8)
+
+    sc.step("counter clear by any write")
+    rng = random.Random(9)
+    sections = [Section(section_id=k, beam=k, num_symbol=1, exts=[ext1(rng)]) for k in range(3)]
+    sc.send(message(14 * (base + 2), sections))
+    sc.send(message(14 * (base + 2), [Section(section_id=7, beam=70)]))
+    sc.counters(["MESSAGES", "SECTIONS", "REJ_UNSUPPORTED", "WEIGHT_LOADS", "TIMING_ERRORS"])
+    sc.write_reg(0, 0x10, 0x5A5A5A5A)
+    sc.write_reg(0, 0x14, 0xFFFFFFFF)
+    sc.slice_counter("DESCRIPTORS", 3)
+    sc.write_reg(3, 0x08, 1)
+    sc.counters(["MESSAGES", "SECTIONS", "WEIGHT_LOADS"])
+    sc.slice_counter("DESCRIPTORS", 3)
+    sc.slice_counter("DESCRIPTORS", 2)
+    sc.read_reg(0, 0x0C)
+    sc.read_reg(0, 0x08)
+    for node in range(1, 9):
+        sc.read_reg(node, 0x04)
+    return sc
+
+
+# ----------------------------------------------------------------------
+def run_parser():
+    """Header, truncation, malformed and skipped-extension cases, and field decoding."""
+    rng = random.Random(4)
+    sc = Scenario("parser", 80000)
+    base = ((77 * 10 + 8) << MU) + 4
+
+    def early():
+        sc.step("a section before the first strobe is late")
+        sc.send(message(14 * (base + 1) + 3, [Section(section_id=0x7FF, beam=0, num_symbol=1,
+                                                      exts=[ext1(rng)])]))
+        sc.counters(["REJ_LATE", "WEIGHT_LOADS"])
+        sc.read_reg(0, 0x08)
+
+    prologue(sc, 14 * base + 6, sparse=True, before=early)
+    first = 14 * (base + 1)
+
+    def load(beam, width=9, **section):
+        return Section(section_id=0x500 + beam, beam=beam, exts=[ext1(rng, width)], **section)
+
+    sc.step("weights of several widths, extension 6 patterns, type 3, partial last beats")
+    sc.send(message(first, [load(1, 1, start_prb=0, num_prb=10, num_symbol=3),
+                            load(2, 5, start_prb=10, num_prb=10, num_symbol=3),
+                            load(3, 12, start_prb=20, num_prb=10, num_symbol=3),
+                            load(4, 16, start_prb=30, num_prb=10, num_symbol=3),
+                            load(5, 9, start_prb=40, num_prb=0, num_symbol=1,
+                                 re_mask=0x0F0)]))
+    sc.send(message(first + 1, [
+        Section(section_id=0x601, beam=1, start_prb=100, num_prb=48, re_mask=0x3C3, num_symbol=2,
+                exts=[Ext6(rbg_size_code=1, rbg_mask=0x0F0F0F0, symbol_mask=0x0002)]),
+        Section(section_id=0x602, beam=2, start_prb=150, num_prb=60, re_mask=0x111, num_symbol=2,
+                exts=[ExtOther(11, 3), Ext6(rbg_size_code=4, rbg_mask=0x5555, symbol_mask=0x3FFF)]),
+        Section(section_id=0x603, beam=3, start_prb=210, num_prb=60, re_mask=0x222, num_symbol=1,
+                exts=[ExtOther(20, 1), ExtOther(31, 2)])], section_type=3))
+    sc.send(message(first + 2, [Section(section_id=0x604, beam=4, start_prb=240, num_prb=33, num_symbol=1)],
+                    trailer=bytes([0xEE] * 5)))
+    sc.send(message(first + 2, [], number_of_sections=0))
+
+    sc.step("header errors")
+    good = [Section(section_id=0x700, beam=1, start_prb=250, num_prb=2, num_symbol=1)]
+    for fields in ({"revision": 2}, {"concatenation": 1}, {"message_type": 0}, {"payload_version": 2},
+                   {"section_type": 5}, {"cut": 12}, {"cut": 16}, {"section_type": 3, "cut": 19}):
+        sc.send(message(first + 3, good, **fields))
+
+    sc.step("truncated: section fields, extension 6, skipped extension, weights")
+    two = [Section(section_id=0x710, beam=2, start_prb=260, num_prb=3, num_symbol=1),
+           Section(section_id=0x711, beam=3, start_prb=263, num_prb=3, num_symbol=1)]
+    sc.send(message(first + 3, two, cut=28))
+    sc.send(message(first + 3, [Section(section_id=0x712, beam=1, start_prb=266, num_prb=1, num_symbol=1,
+                                        exts=[Ext6(2, 0xFF)])], cut=29))
+    sc.send(message(first + 3, [Section(section_id=0x713, beam=1, start_prb=267, num_prb=1, num_symbol=1,
+                                        exts=[ExtOther(12, 4)])], cut=30))
+    sc.send(message(first + 4, [load(20, start_prb=0, num_prb=1, num_symbol=1)], cut=90))
+
+    sc.step("malformed extensions")
+    # trailing bytes keep the bad field out of the last beat, where fh_tlast would also end the message
+    tail = bytes(16)
+    bad = [Ext1(weights(rng, 9), comp_meth=2), Ext1(weights(rng, 9), ext_len=36), Ext6(1, 1, ext_len=3),
+           Ext6(0, 1), Ext6(7, 1), Ext6(1, 1, repetition=1), ExtOther(20, 0)]
+    for index, ext in enumerate(bad):
+        sc.send(message(first + 4, [Section(section_id=0x720 + index, beam=21, start_prb=5, num_prb=1,
+                                            num_symbol=1, exts=[ext])], trailer=tail))
+    sc.send(message(first + 4, [Section(section_id=0x730, beam=22, start_prb=5, num_prb=1, num_symbol=1,
+                                        exts=[ext1(rng), ext1(rng)])], trailer=tail))
+    sc.send(message(first + 4, [Section(section_id=0x731, beam=1, start_prb=5, num_prb=1, num_symbol=1,
+                                        exts=[Ext6(1, 1), ExtOther(9, 1), Ext6(2, 3)])], trailer=tail))
+    sc.send(message(first + 5, [Section(section_id=0x732, beam=1, start_prb=6, num_prb=2, num_symbol=1),
+                                Section(section_id=0x733, beam=23, num_symbol=1,
+                                        exts=[ext1(rng), Ext6(0, 1)])], trailer=tail))
+
+    sc.step("back to back after errors, then reads of every symbol")
+    sc.send(message(first + 5, [Section(section_id=0x740, beam=3, start_prb=8, num_prb=2, num_symbol=1)]))
+    sc.counters(["MESSAGES", "ERR_HEADER", "ERR_TRUNCATED", "ERR_MALFORMED", "EXT_SKIPPED", "SECTIONS",
+                 "WEIGHT_LOADS", "REJ_NO_WEIGHTS", "REJ_LATE"])
+    sc.slice_counter("WEIGHT_DROPS", 1)
+    sc.slice_counter("WEIGHT_WORDS", 2)
+    sc.walk(first + 6, period=300)
+    sc.slice_counter("CONFLICTS", 5)
+    return sc
+
+
+# ----------------------------------------------------------------------
+def run_window():
+    """Admission rules and their order, strobe steps, frame wrap and a change of mu."""
+    rng = random.Random(5)
+    sc = Scenario("window", 90000)
+    last_slot = (2560 << MU) - 1
+    base = last_slot - 1
+    prologue(sc, 14 * base + 4)
+    now = 14 * base + 4
+
+    def single(symbol, **section):
+        fields = {"section_id": 0x100, "beam": 1, "start_prb": 0, "num_prb": 4, "num_symbol": 1}
+        fields.update(section)
+        sc.send(message(symbol, [Section(**fields)]))
+        sc.advance(4)
+
+    sc.step("unsupported fields")
+    for fields in ({"beam": 64}, {"start_prb": 273}, {"start_prb": 270, "num_prb": 4}, {"num_symbol": 0},
+                   {"num_symbol": 15}, {"rb": 1}, {"sym_inc": 1}, {"beam": 0x7FFF}):
+        single(now + 10, **fields)
+    single(14 * (base + 1) + 10, num_symbol=5)
+    wrong_start = Message(start_symbol=14, sections=[Section(0x101, beam=1)], **slot_fields(base + 1, MU))
+    sc.send(wrong_start.to_bytes())
+
+    sc.step("late, out of window, and the rule order")
+    single(now + 2)
+    single(now)
+    single(now - 5)
+    single(14 * (base + 2) + 1)
+    single(now + 1, beam=64)
+    sc.step("weights late, beam reloaded, no weights")
+    single(now + 6, exts=[ext1(rng)])
+    single(14 * (base + 1), beam=5, exts=[ext1(rng)], start_prb=0, num_prb=20, num_symbol=2)
+    single(14 * (base + 1) + 2, beam=5, exts=[ext1(rng)])
+    single(14 * (base + 1) + 3, beam=6)
+    single(14 * (base + 1) + 4, beam=5, start_prb=20, num_prb=20, num_symbol=2)
+    sc.counters(["REJ_UNSUPPORTED", "REJ_LATE", "REJ_WINDOW", "REJ_WEIGHTS_LATE", "REJ_BEAM_RELOADED",
+                 "REJ_NO_WEIGHTS", "SECTIONS", "WEIGHT_LOADS"])
+
+    sc.step("repeated strobe, dropped strobe, walk across the frame wrap")
+    sc.advance(300)
+    sc.strobe_to(now)
+    sc.advance(200)
+    sc.walk(now + 3)
+    sc.wait_written(now + 6, 300)
+    sc.strobe_to(now + 5)
+    sc.advance(100)
+    sc.walk(14 * last_slot + 2)
+    sc.step("load for slot 0 of frame 0 in the last slot of frame 255")
+    loads = [Section(section_id=0x200 + beam, beam=beam, start_prb=20 * beam, num_prb=20,
+                     num_symbol=3, exts=[ext1(rng)]) for beam in range(6)]
+    sc.send(message(14 * (last_slot + 1), loads))
+    sc.send(message(14 * last_slot + 12, [Section(section_id=0x210, beam=5, start_prb=150, num_prb=10,
+                                                  num_symbol=2)]))
+    sc.walk(14 * (last_slot + 1) + 2)
+    sc.read_reg(0, 0x0C)
+    sc.counters(["TIMING_ERRORS", "SECTIONS", "REJ_LATE"])
+
+    sc.step("jump of five")
+    wrap = 14 * (last_slot + 1) % sc.model.frame_cycle
+    sc.strobe_to(wrap + 7)
+    sc.advance(JUMP_SETTLE + 600)
+    single(wrap + 12, beam=2)
+    sc.step("backward jump")
+    sc.strobe_to(wrap + 3)
+    sc.advance(JUMP_SETTLE + 600)
+    sc.counters(["TIMING_ERRORS", "REJ_NO_WEIGHTS"])
+    for node in (1, 8):
+        sc.read_reg(node, 0x04)
+
+    sc.step("both O-RAN slot boundaries, symbols 12, 13, 0 and 1")
+    start = wrap + 3
+    loads = [Section(section_id=0x300 + beam, beam=beam, start_prb=30 * beam, num_prb=30, num_symbol=14,
+                     exts=[ext1(rng)]) for beam in range(3)]
+    sc.send(message(14 * ((start // 14) + 1), loads))
+    sc.walk(14 * ((start // 14) + 1) + 9)
+    credits_back(sc)
+    nxt = (start // 14) + 2
+    loads = [Section(section_id=0x310 + beam, beam=beam, start_prb=30 * beam + 90, num_prb=30, num_symbol=14,
+                     exts=[ext1(rng)]) for beam in range(3)]
+    sc.send(message(14 * nxt, loads))
+    sc.walk(14 * nxt + 2)
+
+    sc.step("mu 4, written as 6")
+    sc.write_reg(0, 0x04, 6)
+    sc.read_reg(0, 0x04)
+    base4 = ((100 * 10 + 5) << 4) + 13
+    sc.strobe_to(14 * base4 + 5)
+    sc.advance(JUMP_SETTLE + 600)
+    sc.write_reg(0, 0x44, 0)
+    loads = [Section(section_id=0x400 + beam, beam=beam, start_prb=50 * beam, num_prb=50, num_symbol=2,
+                     exts=[ext1(rng)]) for beam in range(2)]
+    sc.send(message(14 * (base4 + 1), loads, mu=4))
+    sc.walk(14 * (base4 + 1) + 2)
+    sc.read_reg(0, 0x0C)
+    sc.counters(["TIMING_ERRORS", "SECTIONS", "WEIGHT_LOADS"])
+
+    sc.step("mu 0")
+    sc.write_reg(0, 0x04, 0)
+    base0 = 255 * 10 + 8
+    sc.strobe_to(14 * base0 + 9)
+    sc.advance(JUMP_SETTLE + 600)
+    sc.write_reg(0, 0x44, 0)
+    loads = [Section(section_id=0x500 + beam, beam=beam, start_prb=70 * beam, num_prb=70, num_symbol=3,
+                     exts=[ext1(rng)]) for beam in range(3)]
+    sc.send(message(14 * (base0 + 1), loads, mu=0))
+    sc.walk(14 * (base0 + 1) + 3)
+    sc.read_reg(0, 0x0C)
+    sc.counters(["TIMING_ERRORS", "SECTIONS", "WEIGHT_LOADS", "REJ_LATE", "REJ_WINDOW"])
+    return sc
+
+
+# ----------------------------------------------------------------------
+def run_conflict():
+    """Two beams on one PRB, same-beam masks, extension 6 groups, PRBs above 272."""
+    rng = random.Random(6)
+    sc = Scenario("conflict", 60000)
+    base = ((55 * 10 + 0) << MU) + 0
+    prologue(sc, 14 * base + 9, sparse=True)
+    target = 14 * (base + 1)
+
+    sc.step("weights for beams 3, 9 and 12")
+    loads = [Section(section_id=0x10 + beam, beam=beam, start_prb=200 + beam, num_prb=1, num_symbol=1,
+                     exts=[ext1(rng)]) for beam in (3, 9, 12)]
+    sc.send(message(target + 5, loads))
+
+    sc.step("PDSCH on beam 3 and CSI-RS on beam 9 in one PRB range")
+    sc.send(message(target, [Section(section_id=0x21, beam=3, start_prb=10, num_prb=20, re_mask=0xF3F,
+                                     num_symbol=3)]))
+    sc.send(message(target + 1, [Section(section_id=0x22, beam=9, start_prb=20, num_prb=20, re_mask=0x0C0,
+                                         num_symbol=2)]))
+    sc.step("same beam, disjoint and overlapping masks")
+    sc.send(message(target, [Section(section_id=0x31, beam=12, start_prb=100, num_prb=10, re_mask=0xF00,
+                                     num_symbol=1),
+                             Section(section_id=0x32, beam=12, start_prb=105, num_prb=10, re_mask=0x00F,
+                                     num_symbol=1),
+                             Section(section_id=0x33, beam=12, start_prb=108, num_prb=10, re_mask=0x0FF,
+                                     num_symbol=1),
+                             Section(section_id=0x34, beam=3, start_prb=112, num_prb=4, re_mask=0xF00,
+                                     num_symbol=1)]))
+    sc.step("extension 6 with every group size and a symbol mask")
+    sections = []
+    for index, code in enumerate([1, 2, 3, 4, 5, 6]):
+        groups = Ext6(code, 0x9A5A5A5 >> index, symbol_mask=0x3FFF ^ (1 << (6 + index % 3)))
+        sections.append(Section(section_id=0x40 + index, beam=(3, 9, 12)[index % 3],
+                                start_prb=130 + 20 * index, num_prb=0 if index == 5 else 20,
+                                re_mask=0x555, num_symbol=3, exts=[groups]))
+    sc.send(message(target + 6, sections))
+    sc.send(message(target + 8, [Section(section_id=0x50, beam=9, start_prb=272, num_prb=1, num_symbol=1),
+                                 Section(section_id=0x51, beam=12, start_prb=0, num_prb=0, re_mask=0x001,
+                                         num_symbol=1)]))
+
+    sc.step("read every symbol, explicit reads above PRB 272")
+    sc.walk(target + 1, period=400)
+    for prb in (272, 273, 300, 511):
+        sc.read(0xFF, sc.model.air % 4, prb)
+        sc.advance(1)
+    sc.walk(target + 10, period=320)
+    sc.counters(["SECTIONS", "WEIGHT_LOADS"])
+    for node in (1, 4, 8):
+        sc.slice_counter("CONFLICTS", node)
+    sc.slice_counter("WRITES_DROPPED", 2)
+    return sc
+
+
+# ----------------------------------------------------------------------
+def run_entries():
+    """DESC_DEPTH + 1 sections and a message on the next beat, credits, weights without an entry."""
+    rng = random.Random(7)
+    sc = Scenario("entries", 60000)
+    base = ((9 * 10 + 9) << MU) + 2
+    prologue(sc, 14 * base + 2)
+    depth = sc.depth
+    target = 14 * (base + 1)
+
+    sc.step("weights for beam 0, its entry freed before the burst")
+    sc.send(message(target, [Section(section_id=1, beam=0, start_prb=272, num_prb=1, num_symbol=1,
+                                     exts=[ext1(rng)])]))
+    sc.walk(target - 1, period=150)
+    credits_back(sc)
+
+    sc.step("DESC_DEPTH + 1 one-beat sections, the next message on the very next beat")
+    burst = [Section(section_id=0x100 + index, beam=0, start_prb=index, num_prb=1, num_symbol=12)
+             for index in range(depth + 1)]
+    sc.send(message(target + 2, burst))
+    follow = [Section(section_id=0x200, beam=0, start_prb=100, num_prb=1, num_symbol=1),
+              Section(section_id=0x201, beam=0, start_prb=101, num_prb=1, num_symbol=1)]
+    sc.send(message(target + 3, follow))
+    sc.counters(["SECTIONS", "REJ_NO_ENTRY", "MESSAGES", "ERR_TRUNCATED", "ERR_HEADER"])
+    for node in (1, 8):
+        sc.read_reg(node, 0x04)
+        sc.slice_counter("DESCRIPTORS", node)
+
+    sc.step("weights of a section with no free entry are loaded")
+    sc.walk(target + 1, period=300)
+    sc.send(message(target + 15, [Section(section_id=0x300, beam=1, start_prb=50, num_prb=2, num_symbol=1,
+                                          exts=[ext1(rng)])]))
+    sc.counters(["REJ_NO_ENTRY", "WEIGHT_LOADS"])
+
+    sc.step("entries stay until the strobe that freezes their last symbol")
+    sc.walk(target + 11, period=300)
+    credits_back(sc)
+    sc.read_reg(3, 0x04)
+    sc.send(message(target + 15, [Section(section_id=0x301, beam=1, start_prb=52, num_prb=2, num_symbol=1)]))
+    sc.counters(["REJ_NO_ENTRY"])
+    sc.walk(target + 12)
+    credits_back(sc, depth)
+    sc.read_reg(3, 0x04)
+    sc.send(message(target + 15, [Section(section_id=0x302, beam=1, start_prb=54, num_prb=2, num_symbol=1)]))
+    sc.send(message(target + 16, [Section(section_id=0x303, beam=0, start_prb=56, num_prb=2, num_symbol=1)]))
+    sc.walk(target + 16)
+    sc.counters(["SECTIONS", "REJ_NO_ENTRY", "REJ_NO_WEIGHTS", "WEIGHT_LOADS"])
+    sc.read_reg(3, 0x04)
+
+    sc.step("a jump frees every descriptor")
+    later = target + 14 * 2
+    sc.send(message(later, [Section(section_id=0x400, beam=2, start_prb=0, num_prb=1, num_symbol=1,
+                                    exts=[ext1(rng)])]))
+    fill = [Section(section_id=0x500 + index, beam=2, start_prb=index, num_prb=1, num_symbol=14)
+            for index in range(depth + 2)]
+    sc.send(message(later, fill))
+    sc.read_reg(5, 0x04)
+    sc.strobe_to(later + 20)
+    credits_back(sc, depth)
+    sc.read_reg(5, 0x04)
+    fresh = later + 29
+    sc.send(message(fresh, [Section(section_id=0x600 + index, beam=3 + index, start_prb=index, num_prb=1,
+                                    num_symbol=1, exts=[ext1(rng)]) for index in range(2)]))
+    refill = [Section(section_id=0x700 + index, beam=3, start_prb=index, num_prb=1, num_symbol=3)
+              for index in range(depth)]
+    sc.send(message(fresh, refill))
+    sc.counters(["SECTIONS", "REJ_NO_ENTRY", "TIMING_ERRORS"])
+    sc.read_reg(5, 0x04)
+    return sc
+
+
+# ----------------------------------------------------------------------
+def run_slots():
+    """Sections just before a strobe, reads of every slot state, writes dropped at a freeze."""
+    rng = random.Random(8)
+    sc = Scenario("slots", 60000)
+    base = ((40 * 10 + 3) << MU) + 6
+    prologue(sc, 14 * base + 1)
+    nxt = 14 * (base + 1)
+    sc.step("weights for the next slot, then the air in it")
+    loads = [Section(section_id=0x10 + beam, beam=beam, start_prb=beam, num_prb=1, num_symbol=1,
+                     exts=[ext1(rng)]) for beam in range(4)]
+    sc.send(message(nxt + 13, loads))
+    sc.walk(nxt - 1, period=150)
+    sc.walk(nxt + 1, period=300)
+    air = sc.model.air
+
+    sc.step("a section for air + 4 ending in the last cycles before a strobe")
+    section = [Section(section_id=0x40, beam=2, start_prb=0, num_prb=0, re_mask=0x123, num_symbol=1)]
+    data = message(air + 4, section)
+    beats = (len(data) + 7) // 8
+    sc.send(data, strobes={beats - 1: sym_time((air + 1) // 14, (air + 1) % 14, MU)})
+    sc.step("every slice reads the clearing slot in every cycle")
+    clearing = air % 4
+    sc.reads(0xFF, fixed_slot=clearing)
+    sc.image_off(clearing)
+    sc.advance(12)
+    sc.image_zero(clearing)
+    sc.advance(120)
+    sc.image_off(clearing)
+    sc.reads(0xFF)
+    sc.wait_written(air + 4)
+    sc.step("reads of the frozen and the writable slot")
+    frozen = (air + 2) % 4
+    status, image = sc.model.symbol_image(air + 2)
+    sc.load_image(frozen, air + 2, status, image)
+    sc.reads(0xFF, fixed_slot=frozen)
+    sc.advance(300)
+    writable = (air + 3) % 4
+    sc.model.run_until(sc.cycle)
+    status, image = sc.model.pending_image(air + 3)
+    sc.load_image(writable, air + 3, status, image)
+    sc.reads(0xFF, fixed_slot=writable)
+    sc.advance(300)
+    status, image = sc.model.pending_image(air + 4)
+    sc.load_image(clearing, air + 4, status, image)
+    sc.reads(0xFF, fixed_slot=clearing)
+    sc.advance(300)
+    sc.reads(0xFF)
+    sc.walk(air + 4, period=300)
+
+    sc.step("writes dropped when a slot freezes early")
+    air = sc.model.air
+    sc.send(message(air + 3, [Section(section_id=0x50, beam=3, start_prb=0, num_prb=0, re_mask=0x777,
+                                      num_symbol=1)]))
+    sc.advance(30)
+    sc.strobe_to(air + 2)
+    sc.advance(300)
+    sc.slice_counter("WRITES_DROPPED", 1)
+    sc.walk(air + 3, period=300)
+    sc.advance(300)
+    sc.step("step of three: the symbol it opens is frozen at once")
+    air = sc.model.air
+    sc.send(message(air + 4, [Section(section_id=0x60, beam=1, start_prb=10, num_prb=30, num_symbol=1)]))
+    sc.advance(200)
+    sc.write_reg(1, 0x10, 0)
+    sc.write_reg(8, 0x10, 0)
+    sc.strobe_to(air + 3)
+    sc.advance(300)
+    sc.slice_counter("WRITES_DROPPED", 1)
+    sc.slice_counter("WRITES_DROPPED", 8)
+    sc.walk(air + 5, period=300)
+    sc.counters(["SECTIONS", "TIMING_ERRORS"])
+    return sc
+
+
+# ----------------------------------------------------------------------
+def run_boundary():
+    """Weights near the O-RAN slot boundary, truncated weight messages, jumps during loads."""
+    rng = random.Random(10)
+    sc = Scenario("boundary", 80000)
+    base = ((60 * 10 + 2) << MU) + 1
+    prologue(sc, 14 * base + 8, sparse=True)
+    nxt = 14 * (base + 1)
+
+    sc.step("weights in symbol 11 with a strobe to 12 during the payload")
+    sc.send(message(nxt + 3, [Section(section_id=0x10, beam=10, start_prb=0, num_prb=10, num_symbol=2,
+                                      exts=[ext1(rng, 16)])]))
+    sc.walk(14 * base + 11, period=200)
+    data = message(nxt + 3, [Section(section_id=0x11, beam=11, start_prb=10, num_prb=10, num_symbol=2,
+                                     exts=[ext1(rng, 16)])])
+    sc.send(data, strobes=during_payload(data, sym_time(base, 12, MU)))
+    sc.step("weights in symbol 12 with a strobe into the next slot during the payload")
+    sc.advance(300)
+    sc.wait_written(14 * base + 14)
+    data = message(nxt + 4, [Section(section_id=0x12, beam=12, start_prb=20, num_prb=10, num_symbol=2,
+                                     exts=[ext1(rng, 16)])])
+    sc.send(data, strobes=during_payload(data, sym_time(base + 1, 0, MU)))
+    sc.advance(300)
+    sc.send(message(nxt + 5, [Section(section_id=0x13, beam=12, start_prb=30, num_prb=5, num_symbol=1)]))
+    sc.send(message(nxt + 5, [Section(section_id=0x14, beam=11, start_prb=35, num_prb=5, num_symbol=1)]))
+    sc.counters(["REJ_WEIGHTS_LATE", "REJ_NO_WEIGHTS", "WEIGHT_LOADS", "SECTIONS"])
+    sc.slice_counter("WEIGHT_DROPS", 2)
+    sc.walk(nxt + 6, period=300)
+
+    sc.step("weights with the air in symbol 13")
+    sc.walk(nxt + 12, period=300)
+    sc.send(message(nxt + 14 + 2, [Section(section_id=0x20, beam=20, start_prb=0, num_prb=5, num_symbol=1,
+                                           exts=[ext1(rng)])]))
+    sc.wait_written(nxt + 14)
+    sc.strobe_to(nxt + 13)
+    sc.advance(100)
+    sc.send(message(nxt + 14 + 3, [Section(section_id=0x21, beam=21, start_prb=5, num_prb=5, num_symbol=1,
+                                           exts=[ext1(rng)])]))
+    sc.counters(["REJ_WEIGHTS_LATE", "WEIGHT_LOADS"])
+
+    sc.step("truncated weight message, then the beam loads again")
+    after = nxt + 14
+    sc.walk(after + 1, period=300)
+    sc.send(message(14 * (base + 3) + 1, [Section(section_id=0x30, beam=30, start_prb=40, num_prb=8,
+                                                  num_symbol=2, exts=[ext1(rng)])], cut=100))
+    sc.send(message(14 * (base + 3) + 1, [Section(section_id=0x31, beam=30, start_prb=48, num_prb=8,
+                                                  num_symbol=2, exts=[ext1(rng)])]))
+    sc.send(message(14 * (base + 3) + 1, [Section(section_id=0x32, beam=31, start_prb=56, num_prb=8,
+                                                  num_symbol=2, exts=[ext1(rng), Ext6(7, 1)])]))
+    sc.send(message(14 * (base + 3) + 2, [Section(section_id=0x33, beam=31, start_prb=64, num_prb=8,
+                                                  num_symbol=2, exts=[Ext6(2, 0xFFF), ext1(rng)])]))
+    sc.counters(["ERR_TRUNCATED", "ERR_MALFORMED", "WEIGHT_LOADS", "REJ_BEAM_RELOADED"])
+    sc.slice_counter("WEIGHT_DROPS", 3)
+
+    sc.step("a jump clears the loaded bits of both tables")
+    sc.send(message(14 * (base + 3) + 5, [Section(section_id=0x40, beam=40, start_prb=100, num_prb=4,
+                                                  num_symbol=1, exts=[ext1(rng)])]))
+    sc.advance(100)
+    jump = 14 * (base + 2) + 9
+    sc.wait_written(sc.model.air + 1)
+    sc.strobe_to(jump)
+    sc.advance(JUMP_SETTLE + 600)
+    sc.send(message(14 * (base + 3) + 6, [Section(section_id=0x41, beam=40, start_prb=104, num_prb=4,
+                                                  num_symbol=1)]))
+    sc.send(message(14 * (base + 3) + 1, [Section(section_id=0x42, beam=30, start_prb=108, num_prb=4,
+                                                  num_symbol=1)]))
+    sc.step("a jump during a weight payload discards it")
+    data = message(14 * (base + 3) + 3, [Section(section_id=0x43, beam=41, start_prb=112, num_prb=4,
+                                                 num_symbol=1, exts=[ext1(rng, 16)])])
+    sc.send(data, strobes=during_payload(data, sym_time(base + 2, 4, MU)))
+    sc.advance(JUMP_SETTLE + 600)
+    sc.send(message(14 * (base + 3) + 2, [Section(section_id=0x44, beam=41, start_prb=116, num_prb=4,
+                                                  num_symbol=1, exts=[ext1(rng)])]))
+    sc.counters(["REJ_NO_WEIGHTS", "REJ_LATE", "TIMING_ERRORS", "WEIGHT_LOADS", "SECTIONS"])
+    sc.slice_counter("WEIGHT_DROPS", 4)
+    sc.walk(14 * (base + 3) + 3, period=300)
+    return sc
+
+
+RUNS = {
+    "workload": run_workload,
+    "core_reset": run_core_reset,
+    "ring_reset": run_ring_reset,
+    "ring": run_ring,
+    "parser": run_parser,
+    "window": run_window,
+    "conflict": run_conflict,
+    "entries": run_entries,
+    "slots": run_slots,
+    "boundary": run_boundary,
+}
+
+
+def main(names):
+    failed = False
+    for name in names or list(RUNS):
+        try:
+            sc = RUNS[name]()
+        except AmbiguousCase as error:
+            print("%s: ambiguous case: %s" % (name, error))
+            failed = True
+            continue
+        path = os.path.join(HERE, name + ".hex")
+        sc.write(path)
+        print("%s: %d lines, about %d cycles" % (name, len(sc.lines), sc.cycle))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
