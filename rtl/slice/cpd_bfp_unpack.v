@@ -46,9 +46,11 @@ module cpd_bfp_unpack (
     reg [5:0]  beam_number;
     reg        beam_table;
 
+    // A clear acts before a beat in the same cycle, so a first beat that comes with
+    // it starts a new beam. An abort also discards the beat that comes with it.
     wire [6:0] width_slice = wt_width * slice_id;
-    wire       stop = wt_abort || discard;
-    wire       accepted = wt_valid && (wt_first || beam_open) && !stop;
+    wire       continues = beam_open && !discard;
+    wire       accepted = wt_valid && !wt_abort && (wt_first || continues);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -57,14 +59,15 @@ module cpd_bfp_unpack (
             beat_last <= 1'b0;
             beam_dropped <= 1'b0;
         end else begin
-            if (stop)
-                beam_open <= 1'b0;
-            else if (accepted)
+            if (accepted)
                 beam_open <= !wt_last;
+            else if (wt_abort)
+                beam_open <= 1'b0;
+            else
+                beam_open <= continues;
             beat_valid <= accepted;
             beat_last <= accepted && wt_last;
-            beam_dropped <= (stop && (beam_open || (wt_valid && wt_first))) ||
-                            (accepted && wt_first && beam_open);
+            beam_dropped <= beam_open && (discard || wt_abort || (wt_valid && wt_first));
         end
     end
 
