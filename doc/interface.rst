@@ -4,7 +4,7 @@ Interface of the C-plane section decoder
 This document gives everything that can be seen at the ports and registers
 of ``cpd_top`` and of its partition ``cpd_slice``, with the cycle timing
 that a testbench needs. The design itself is described in the
-specification (doc/spec.rst).
+"Specification of the C-plane section decoder".
 
 All core ports are sampled and driven on the rising edge of ``clk``. A
 "cycle" is one period of ``clk`` unless the ring is named. Bit 0 is the
@@ -69,8 +69,16 @@ Reset of one domain alone
    repeated by the reset itself. No response is sent for a lost frame, so
    the ring host times out and repeats the frame.
 
-``ring_out_valid`` is low while ``ring_rst_n`` is asserted. With ``rst_n``
-alone asserted the ring forwards frames and answers its own as not ready.
+``ring_out_valid`` goes low at the first ``ring_clk`` edge after
+``ring_rst_n`` asserts and stays low until the ring side leaves reset. With
+``rst_n`` alone asserted the ring forwards frames and answers its own as not
+ready. An access that the core had started when ``rst_n`` asserts is
+answered not ready, since the reset clears whatever it wrote. Frames that
+end up to three ring cycles after the core leaves reset may still be
+answered not ready.
+
+The crossing guarantees (no access invented or repeated by a reset of one
+domain) hold for any ``clk`` faster than 0.36 times ``ring_clk``.
 
 Fronthaul ingress
 -----------------
@@ -379,7 +387,7 @@ of such a load are never read, because no admitted entry points to them.
 Descriptor entries
 ~~~~~~~~~~~~~~~~~~
 
-Each slice has ``DESC_DEPTH`` entries (24 in this release). An admitted
+Each slice has ``DESC_DEPTH`` entries (19 in this release). An admitted
 section takes one entry in every slice. The entry is freed at the strobe
 that freezes the slot of its last symbol (when the last symbol is at most
 ``L + 1``), or when all slots are cleared. The top keeps a credit count per
@@ -547,7 +555,7 @@ Node 0 registers
    * - 0x0C
      - ``AIR``
      - RO
-     - O-RAN slot count (18:4) and symbol (3:0) of the air
+     - O-RAN slot count (19:4) and symbol (3:0) of the air
    * - 0x10
      - ``MESSAGES``
      - counter
@@ -648,6 +656,77 @@ Slice registers (nodes 1 to 8)
      - counter
      - Weight words discarded (aborted, or their table became the air
        table)
+
+Ordering and corner cases
+-------------------------
+
+These rules settle what happens where two events meet. Where a rule says
+that the order is free, a user must not rely on either outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A strobe and the end of a section reach the ports less than 24
+       cycles apart (strobe after) or less than 6 cycles apart (strobe
+       before)
+     - The order is free. Outside that window the section is judged against
+       the air time that the strobe order gives.
+   * - A section is judged in the same cycle as a strobe with a step of 1
+       to 3
+     - The section comes first. In the slice the strobe then acts first, so
+       claims on a slot that freezes at that strobe are dropped and counted.
+   * - A section would be judged in the same cycle as a jump
+     - It is rejected as late.
+   * - The first cycles after a jump, the first strobe or a change of
+       ``mu``
+     - The air time counts as unknown for 3 cycles (``STATUS`` bit 1 low),
+       and sections judged then are late.
+   * - A strobe with subframe 10 or more, slot ``2^mu`` or more, or symbol
+       14 or more
+     - Ignored, and ``TIMING_ERRORS`` counts one. A change of ``mu`` also
+       counts one.
+   * - A section with ``subframeId`` 10 or more or ``slotId`` of ``2^mu`` or
+       more
+     - Rejected as unsupported (rule 1).
+   * - A weight load whose header was forwarded is cut by a slot boundary
+     - The section is rejected as "weights late", even if rule 2 or 3
+       would now fail.
+   * - The message ends after its common header with sections still to
+       come; or inside the common header
+     - Truncated; a header error.
+   * - ``fh_tkeep`` on a beat other than the last
+     - Not looked at. A 4-byte word of the last beat counts only if all four
+       of its bytes are kept.
+   * - Two skipped extensions in one beat; a skipped extension in a
+       message that fails later
+     - ``EXT_SKIPPED`` counts both; skipped extensions count as they pass.
+   * - A counter is written in the same cycle as one of its events
+     - The counter is cleared and then counts the event.
+   * - A strobe arrives during the clear after ``rst_n``
+     - The clear starts again, and the slice becomes ready later than 137
+       cycles after the reset.
+   * - A frame for node ``k`` with bit 7 set (a response) reaches node
+       ``k``
+     - It is re-sent unchanged after its last byte, not one cycle later.
+   * - A request reaches a node that is still handling one
+     - Dropped without an answer. Bytes to be forwarded while a node sends
+       its response are lost. Neither happens with one frame outstanding.
+   * - A node answers not ready
+     - The data bytes of the request come back unchanged.
+   * - ``bf_rsp_*`` while the core is in reset
+     - ``bf_rsp_valid`` is low; the entry and weights are cleared.
+
+Slice counters count as follows. ``CONFLICTS`` counts one per PRB claim
+that is dropped. ``WRITES_DROPPED`` counts, for a symbol whose slot
+freezes, the words of that symbol not yet written (the word in progress
+included), also for a section whose slot never opened; a jump counts
+nothing. ``WEIGHT_DROPS`` counts a beam ended by an abort, a clear or a new
+first beat, a word whose table has become the air table, and a finished
+word replaced before it was written. ``DESCRIPTORS`` counts every
+descriptor that arrives. RBGs beyond the 28 bits of ``rbgMask`` claim
+nothing.
 
 Partition ports (``cpd_slice``)
 -------------------------------

@@ -28,3 +28,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched in the physical stages"
+
+# Port environment of the plan, and the slice's own budgets. dist_* and sts_* meet the drop
+# stage right above the slice; ring ports get half a ring period less the channel hop.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["dist_*"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["sts_*"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["bf_req_*"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["bf_rsp_*"]
+output_ns = [0.0, 0.435]
+
+[[timing.port]]
+name = ["ring_in_*"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["ring_out_*"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["slice_id*"]
+input_ns = [0.0, 0.1]

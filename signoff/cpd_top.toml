@@ -39,6 +39,54 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched in the physical stages"
 
+# Port environment of the plan; scan ports in both modes, and the function-mode budgets kept in shift
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["fh_*", "pt_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["pt_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["bf_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Power and IR from the sustained workload, over the weight burst
 [power]
 workload = "test=workload"

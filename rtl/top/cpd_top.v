@@ -194,7 +194,7 @@ module cpd_top (
     wire           evt_timing_error;
     wire           evt_weight_load;
     wire           air_known;
-    wire [14:0]    air_slot;
+    wire [15:0]    air_slot;
     wire [3:0]     air_symbol;
     wire           all_ready;
     wire [2:0]     mu;

@@ -34,7 +34,7 @@ module cpd_top_regs (
 
     // Window status
     input         air_known,
-    input  [14:0] air_slot,
+    input  [15:0] air_slot,
     input  [3:0]  air_symbol,
     input         all_ready,
 
@@ -122,7 +122,7 @@ module cpd_top_regs (
             end else if (word == 5'd2) begin
                 read_data <= {30'd0, air_known, all_ready};
             end else if (word == 5'd3) begin
-                read_data <= {13'd0, air_slot, air_symbol};
+                read_data <= {12'd0, air_slot, air_symbol};
             end else if (word < COUNTERS + 4) begin
                 read_data <= counter_values[32*(word-4) +: 32];
             end else begin

@@ -83,7 +83,7 @@ module cpd_window (
     output reg         evt_weight_load,
 
     output wire        air_known,
-    output wire [14:0] air_slot,
+    output wire [15:0] air_slot,
     output wire [3:0]  air_symbol,
     output wire        all_ready
 );
@@ -769,7 +769,7 @@ module cpd_window (
 
     // Status
     assign air_known = air_ready;
-    assign air_slot = air_count[14:0];
+    assign air_slot = air_count;
     assign air_symbol = air_symbol_id;
     assign all_ready = &sts_ready;
 
