@@ -1,5 +1,5 @@
 # C-plane section decoder top: implementation settings. The specification's limits are in the included file.
-include = "signoff/cpd_top.limits.toml"
+include = ["signoff/cpd_top.limits.toml", "signoff/cpd_top.sources.toml"]
 design = "designs/cpd_top.json"
 patience = 4
 
@@ -92,3 +92,8 @@ output_ns = [0.0, 4.0]
 workload = "test=workload"
 from_ns = "burst_start_ns"
 to_ns = "burst_end_ns"
+
+# The bump source points are generated from the floorplan and kept with the configuration
+[[rebuilt]]
+committed = "signoff/cpd_top.sources.toml"
+built = "build/cpd_top/bump_map/power_sources.toml"

@@ -1,0 +1,91 @@
+# cpd_top physical stages and the slice's views for the top, included by the Makefile
+#
+# Build layout, beside the Makefile's:
+#   build/cpd_slice/views/          cpd_slice.lef, cpd_slice_{slow,fast,typical}.lib and the
+#                                   slice's placed instance count, written from the slice database
+#   build/cpd_top/2_1_floorplan.odb    outline, slices, rows and taps, pins, fences
+#   build/cpd_top/bump_map/            bump array, strap plan and IR source points (scripts/bump_map.tcl)
+#   build/cpd_top/2_2_pdn.odb          power grid from M1 to M9
+#   build/cpd_top/2_3_scan.odb         scan flops swapped in
+#   build/cpd_top/3_1_place_gp.odb     global placement
+#   build/cpd_top/3_2_place_repair.odb port buffers, repair_design, repair_timing
+#   build/cpd_top/3_3_place_dp.odb     detailed placement, the placed database
+#   build/cpd_top/logs/, reports/      one log and report set per stage
+
+SLICE_VIEWS := $(SLICE_BUILD)/views
+export SLICE_VIEWS
+
+# The slice database that the views are written from. The placed one stands in until the slice is
+# routed; then give the routed database, its SPEF and SLICE_CLOCK_TREE_BUILT = 1.
+SLICE_VIEW_SOURCE ?= $(SLICE_BUILD)/3_3_place_dp.odb
+SLICE_VIEW_SPEF ?=
+SLICE_CLOCK_TREE_BUILT ?= 0
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/cpd_slice.lef $(SLICE_VIEWS)/cpd_slice_slow.lib \
+                    $(SLICE_VIEWS)/cpd_slice_fast.lib $(SLICE_VIEWS)/cpd_slice_typical.lib
+
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEW_FILES)
+
+$(SLICE_VIEWS)/cpd_slice.lef $(SLICE_VIEWS)/cpd_slice.instances &: $(SLICE_VIEW_SOURCE) flow/handoff/abstract.tcl \
+		flow/top/netlist_query.tcl
+	mkdir -p $(SLICE_VIEWS)
+	SLICE_DB=$(SLICE_VIEW_SOURCE) $(OPENROAD) flow/handoff/abstract.tcl 2>&1 | tee $(SLICE_VIEWS)/abstract.log
+
+# One session for each corner
+$(SLICE_VIEWS)/cpd_slice_%.lib: $(SLICE_VIEW_SOURCE) flow/handoff/timing_model.tcl flow/common/kit.tcl \
+		constraints/cpd_slice.func.sdc
+	mkdir -p $(SLICE_VIEWS)
+	CORNER=$* SLICE_DB=$(SLICE_VIEW_SOURCE) SLICE_SPEF=$(SLICE_VIEW_SPEF) CLOCK_TREE_BUILT=$(SLICE_CLOCK_TREE_BUILT) \
+		$(OPENROAD) flow/handoff/timing_model.tcl 2>&1 | tee $(SLICE_VIEWS)/timing_model_$*.log
+
+# Top stages
+TOP_STAGE = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && \
+	STAGE_DIR=$(TOP_BUILD) $(OPENROAD) $(1) 2>&1 | tee $(TOP_BUILD)/logs/$(2).log
+
+TOP_COMMON := flow/common/kit.tcl flow/common/pins.tcl flow/common/macros.tcl flow/top/geometry.tcl \
+              flow/top/netlist_query.tcl constraints/cpd_top.func.sdc \
+              $(SLICE_VIEWS)/cpd_slice.lef $(SLICE_VIEWS)/cpd_slice_slow.lib
+BUMP_MAP := $(TOP_BUILD)/bump_map/strap_plan.tcl $(TOP_BUILD)/bump_map/bumps.csv \
+            $(TOP_BUILD)/bump_map/outline.csv $(TOP_BUILD)/bump_map/power_sources.toml
+
+.PHONY: top-floorplan top-bump-map top-pdn top-scan top-place-gp top-place-repair top-place top-bump-map-doc
+top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
+top-bump-map: $(BUMP_MAP)
+top-pdn: $(TOP_BUILD)/2_2_pdn.odb
+top-scan: $(TOP_BUILD)/2_3_scan.odb
+top-place-gp: $(TOP_BUILD)/3_1_place_gp.odb
+top-place-repair: $(TOP_BUILD)/3_2_place_repair.odb
+top-place: $(TOP_BUILD)/3_3_place_dp.odb
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON)
+	$(call TOP_STAGE,flow/top/floorplan.tcl,2_1_floorplan)
+
+$(BUMP_MAP) &: $(TOP_BUILD)/2_1_floorplan.odb scripts/bump_map.tcl
+	$(call TOP_STAGE,scripts/bump_map.tcl,bump_map)
+
+$(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_1_floorplan.odb $(BUMP_MAP) flow/top/pdn.tcl $(TOP_COMMON)
+	$(call TOP_STAGE,flow/top/pdn.tcl,2_2_pdn)
+
+$(TOP_BUILD)/2_3_scan.odb: $(TOP_BUILD)/2_2_pdn.odb flow/top/scan.tcl $(TOP_COMMON)
+	$(call TOP_STAGE,flow/top/scan.tcl,2_3_scan)
+
+$(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/2_3_scan.odb flow/top/place_gp.tcl $(TOP_COMMON)
+	$(call TOP_STAGE,flow/top/place_gp.tcl,3_1_place_gp)
+
+$(TOP_BUILD)/3_2_place_repair.odb: $(TOP_BUILD)/3_1_place_gp.odb flow/top/place_repair.tcl $(TOP_COMMON)
+	$(call TOP_STAGE,flow/top/place_repair.tcl,3_2_place_repair)
+
+$(TOP_BUILD)/3_3_place_dp.odb: $(TOP_BUILD)/3_2_place_repair.odb flow/top/place_dp.tcl $(TOP_COMMON) \
+		$(SLICE_VIEWS)/cpd_slice.instances
+	$(call TOP_STAGE,flow/top/place_dp.tcl,3_3_place_dp)
+
+# The bump map's picture and table are committed: regenerate them after a change of the floorplan.
+top-bump-map-doc: $(BUMP_MAP) scripts/bump_map.py
+	$(PYTHON_KLAYOUT) scripts/bump_map.py $(TOP_BUILD)/bump_map doc/bump_map.png doc/bump_map.rst
+
+# Small layout picture of a top stage for a run record: make top-image IMAGE=runs/NAME.png
+.PHONY: top-image
+top-image: $(TOP_BUILD)/3_3_place_dp.odb flow/common/layout_image.py
+	openroad -python flow/common/layout_image.py $< $(IMAGE) 0.5

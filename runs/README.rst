@@ -1,0 +1,148 @@
+Runs
+====
+
+Every run that decided something has a short record here, failed ones too. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty. Before the
+clock tree the clocks are ideal and wires are estimated from placement. Figures that rest
+on the SRAMs' typical-only views are estimates. Area is that of the standard cells,
+taps and SRAMs, with the utilization of the core in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Slice synthesis, ``DESC_DEPTH`` 16 to 32 (`slice_synthesis.rst`_)
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2,697 to 4,083 of cells
+   * - Slice run A, first placement (`slice_placement.rst`_)
+     - detailed placement
+     - 9.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,026 (51%)
+   * - Slice run B, ``slice_id`` delay 0 (`slice_placement.rst`_)
+     - detailed placement
+     - 29.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,025 (51%)
+   * - Slice run C, south strip fenced (`slice_placement.rst`_)
+     - detailed placement
+     - 9.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,024 (51%)
+   * - Slice run D, SLVT barred in synthesis (`slice_vt_density.rst`_)
+     - detailed placement, global route as a probe
+     - 8.3
+     - 0
+     - not run
+     - 3,329
+     - not run
+     - 10,034 (51%)
+   * - Slice run E, ``scan_en`` buffered, the committed flow (`slice_placement.rst`_)
+     - detailed placement
+     - 8.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,065 (51%)
+   * - Slice run F, the committed flow on later RTL (`slice_placement.rst`_)
+     - detailed placement
+     - 8.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,022 (51%)
+   * - Slice at density 0.45 (`slice_vt_density.rst`_)
+     - detailed placement, global route as a probe
+     - 7.9
+     - 0
+     - not run
+     - 7,203
+     - not run
+     - 10,051 (51%)
+   * - Slice CI faults and floorplan check (`slice_ci_checks.rst`_)
+     - stopped as intended
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - Top floorplan and grid (`top_floorplan_grid.rst`_)
+     - power grid
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 606 of taps (73%)
+   * - Top run A, no broadcast fence (`top_placement.rst`_)
+     - detailed placement
+     - 1.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,176 (75%)
+   * - Top run B, broadcast fence (`top_placement.rst`_)
+     - detailed placement
+     - 45.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,191 (75%)
+   * - Top run C, slice views without clock tree path, ``scan_en`` tree (`top_placement.rst`_)
+     - detailed placement
+     - 45.2 (2.0 with ``scan_en`` free)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,258 (75%)
+   * - Trial netlist, slice at ``DESC_DEPTH`` 19 (`trial_netlist.rst`_)
+     - detailed placement
+     - 8.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,471 (52%)
+   * - Trial netlist, top with the eight placed slices (`trial_netlist.rst`_)
+     - detailed placement
+     - -1.2
+     - -12.4
+     - not run
+     - not run
+     - not run
+     - 152,368 (74%)
+
+.. _slice_synthesis.rst: slice_synthesis.rst
+.. _slice_placement.rst: slice_placement.rst
+.. _slice_vt_density.rst: slice_vt_density.rst
+.. _slice_ci_checks.rst: slice_ci_checks.rst
+.. _top_floorplan_grid.rst: top_floorplan_grid.rst
+.. _top_placement.rst: top_placement.rst
+.. _trial_netlist.rst: trial_netlist.rst
