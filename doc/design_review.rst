@@ -127,9 +127,10 @@ stage that shows the fix holds.
        75 x 223 um slice sized from synthesized cells then reaches 57 to
        62% instead of 54%.
      - Medium
-     - The height is sized from the expected routed area (250.56 um) and
-       corrected after the first synthesis. Cells are compared with the
-       estimate at synthesis and placed instances reported separately.
+     - The height is sized from the expected routed area and corrected
+       after the first synthesis (241.92 um at ``DESC_DEPTH`` 19). Cells are
+       compared with the estimate at synthesis and placed instances
+       reported separately.
      - First synthesis, then slice floorplan and global placement, with
        utilization held by the floorplan check script.
    * - R10

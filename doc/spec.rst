@@ -549,19 +549,19 @@ tracks), so all slices lie on the same site, track and strap grid.
      - Width (um)
      - Height (um)
    * - Die
-     - 682.560
-     - 311.040
+     - 679.104
+     - 302.400
    * - Slice
      - 76.032
-     - 250.560
+     - 241.920
    * - Slice pitch
      - 84.672
      -
    * - Top strip, along the north edge
-     - 682.560
+     - 679.104
      - 51.840
    * - South port strip
-     - 682.560
+     - 679.104
      - 8.640
 
 Slice outline
@@ -597,10 +597,16 @@ The height follows from the area at 54% utilization:
    * - Core at 54%, 10,288 / 0.54
      - 19,052
 
-19,052 / 76.032 = 250.6 um, so the slice is 29 x 8.64 = 250.56 um high, at
-54.0%. Each 1,000 cells more at synthesis add about 4.5 um. We correct the
-height from the measured cell area after the first synthesis, with the
-same factors, and keep the width.
+19,052 / 76.032 = 250.6 um by the plan's estimate. Each 1,000 cells more at
+synthesis add about 4.5 um. We corrected the height from the measured cell
+area after the first synthesis, with the same factors, and kept the width.
+At ``DESC_DEPTH`` 19 the slice's standard cells take 2,774 um2 at synthesis::
+
+    2,774 x 1.13 x 1.16 + 300 + 5,921 = 9,857 um2
+    9,857 / 0.54 / 76.032 = 240.1 um, so 28 x 8.64 = 241.92 um.
+
+The placed slice reached 52% before clock tree and hold repair (trial
+netlist run record).
 
 Inside the slice a row strip of about 12 um along the south edge holds the
 request and output registers, so the 301 south pins spread over the whole
@@ -637,10 +643,10 @@ Die
 ~~~
 
 The width is 8 x 76.032 + 7 x 8.64 = 668.736 um of slices and channels
-(8.64 um each, within the 10 um allowed), plus 6.912 um on each side for
-the ring's way down to slice 0 and up from slice 7, which gives 682.56 um.
+(8.64 um each, within the 10 um allowed), plus 5.184 um on each side for
+the ring's way down to slice 0 and up from slice 7, which gives 679.104 um.
 The pass-through is about 680 um long. The height is 8.64 um of south
-port strip, 250.56 um of slice and 51.84 um of top strip, 311.04 um. The
+port strip, 241.92 um of slice and 51.84 um of top strip, 302.40 um. The
 south port strip holds the port buffers right below the slice pins. It is
 one grid unit rather than a free figure, so that the slices stay on the
 row and track grid.
