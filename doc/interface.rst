@@ -315,6 +315,10 @@ decides:
        enters a new O-RAN slot ``s``, the loaded bits of table
        ``(s + 1) mod 2`` are cleared and a weight load for slot ``s`` still
        in progress is dropped with its section ("weights late").
+   * - 2 or 3 into a new O-RAN slot, when a weight load was judged since
+       the previous strobe
+     - Acts as a step of 4 or more, because the load may still be on its
+       way to a table that has become the air table.
    * - 4 or more (also backward)
      - All four schedule slots are cleared, every descriptor is freed, the
        loaded bits of both tables are cleared, a section in progress is

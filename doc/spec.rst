@@ -782,14 +782,25 @@ Budgets
 Protocol model check
 --------------------
 
-The slot and table protocol is model-checked in Murphi at two beams, two
-O-RAN slots of two symbols and four schedule slots. One model covers the
-messages (sections with and without weights, loads, entry writes, strobes
-with every step, retire and clear, reads, core reset). The other follows a
+The slot and table protocol is model-checked in Murphi (rumur), and
+``make model`` runs both models, each within five minutes. The message
+model covers sections with and without weights, loads, entry writes,
+strobes with every step, retire and clear, reads and core reset, in two
+parts (weights with one beam, claims with two beams and two entries) and
+with four symbols to an O-RAN slot, the smallest size at which the air + 3
+rule still leaves sections for the air slot. The cycle model follows a
 slice's writer, weight store, clear and read port cycle by cycle with
-their tables. Both check ownership, data, order and deadlock, and ``make
-model`` runs them. What they leave out and what they found is recorded
-with the models.
+their tables, with a read in every cycle. Both check ownership, data,
+order and deadlock. Sizes, what they leave out and what they found are in
+"Protocol model check".
+
+The message model found one fault that the plan and the first interface
+shared: a weight load judged in symbol 12 can still be on its way to the
+tables when a strobe with a step of 2 or 3 (a missed strobe) enters the
+next O-RAN slot. The slice then drops the word, because its table has
+become the air table, while the top has already marked the beam loaded,
+so reads return the weights of two slots earlier. Such a strobe is now
+taken as a jump whenever a load was judged since the previous strobe.
 
 Decisions
 ---------

@@ -23,10 +23,10 @@ for the clear after ``rst_n`` and sets the air time with a first strobe.
 From then on all eight read ports read the air slot in every cycle, each
 sweeping the 273 PRBs from its own offset, and the bench answers each
 request from the image of its slot and the weight tables. In
-``test=parser``, ``test=conflict`` and ``test=boundary`` about one request
-in four is left out at random, so that the read port also sees gaps. We
-step the air one symbol at a time, and the generator leaves each symbol
-enough time to be written before it freezes.
+``test=parser``, ``test=conflict`` and part of ``test=boundary`` about one
+request in four is left out at random, so that the read port also sees
+gaps. We step the air one symbol at a time, and the generator leaves each
+symbol enough time to be written before it freezes.
 
 The model keeps the air count, the loaded bits, the descriptor credits,
 the claims of every symbol in admission order, the weight tables of each
@@ -58,10 +58,11 @@ The bench checks these outputs in every cycle:
        four edges was in reset.
    * - ``bf_rsp_entry``, ``bf_rsp_weight``
      - On a response, the entry of the slot image and the weights of its
-       beam and table for that slice, or zero for an invalid entry or a
-       PRB above 272. The content is not compared while the slot's content
-       is open (the windows below). Between responses, the value of the
-       cycle before. In a reset cycle, the value before or zero.
+       beam and table for that slice, or zero for an invalid entry. A PRB
+       above 272 must give zeros in every slot, whatever state the slot is
+       in. The content of a PRB up to 272 is not compared while the slot's
+       content is open (the windows below). Between responses, the value of
+       the cycle before. In a reset cycle, the value before or zero.
    * - ``ring_out_valid``, ``ring_out_data``
      - Low while the ring is in reset. Otherwise a byte may appear only as
        part of the frame the host waits for: a forwarded frame exactly 9
@@ -81,18 +82,28 @@ edge and later, and expects no effect from those before it. Around every
 release of ``rst_n`` a pass-through word is presented at each edge, and in
 ``test=core_reset`` also a beamformer request in every slice, a fronthaul
 beat and a strobe. After ``ring_rst_n`` the next frame starts at the first
-edge that accepts it.
+edge that accepts it. ``rst_n`` is low from time zero, but the flops take
+their reset values only at the clock edges after it, so the outputs of the
+first three cycles are not judged. This lets every run start from random
+flop and SRAM contents (``+verilator+rand+reset+2``), as gate simulation
+does.
+
+The clock is 941 ps in every run. The ring clock is 10 ns in
+``test=workload``, ``test=core_reset``, ``test=ring_reset``,
+``test=parser`` and ``test=entries``. The other five runs use 2.9 ns, which
+the first line of their case file sets. That period still leaves ``clk``
+more than 3 times faster than ``ring_clk``, so the crossing guarantees of
+the interface hold under either reading of its bound. It also shortens
+the register reads, which take most of the time of those runs.
 
 Runs
 ----
 
 Each run is named by its plusargs, and ``+period_ns=0.941`` is added to
-each. The clock is 941 ps and the ring clock 10 ns in every run. The times
-were taken on the shared build machine with the Verilator build of the
-RTL. They add up to 21.5 s, and between 16 and 22 s over several rounds,
-depending on the load of the machine. Over 99.7% of the responses in each
-run are compared, and the rest fall in the windows after jumps and strobes
-listed below.
+each. The times were taken on the shared build machine by the sign-off
+command's Verilator build of the RTL, and they add up to 22.5 s. Over 99.7%
+of the responses in each run are compared, and the rest fall in the
+windows after jumps and strobes listed below.
 
 .. list-table::
    :header-rows: 1
@@ -108,14 +119,14 @@ listed below.
      - Eight beams loaded and claimed over the full band of a slot, then a
        burst of 64 sections with 9-bit weights for the next slot, back to
        back in one message, while every read port reads the air slot in
-       every cycle. 24 sections take an entry and 40 are rejected as "no
-       entry" but load their weights. After the boundary, sections without
-       weights claim beams 24 to 63, and all 64 beams are read back in
-       every slice.
+       every cycle. ``DESC_DEPTH`` sections take an entry and the others
+       are rejected as "no entry" but load their weights. After the
+       boundary, sections without weights claim beams 24 to 63, and all 64
+       beams are read back in every slice.
      - R2, R4
      - S2
      - 18,689
-     - 2.2
+     - 2.8
    * - ``test=core_reset``
      - ``rst_n`` alone in the middle of a weight message, with entries in
        the air slot, writes pending and a ring access outstanding. A bad
@@ -127,57 +138,69 @@ listed below.
      - R5, R6
      - S2, S3
      - 14,778
-     - 1.8
+     - 1.7
    * - ``test=ring_reset``
      - ``ring_rst_n`` alone during fronthaul traffic: after one access
        with a ``CONTROL`` write outstanding, after two accesses with a
        counter clear outstanding, with a slice counter clear outstanding,
-       and with nothing outstanding. Each release is followed by a frame
-       at the first accepted ring edge, and registers are read back twice
-       to catch a late repeat.
+       and with nothing outstanding. Then ``ring_rst_n`` one ring cycle
+       after the last byte of a read and of a counter clear for node 0,
+       and after frames for slices 7 and 3 had reached their node. Each
+       release is followed by a frame at the first accepted ring edge, and
+       registers are read back twice to catch a late repeat.
      - R6
      -
-     - 14,605
-     - 2.2
+     - 18,335
+     - 2.0
    * - ``test=ring``
      - The ID of every node, frames for nodes 9, 15 and 200, response
-       frames sent by the host, unknown addresses, writes to read-only
-       registers, ``CONTROL`` values up to 7, frames abandoned by a gap,
-       and counters cleared by writes.
+       frames sent by the host, addresses with no register (0x4C, 0x80,
+       0xFC), writes to read-only registers, ``CONTROL`` values up to 7,
+       frames abandoned by a gap, and counters cleared by writes. Ring
+       clock 2.9 ns.
      -
      -
-     - 18,529
-     - 3.0
+     - 6,608
+     - 0.9
    * - ``test=parser``
      - A section before the first strobe (late). Weights of width 1, 5,
-       9, 12 and 16, extension 6, type 3 sections,
-       skipped extensions, bytes after the last section, a message with no
-       section. Every header error, truncation in section fields, in
-       extension 6, in a skipped extension and in a weight payload, and
-       every malformed case of the error table.
+       9, 12 and 16, extension 6, type 3 sections with and without
+       extensions, type 3 with no section, one-word skipped extensions at
+       the end of a chain, extension 6 starting in the second half of a
+       beat, bytes after the last section. Every header error, truncation
+       in section fields, in extension 6, in a skipped extension and in a
+       weight payload, and every malformed case of the error table.
      -
      - S4
-     - 9,486
-     - 1.2
+     - 9,528
+     - 1.0
    * - ``test=window``
-     - Every reject cause and the rule order, a repeated strobe, a dropped
-       strobe, a walk across frame 255 to frame 0, a jump of 5, a backward
-       jump, an even and an odd O-RAN slot boundary with symbols 12, 13, 0
-       and 1 claimed and read, and traffic with ``mu`` 4 (written as 6)
-       and 0.
+     - Every reject cause and the rule order, sections with
+       ``subframeId`` 10 or more or ``slotId`` of ``2^mu`` or more,
+       first symbols behind the air and half a frame cycle ahead (one
+       below, at and above the half) with the air in either half of the
+       frame cycle, strobes with subframe, slot or symbol out of range, a
+       repeated strobe, a dropped strobe, a walk across frame 255 to frame
+       0, a jump of 5, a backward jump, an even and an odd O-RAN slot
+       boundary with symbols 12, 13, 0 and 1 claimed and read. Traffic with
+       ``mu`` 4 (written as 6, with an O-RAN slot count above 32,767 in
+       ``AIR``), 0, 1 (across the middle of the frame cycle) and 2 (across
+       a frame boundary). Ring clock 2.9 ns.
      - R7
      - S5
-     - 34,566
+     - 35,450
      - 4.2
    * - ``test=conflict``
      - PDSCH on beam 3 (``reMask`` 0xF3F) and CSI-RS on beam 9 (0x0C0) in
        one PRB range, the same beam with disjoint and with overlapping
        masks, extension 6 with every group size and a symbol mask, a full
-       band from ``startPrbc`` 0, and reads of PRBs 272 to 511.
+       band from ``startPrbc`` 0, reads of PRBs 273 to 511 in all four
+       slots of every slice, and every counter of every slice. Ring clock
+       2.9 ns.
      - R3
      -
-     - 7,446
-     - 0.8
+     - 10,303
+     - 1.6
    * - ``test=entries``
      - ``DESC_DEPTH`` + 1 one-beat sections followed on the very next beat
        by another message, the entries held until the strobe that freezes
@@ -185,29 +208,41 @@ listed below.
        returning, and a jump that frees a full descriptor buffer.
      - R1
      - S2
-     - 16,946
-     - 2.5
+     - 16,128
+     - 1.9
    * - ``test=slots``
      - A section ending in the last cycles before a strobe, whose symbol's
        slot is then cleared and written. All slices read the clearing slot
        in every cycle, then the frozen, a writable and the reopened slot.
        Writes dropped when a step of 2 freezes a slot early, and when a
-       step of 3 opens and freezes a slot at once.
-     - R4
+       step of 3 opens and freezes a slot at once. With eight other entries
+       held, eight sections on the slot that the last strobe reopened are
+       frozen unwritten by a step of 2, and eight more over two symbols by
+       a step of 3. Their entries come back, so ``DESC_DEPTH`` - 8 sections
+       are admitted and one more is not. A step of 2 and a jump in the
+       middle of a full-band write. ``DESC_DEPTH`` full-band sections on
+       one symbol, with strobes 4,200 cycles apart. Ring clock 2.9 ns.
+     - R1, R4
      - S3
-     - 9,443
-     - 1.6
+     - 26,405
+     - 3.0
    * - ``test=boundary``
-     - Weights with a strobe from symbol 11 to 12 during the payload
-       (admitted), from 12 into the next slot (dropped), and with the air
-       in symbol 13 (rejected). A truncated weight message and one that is
-       malformed after its payload, each followed by a good load of the
-       same beam. A jump that clears the loaded bits, and a jump during a
-       payload.
-     - R7
+     - Weight words that wait while every slice reads their table through
+       a writable slot: of three loads two are replaced and the third is
+       written when the reads stop, and a fourth is dropped when its table
+       becomes the air table. The dropped beams are read back with the
+       weights they had before. Every weight width back to back with
+       exponents up to 15. Weights with a strobe from symbol 11 to 12
+       during the payload (admitted), from 12 into the next slot
+       (dropped), and with the air in symbol 13 (rejected). A truncated
+       weight message and one that is malformed after its payload, each
+       followed by a good load of the same beam. A jump that clears the
+       loaded bits, a jump during a payload, and a jump during a payload
+       whose message is then truncated. Ring clock 2.9 ns.
+     - R2, R7
      - S1, S4, S5
-     - 16,670
-     - 1.9
+     - 21,154
+     - 2.5
 
 The pass-through latency is checked in every cycle of every run. The
 sign-off command repeats these runs on the netlists and with mutants.
@@ -246,6 +281,14 @@ beams are read back correctly in every slice and counted in
 ``WEIGHT_LOADS`` and ``WEIGHT_WORDS``, so the design keeps up with the port.
 It cannot be measured at a higher rate from outside.
 
+The writer case of ``test=slots`` puts ``DESC_DEPTH`` (19) full-band
+sections on one symbol, 2,603 schedule words. The symbol's slot opens 137
+cycles after the first strobe and freezes at the second strobe after it,
+8,400 cycles later, and every PRB of the symbol is then read back. The
+model allows 3 cycles a word and 12 a section, 8,037 cycles, so the run
+shows that the writer finishes that load in less time than two symbols of
+240 kHz.
+
 Numbers the bench relies on
 ---------------------------
 
@@ -274,10 +317,17 @@ generator.
      - Read as zero from 16 cycles after the strobe
    * - The retired slot
      - Read as zero from 12 cycles after the strobe until it is written
+   * - A weight word in its slice
+     - Ready within 24 cycles of the last payload beat at the port
+   * - A request at the port
+     - Reads its weight table 2 cycles later, in every cycle of a read
+       sequence
    * - Ring response
      - First byte within 40 ring cycles of the request's last byte
    * - Forwarded frame
      - Exactly 9 ring cycles, one per node
+   * - A ring access
+     - At least 7 ring cycles of core time
 
 Decisions beyond the interface
 ------------------------------
@@ -294,42 +344,118 @@ Decisions beyond the interface
   an ``extLen`` of 0 in the last beat).
 * ``bf_rsp_entry`` and ``bf_rsp_weight`` may either hold or clear in reset.
 * A ``CONTROL`` write that leaves ``mu`` as it was may or may not count as
-  a change, so such a write is always followed by a jump. Whether the strobe
-  after a change of ``mu`` counts in ``TIMING_ERRORS`` is left open, and
-  the run clears the counter there.
+  a change, so such a write is always followed by a jump. The strobe that
+  applies a change of ``mu`` counts exactly one in ``TIMING_ERRORS``.
 * A weight payload that completed before its section failed (a malformed
   extension after it, or extension 1 twice) may count in ``WEIGHT_WORDS``
   or ``WEIGHT_DROPS``. A payload cut by a jump may count in
-  ``WEIGHT_DROPS``. Both are checked as ranges.
-* Writes dropped at a freeze are counted exactly only for a single section,
-  because the unit (a word per section or a word) is not stated. Claims
-  thrown away by a jump may or may not count.
+  ``WEIGHT_DROPS``. A section cut by a jump and then by a parser error may
+  count in ``REJ_LATE``. All are checked as ranges.
+* Writes dropped at a freeze are counted exactly when no schedule word of
+  the symbol is claimed twice, because the unit (a word per section or a
+  word) is not stated. A jump counts nothing.
 * A skipped extension cut by truncation may or may not count in
   ``EXT_SKIPPED``.
+* The read port has priority on every SRAM, so a weight word waits as long
+  as the read port reads its table, also when the reads name a slot other
+  than the air slot. We expect the waiting word to be written when the
+  reads stop, to be replaced and counted in ``WEIGHT_DROPS`` when the next
+  word for that table is finished, or to be dropped and counted when its
+  table becomes the air table. A word that is dropped leaves the table as
+  it was, and the bench reads the beam back with its older weights.
+* The bound "``clk`` faster than 0.36 times ``ring_clk``" can be read as a
+  ratio of frequencies or of periods. The runs at 2.9 ns meet both.
+
+Mutants and coverage
+--------------------
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic. With the seed of the sign-off configuration, the first draw left
+seven survivors. Each is answered by a directed case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Survivor
+     - Answer
+     - Result
+   * - ``cpd_slice_regs.v:38``, bit 22 of ``CONFLICTS`` of slice 3
+       inverted
+     - The inverted flop toggles the bit in every cycle, so a read shows
+       it with a chance of one half. ``test=conflict`` now reads every
+       counter of every slice, and the counters are also read after a
+       clear by a write.
+     - Caught
+   * - ``cpd_read_port.v:48``, the PRB limit of slice 2 compares a PRB
+       with bit 4 cleared
+     - Reads of PRBs 273 to 511 in all four slots of every slice. Those
+       PRBs read words 137 to 255, which nothing ever writes, so from a
+       start of zeros they read as zero whatever the limit does. The case
+       shows the fault only from random SRAM contents.
+     - Caught with ``+verilator+rand+reset+2``, which the run list does not
+       have yet
+   * - ``cpd_weight_store.v:31`` and ``:39``, no count of a replaced word,
+       and no waiting word
+     - Weight words behind reads of their table in ``test=boundary``, with
+       ``WEIGHT_DROPS`` of every slice read exactly
+     - Caught
+   * - ``cpd_top.v:60``, node 0 never in ring reset
+     - ``ring_rst_n`` one ring cycle after the last byte of a frame for
+       node 0, so that only a node that ignored the reset would answer it
+     - Caught
+   * - ``cpd_bfp_unpack.v:139``, the beam of the finished word taken on
+       any cycle but the last beat
+     - Every width back to back. The mutant differs only for a beam whose
+       first beat is also its last, and the top never sends one, because
+       the smallest field (width 1) is 16 bytes, two beats.
+     - Survives, cannot be reached from the ports
+   * - ``cpd_window.v:459``, every slot in the front half with the air in
+       the first half of the frame cycle
+     - First symbols behind the air by 2 and 40 slots and about half a
+       frame cycle ahead, with the air in either half
+     - Caught
+   * - ``cpd_desc_entry.v:80``, stale symbols removed without their count
+     - Sixteen sections frozen unwritten by steps of 2 and 3 with eight
+       other entries held, so that entries 8 to 15 go stale, and
+       ``WRITES_DROPPED`` of every slice read exactly
+     - Caught
+
+RERUN_TABLE
+
+Coverage over all runs, before and after these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Before
+     - After
+   * - Lines
+     - 98.38% (1,278 of 1,299)
+     - COVERAGE_LINES
+   * - Branches
+     - 96.77% (479 of 495)
+     - COVERAGE_BRANCHES
+
+COVERAGE_REST
 
 Not covered
 -----------
 
-* ``subframeId`` above 9 and ``slotId`` of ``2^mu`` or more, in a section
-  or in ``bf_sym_time``, because the interface does not say what they do.
-* The ``AIR`` register with ``mu`` 4 and an O-RAN slot count of 32,768 or
-  more, which does not fit its 15-bit field.
-* ``mu`` 1 and 2, which no run uses.
-* A weight word whose table becomes the air table before it is written,
-  since that needs the writer to stall at a boundary, which no input can
-  force.
-* A section in progress at a jump that then ends in a parser error.
 * Counter wrap at 32 bits.
-* Writer rates near the worst case of 8,905 cycles per symbol, and
-  strobes at the real symbol rate. The runs step the air every few hundred
-  cycles.
-* The ring clock with a period other than 10 ns.
+* A sustained writer load on every symbol at the real symbol rate. The
+  writer case loads one symbol, and the other runs step the air every few
+  hundred cycles.
+* PRBs 273 to 511 with random SRAM contents, until a run carries
+  ``+verilator+rand+reset+2`` (above).
 
 Seen to fail
 ------------
 
-Each kind of check was seen to fail once on a bad input, with the RTL or
-with a stand-in of ``cpd_top`` kept outside the repository:
+Each kind of check was seen to fail once on a bad input, with the RTL,
+with a mutant of the sign-off command, or with a stand-in of the RTL kept
+outside the repository:
 
 .. list-table::
    :header-rows: 1
@@ -348,11 +474,28 @@ with a stand-in of ``cpd_top`` kept outside the repository:
      - ``pt_out_valid 0, expected 1``
    * - Stand-in with a fifth read-port stage
      - ``slice 0 bf_rsp_valid 0, expected 1``
+   * - Stand-in whose read port answers PRBs up to 287, from a random start
+       (``conflict``)
+     - ``slice 2 entry cd925c84, expected 00000000``
+   * - Bit 22 of ``CONFLICTS`` of slice 3 inverted (``conflict``)
+     - ``node 4 register 0c reads 0040003d, expected 0000003d``
+   * - A replaced weight word not counted (``boundary``)
+     - ``node 2 register 18 reads 00000000, expected 00000002``
+   * - A waiting weight word lost (``boundary``)
+     - ``node 2 register 14 reads 00000000, expected 00000001``, and the
+       weights of the beam that should have been written differ
+   * - Late rule of the front half stuck (``window``)
+     - ``node 0 register 18 reads 0000000a, expected 0000000f``
+   * - Stale symbols removed without their count (``slots``)
+     - ``node 6 register 10 reads 000000d2, expected 000000f0 to 000000f8``
+   * - NODE0_RESET_FAIL
+     - NODE0_RESET_MSG
 
 The model's own tests (``python3 -m unittest discover -s model -p
 'test_*.py'``) include bytes typed from the message layout tables, and
-they fail when the saturation bound or the late rule of the model is
-changed.
+they fail when the saturation bound, the late rule, the range check of
+strobe fields or the count of a replaced weight word is changed in the
+model.
 
 Running
 -------
@@ -364,9 +507,13 @@ The case files are generated, and committed with the generator::
 A run refused by the model prints "ambiguous case" and writes no file. The
 bench is built and run from the project root::
 
-    verilator --binary --timing -Wno-fatal --top-module cpd_tb -Irtl -o simv \
+    verilator --binary --timing -Wno-fatal --x-initial unique --top-module cpd_tb -Irtl -o simv \
         tb/cpd_tb.sv rtl/*/*.v sim/*.v
     obj_dir/simv +test=workload +period_ns=0.941
+    obj_dir/simv +test=conflict +period_ns=0.941 +verilator+rand+reset+2 +verilator+seed+5
 
-``+trace`` prints the step of the case file and every ring byte. On an
-error the bench prints the cycle and the step, and stops after 20 errors.
+The first line of a case file holds the cycle limit of the watchdog and,
+if not zero, the ring clock period in ps. Without it the ring clock is
+``+ring_period_ns`` or 10 ns. ``+trace`` prints the step of the case file
+and every ring byte. On an error the bench prints the cycle and the step,
+and stops after 20 errors.

@@ -9,6 +9,7 @@ module cpd_tb;
   localparam longint RING_SILENCE = 60;
   localparam longint RING_NODES = 9;
   localparam int MAX_ERRORS = 20;
+  localparam longint STARTUP_CYCLES = 3;
 
   // opcodes of the case files (tests/cases/gen_cases.py)
   localparam logic [7:0] OP_BEAT = 8'h01;
@@ -47,9 +48,10 @@ module cpd_tb;
   localparam logic [2:0] RING_RETURN = 3'd6;
 
   // design ports
-  logic clk;
+  // initialised in the declaration, so that no start value makes an edge at time zero
+  logic clk = 1'b0;
   logic rst_n;
-  logic ring_clk;
+  logic ring_clk = 1'b0;
   wire ring_rst_n;
   logic scan_en;
   logic [35:0] scan_in;
@@ -184,6 +186,8 @@ module cpd_tb;
   logic [2:0] ring_mode;
   int ring_bytes;
   logic ring_reset_on;
+  logic ring_reset_armed;
+  int ring_reset_delay;
   logic ring_level;
   int ring_edges;
   int ring_state;
@@ -227,8 +231,6 @@ module cpd_tb;
     end
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     ring_high_ns = $floor(ring_period_ns * 500.0) / 1000.0;
-    clk = 1'b0;
-    ring_clk = 1'b0;
   end
 
   initial begin
@@ -242,6 +244,12 @@ module cpd_tb;
   initial begin
     // the ring clock starts with an offset so that its edges drift against clk
     #(3.3);
+    // a case may set its own ring clock period and a further start offset in ps, loaded by now
+    if (script[0][31:0] != 0) begin
+      ring_period_ns = real'(script[0][31:0]) / 1000.0;
+      ring_high_ns = $floor(ring_period_ns * 500.0) / 1000.0;
+    end
+    #(real'(script[0][63:32]) / 1000.0);
     forever begin
       #(ring_period_ns - ring_high_ns) ring_clk = 1'b1;
       #(ring_high_ns) ring_clk = 1'b0;
@@ -284,6 +292,8 @@ module cpd_tb;
     ring_mode = '0;
     ring_bytes = 0;
     ring_reset_on = 1'b1;
+    ring_reset_armed = 1'b0;
+    ring_reset_delay = 0;
     ring_level = 1'b0;
     ring_edges = 0;
     ring_state = 0;
@@ -403,8 +413,9 @@ module cpd_tb;
   task automatic expect_answer(input int slice, input logic [1:0] slot, input logic [8:0] prb,
                                output logic check, output logic either,
                                output logic [31:0] entry, output logic [255:0] word);
-    check = (image_mode[slot] != IMAGE_OFF);
-    either = (image_mode[slot] == IMAGE_EITHER);
+    // a PRB above 272 is answered with zeros whatever the state of its slot
+    check = (image_mode[slot] != IMAGE_OFF) || int'(prb) >= PRBS;
+    either = (image_mode[slot] == IMAGE_EITHER) && int'(prb) < PRBS;
     entry = '0;
     word = '0;
     if (check && int'(prb) < PRBS) begin
@@ -422,6 +433,15 @@ module cpd_tb;
   // outputs of the cycle that ends at the next rising edge
   task automatic check_outputs();
     logic expect_valid;
+    // rst_n is low from time zero, but the flops reach their reset values only at the edges
+    // after it, so the outputs of the first cycles are not judged
+    if (cycle < STARTUP_CYCLES) begin
+      for (int s = 0; s < 8; s++) begin
+        last_entry[s] = bf_rsp_entry[32*s +: 32];
+        last_weight[s] = bf_rsp_weight[256*s +: 256];
+      end
+      return;
+    end
     for (int k = 0; k < 4; k++) begin
       pipe_ok[k] = pipe_ok[k] & core_accept;
     end
@@ -586,7 +606,13 @@ module cpd_tb;
         end
       end
       OP_RING_RESET_ON: begin
-        ring_reset_on = 1'b1;
+        // with a[0] the ring side asserts it a[15:8] ring cycles after the last byte of the next frame
+        if (a[0]) begin
+          ring_reset_armed = 1'b1;
+          ring_reset_delay = int'(a[15:8]);
+        end else begin
+          ring_reset_on = 1'b1;
+        end
       end
       OP_RING_RESET_OFF: begin
         ring_reset_on = 1'b0;
@@ -825,10 +851,17 @@ module cpd_tb;
   always @(negedge ring_clk) begin
     ring_accept = (ring_high >= 3);
     ring_cycle = ring_cycle + 1;
+    if (ring_reset_armed && ring_state == 2) begin
+      if (ring_reset_delay <= 1) begin
+        ring_reset_on = 1'b1;
+        ring_reset_armed = 1'b0;
+      end
+      ring_reset_delay = ring_reset_delay - 1;
+    end
     ring_level = ~ring_reset_on;
 
     // a reset cancels the frame in transit, which must never come back
-    if (!ring_rst_n) begin
+    if (ring_reset_on || !ring_level) begin
       ring_state = 0;
       ring_received = 0;
       ring_taken = ring_issued;
@@ -841,7 +874,8 @@ module cpd_tb;
 
     // returning bytes
     if (!ring_accept) begin
-      if (ring_edges > 0 && ring_out_valid !== 1'b0) begin
+      // from a random start the output register is reset only at the second ring edge
+      if (ring_edges > 1 && ring_out_valid !== 1'b0) begin
         fail("ring_out_valid high while the ring is in reset");
       end
     end else if (ring_state == 2 && ring_active_mode == RING_FORWARD) begin

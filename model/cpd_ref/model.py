@@ -30,6 +30,8 @@ READY_LATEST = 80         # end of the reset clear to the first admission
 WRITE_LATENCY = 24        # admission to the first schedule write
 WRITE_SECTION = 12        # per section and symbol
 WRITE_COST = 3            # cycles per schedule word, 1.5 times the planned two
+WORD_LATEST = 24          # end of a weight payload at the port to its word in the slice
+READ_TO_TABLE = 2         # a request at the port to its weight-table access
 NEVER = 1 << 60
 
 TOP_COUNTERS = {
@@ -109,6 +111,21 @@ def words_of(prbs):
     return len({prb // 2 for prb in prbs})
 
 
+def disjoint_words(claims):
+    """No schedule word is claimed twice, so a word count does not depend on the unit."""
+    seen = set()
+    for claim in claims:
+        words = {prb // 2 for prb in claim.prbs}
+        if words & seen:
+            return False
+        seen |= words
+    return True
+
+
+def strobe_fields_ok(time, mu):
+    return ((time >> 10) & 0xF) < 10 and ((time >> 4) & 0x3F) < (1 << mu) and (time & 0xF) < 14
+
+
 class CpdModel:
     def __init__(self, desc_depth):
         self.desc_depth = desc_depth
@@ -128,6 +145,8 @@ class CpdModel:
         self.air_known = False
         self.air = 0
         self.loaded = [[False] * BEAMS, [False] * BEAMS]
+        self.load_since_strobe = False     # a weight load judged since the last accepted strobe
+        self.stranded_jump = False
         self.in_flight = []                # last symbol of each admitted section
         self.credit_returns = []           # (earliest, latest) per freed entry
         ready = release_cycle + 2 + CLEAR_CYCLES
@@ -140,6 +159,8 @@ class CpdModel:
         self.strobes = []                  # (cycle, model before the strobe)
         self.decided = []                  # (cycle, kind, section, outcome of rules 1 to 4)
         self.open_sections = []
+        self.table_reads = []              # (table, first, end) cycles at the table with a read every cycle
+        self.waiting = {}                  # table -> (beam, slice words, end of its reads)
 
     # ------------------------------------------------------------------
     # time arithmetic
@@ -231,6 +252,8 @@ class CpdModel:
         state.symbols = {symbol: copy.copy(work) for symbol, work in self.symbols.items()}
         state.clears = list(self.clears)
         state.open_sections = [copy.copy(section) for section in self.open_sections]
+        state.table_reads = list(self.table_reads)
+        state.waiting = dict(self.waiting)
         return state
 
     # ------------------------------------------------------------------
@@ -241,7 +264,7 @@ class CpdModel:
         before = self._snapshot()
         self._apply_strobe(cycle, time)
         self.strobes.append((cycle, before))
-        jumped = self.air_known and (not before.air_known or before.mu != self.mu
+        jumped = self.air_known and (not before.air_known or before.mu != self.mu or self.stranded_jump
                                      or (self.air - before.air) % self.frame_cycle >= 4)
         for decided_cycle, kind, state, outcome in self.decided:
             if kind == "end" and jumped:
@@ -251,17 +274,23 @@ class CpdModel:
                                     % (cycle, kind, decided_cycle))
 
     def _apply_strobe(self, cycle, time):
+        self.stranded_jump = False
         if self.control_options:
             raise AmbiguousCase("strobe while the value of CONTROL is uncertain")
+        if not strobe_fields_ok(time, self.mu_next):
+            self.counters["TIMING_ERRORS"].add(1)
+            return
         if not self.air_known:
             self.mu = self.mu_next
             self.control_written = False
+            self.load_since_strobe = False
             self._jump(cycle, self.running_count(time), count=False)
             return
         if self.mu_next != self.mu:
             self.mu = self.mu_next
             self.control_written = False
-            self._jump(cycle, self.running_count(time), count=None)
+            self.load_since_strobe = False
+            self._jump(cycle, self.running_count(time), count=True)
             return
         new = self.running_count(time)
         step = (new - self.air) % self.frame_cycle
@@ -271,7 +300,15 @@ class CpdModel:
                 raise AmbiguousCase("strobe after a CONTROL write that kept mu is not a jump")
         if step == 0:
             return
+        stranded = self.load_since_strobe
+        self.load_since_strobe = False
         if step >= 4:
+            self._jump(cycle, new, count=True)
+            return
+        # A load judged since the last strobe may not have reached its table yet: a step of 2 or 3 into the
+        # next O-RAN slot acts as a jump (interface, strobe steps).
+        if step >= 2 and stranded and new // 14 != self.air // 14:
+            self.stranded_jump = True
             self._jump(cycle, new, count=True)
             return
         old_slot = self.air_slot_count()
@@ -289,6 +326,10 @@ class CpdModel:
         if self.air_slot_count() != old_slot:
             slot = self.air_slot_count()
             self.loaded[(slot + 1) % 2] = [False] * BEAMS
+            if slot % 2 in self.waiting:
+                self._table_busy(slot % 2, cycle + 1, cycle + STROBE_TO_SLICE, "boundary")
+                del self.waiting[slot % 2]
+                self._slice_add("WEIGHT_DROPS", 1)
             for state in self.open_sections:
                 if state.forwarded and state.slot == slot and not state.dropped:
                     self._guard(state.cycle_payload_end, cycle, "boundary near the end of a weight payload")
@@ -300,6 +341,8 @@ class CpdModel:
         self._free(cycle, lambda last: self.ahead(last, self.air + 1) <= 0)
 
     def _jump(self, cycle, new, count):
+        if self.waiting:
+            raise AmbiguousCase("jump with a weight word waiting behind reads")
         self.air_known = True
         self.air = new
         if count is True:
@@ -309,7 +352,6 @@ class CpdModel:
         self.loaded = [[False] * BEAMS, [False] * BEAMS]
         for work in self.symbols.values():
             if work.status is None and work.claims:
-                self._slice_add("WRITES_DROPPED", 0, sum(words_of(c.prbs) for c in work.claims))
                 self._slice_add("CONFLICTS", 0, self._apply(work.claims)[1])
         self.symbols = {}
         for offset in (0, 1):
@@ -414,8 +456,8 @@ class CpdModel:
             return
         if work.earliest_open is None or cycle <= work.earliest_open:
             work.status = "none"
-            single = len(work.claims) == 1
-            self._slice_add("WRITES_DROPPED", words if single else 0, words)
+            exact = disjoint_words(work.claims)
+            self._slice_add("WRITES_DROPPED", words if exact else 0, words)
             return
         work.image = image
         if self._writer_finish(symbol, cycle) <= cycle:
@@ -458,6 +500,9 @@ class CpdModel:
         fields = state.fields
         count = fields.num_prb if fields.num_prb else 273 - fields.start_prb
         start_symbol = state.message.start_symbol
+        message = state.message
+        if message.subframe >= 10 or message.slot >= (1 << self.mu):
+            return True
         return (fields.beam >= BEAMS or fields.start_prb >= PRBS or fields.start_prb + count > PRBS
                 or not 1 <= fields.num_symbol <= 14 or start_symbol >= 14
                 or start_symbol + fields.num_symbol > 14 or fields.rb or fields.sym_inc)
@@ -550,13 +595,22 @@ class CpdModel:
         if fields.ext1 is not None and cause in (None, "no_entry"):
             if not state.forwarded:
                 raise AmbiguousCase("section at cycle %d loads weights that were not forwarded" % cycle)
-            self.loaded[state.slot % 2][fields.beam] = True
+            table = state.slot % 2
+            self.loaded[table][fields.beam] = True
+            self.load_since_strobe = True
             self.counters["WEIGHT_LOADS"].add(1)
             ext = fields.ext1
-            self.weights[(state.slot % 2, fields.beam)] = [
-                slice_word(ext["field"], ext["width"], ext["exponent"], index) for index in range(SLICES)]
-            self._slice_add("WEIGHT_WORDS", 1)
-            self.log.append((cycle, "load", state.slot % 2, fields.beam))
+            words = [slice_word(ext["field"], ext["width"], ext["exponent"], index) for index in range(SLICES)]
+            ready = state.cycle_payload_end
+            busy = self._table_busy(table, ready + 1, ready + WORD_LATEST, "weight word")
+            if not busy:
+                self.weights[(table, fields.beam)] = words
+                self._slice_add("WEIGHT_WORDS", 1)
+                self.log.append((cycle, "load", table, fields.beam))
+            else:
+                if table in self.waiting:
+                    self._slice_add("WEIGHT_DROPS", 1)
+                self.waiting[table] = (fields.beam, words, ready + WORD_LATEST)
         elif state.forwarded:
             self._slice_add("WEIGHT_WORDS", 0, 1)
             self._slice_add("WEIGHT_DROPS", 0, 1)
@@ -623,6 +677,45 @@ class CpdModel:
             self.counters["ERR_" + parsed.error.upper()].add(1)
         self.log.append((cycle, "message", parsed.error or "ok"))
 
+    # ------------------------------------------------------------------
+    # weight words behind reads of their table
+    def reads_table(self, table, first):
+        """From port cycle first on, every request reads weight table table, until reads_table_end."""
+        self.run_until(first)
+        self.table_reads.append((table, first + READ_TO_TABLE, NEVER))
+
+    def reads_table_end(self, table, end):
+        """The last such request is at port cycle end - 1."""
+        self.run_until(end)
+        stop = end + READ_TO_TABLE
+        for beam, words, ready_hi in self.waiting.values():
+            if ready_hi >= stop - 2:
+                raise AmbiguousCase("weight word near the end of the reads of its table")
+        self.table_reads = [(read_table, first, stop if read_table == table and last == NEVER else last)
+                            for read_table, first, last in self.table_reads]
+        self._push(stop, "reads_end", table)
+
+    def _table_busy(self, table, lo, hi, what):
+        """Whether reads of the table cover cycles lo to hi; None if none touch them."""
+        for read_table, first, end in self.table_reads:
+            if read_table != table or hi < first or lo >= end:
+                continue
+            if lo < first + 2 or hi >= end - 2:
+                raise AmbiguousCase("%s at cycles %d to %d near the edge of reads of table %d"
+                                    % (what, lo, hi, table))
+            return True
+        if what == "boundary":
+            raise AmbiguousCase("boundary with a weight word waiting but no reads of its table")
+        return None
+
+    def _on_reads_end(self, cycle, table):
+        if table in self.waiting:
+            beam, words, _ = self.waiting.pop(table)
+            self.weights[(table, beam)] = words
+            self._slice_add("WEIGHT_WORDS", 1)
+            self.log.append((cycle, "load", table, beam))
+        self.table_reads = [item for item in self.table_reads if item[0] != table or item[2] > cycle]
+
     def _slice_add(self, name, lo, hi=None):
         for counters in self.slice_counters.values():
             counters[name].add(lo, hi)
@@ -660,7 +753,7 @@ class CpdModel:
             if address == 0x0C:
                 if not self.air_known:
                     return 0, 0xFFFFFFFF
-                value = ((self.air_slot_count() & 0x7FFF) << 4) | self.air_symbol()
+                value = ((self.air_slot_count() & 0xFFFF) << 4) | self.air_symbol()
                 return value, value
             if address in TOP_COUNTERS:
                 value = self.counters[TOP_COUNTERS[address]]

@@ -165,6 +165,62 @@ class AdmissionTest(unittest.TestCase):
         self.assertEqual(model.air % 14, 1)
         self.assertEqual(model.counters["TIMING_ERRORS"].lo, 2)
 
+    def test_strobe_fields_out_of_range(self):
+        model = self.model
+        air = model.air
+        for time in (time_of(self.slot, 6) | (10 << 10), time_of(self.slot, 14), time_of(self.slot, 6) | (8 << 4)):
+            model.add_strobe(self.cycle, time)
+            self.cycle += 100
+        model.run_until(self.cycle)
+        self.assertEqual(model.air, air)
+        self.assertEqual(model.counters["TIMING_ERRORS"].lo, 3)
+
+    def test_section_time_out_of_range(self):
+        odd = Message(frame=100, subframe=10, slot=0, start_symbol=9, sections=[Section(1, beam=1)])
+        self.send(odd)
+        odd = Message(frame=100, subframe=0, slot=8, start_symbol=9, sections=[Section(2, beam=1)])
+        self.send(odd)
+        self.assertEqual(self.model.counters["REJ_UNSUPPORTED"].lo, 2)
+
+    def test_air_register_sixteen_bits(self):
+        model = self.model
+        model.write(0, 0x04, 4)
+        count = (230 * 10 + 5) * 16 + 13
+        time = (230 << 14) | (5 << 10) | (13 << 4) | 5
+        model.add_strobe(self.cycle, time)
+        model.run_until(self.cycle + 10)
+        self.assertEqual(model.read(0, 0x0C), ((count << 4) | 5, (count << 4) | 5))
+        self.assertEqual(model.counters["TIMING_ERRORS"].lo, 1)
+
+    def test_words_behind_reads(self):
+        model = self.model
+        loads = [Section(10 + k, beam=10 + k, exts=[Ext1(weights(k, 9))]) for k in range(3)]
+        table = (self.slot + 1) % 2
+        model.reads_table(table, self.cycle - 10)
+        self.send(message_at(self.slot + 1, 0, loads))
+        model.reads_table_end(table, self.cycle)
+        model.run_until(self.cycle + 10)
+        self.assertEqual(model.slice_counters[1]["WEIGHT_DROPS"].lo, 2)
+        self.assertEqual(model.slice_counters[1]["WEIGHT_WORDS"].lo, 1)
+        self.assertNotIn((table, 10), model.weights)
+        self.assertIn((table, 12), model.weights)
+        self.assertEqual(model.counters["WEIGHT_LOADS"].lo, 3)
+
+    def test_word_at_the_boundary(self):
+        model = self.model
+        table = (self.slot + 1) % 2
+        model.reads_table(table, self.cycle - 10)
+        self.send(message_at(self.slot + 1, 0, [Section(1, beam=5, exts=[Ext1(weights(1, 9))])]))
+        for symbol in (8, 11, 13):
+            model.add_strobe(self.cycle, time_of(self.slot, symbol))
+            self.cycle += 100
+        model.add_strobe(self.cycle, time_of(self.slot + 1, 0))
+        model.run_until(self.cycle + 20)
+        model.reads_table_end(table, self.cycle + 20)
+        model.run_until(self.cycle + 40)
+        self.assertEqual(model.slice_counters[1]["WEIGHT_DROPS"].lo, 1)
+        self.assertEqual(model.slice_counters[1]["WEIGHT_WORDS"].hi, 0)
+
     def test_strobe_near_section_is_ambiguous(self):
         msg = message_at(self.slot, 8, [Section(1, beam=1)])
         self.model.add_message(self.cycle, msg.to_bytes())

@@ -161,7 +161,11 @@ module cpd_window (
     wire       forward_same = ~fresh & same_slot & (strobe_symbol > air_symbol_id) & (step_same <= 4'd3);
     wire       late_in_slot = (air_symbol_id >= 4'd11) & (strobe_symbol <= 4'd2);
     wire       forward_next = ~fresh & following_slot & late_in_slot & (step_following <= 4'd3);
-    wire       jump = ~forward_same & ~forward_next;
+    // A weight load judged since the last strobe may still be on its way to the tables. A step of 2 or 3
+    // into the next O-RAN slot would make its table the air table before it is written, and its beam is
+    // already marked loaded, so such a strobe is taken as a jump.
+    wire       stranded;
+    wire       jump = (~forward_same & ~forward_next) | stranded;
     wire       accept = strobe_valid & strobe_fields_ok & ~repeated;
     wire [1:0] step = forward_same ? step_same[1:0] : step_following[1:0];
 
@@ -560,6 +564,20 @@ module cpd_window (
     wire admit = judge_end & rules_to_5 & judge_rule6 & entry_free;
     wire forward = judge_header & rules_to_5;
     assign set_loaded = judge_end & judge_weights & rules_to_5;
+
+    reg        load_since_strobe;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            load_since_strobe <= 1'b0;
+        end else if (accept) begin
+            load_since_strobe <= 1'b0;
+        end else if (set_loaded) begin
+            load_since_strobe <= 1'b1;
+        end
+    end
+
+    assign stranded = forward_next & (step_following != 4'd1) & (load_since_strobe | set_loaded);
 
     always @(posedge clk) begin
         if (rst) begin

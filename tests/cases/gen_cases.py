@@ -16,6 +16,11 @@ from cpd_ref import Ext1, Ext6, ExtOther, Message, Section, parse_message
 from cpd_ref.model import CREDIT_LATEST, GUARD_AFTER, GUARD_BEFORE, REGISTER_ID
 
 MU = 3
+FAST_RING_NS = 2.9         # ring clock of the runs that are not about ring resets
+# A ring clock of exactly six core cycles puts every register access of a run on the same core
+# cycle parity. The parser and conflict runs read every counter with opposite parities, so a
+# counter bit that toggles in every cycle shows in one of them.
+LOCKED_RING_NS = 6 * 0.941
 
 
 def weights(rng, width):
@@ -281,6 +286,18 @@ def run_ring_reset():
     ring_reset()
     for node in range(9):
         sc.read_reg(node, 0x00)
+
+    sc.step("ring_rst_n just after the last byte of a frame reached node 0, slice 7 and slice 3")
+    sc.ring_reset_after([0, 0x00, 0x04, 0, 0, 0, 0])
+    sc.read_reg(0, 0x00)
+    sc.ring_reset_after([0, 0x01, 0x10, 0, 0, 0, 0], outcome=lambda: sc.model.write_maybe(0, 0x10, 0))
+    sc.counter("MESSAGES")
+    sc.ring_reset_after([8, 0x00, 0x04, 0, 0, 0, 0], delay=9)
+    sc.read_reg(8, 0x00)
+    sc.ring_reset_after([8, 0x01, 0x08, 0, 0, 0, 0], delay=9, outcome=lambda: sc.model.write_maybe(8, 0x08, 0))
+    sc.slice_counter("DESCRIPTORS", 8)
+    sc.ring_reset_after([4, 0x00, 0x08, 0, 0, 0, 0], delay=5)
+    sc.read_reg(4, 0x00)
     sc.counters(["MESSAGES", "SECTIONS", "REJ_LATE", "TIMING_ERRORS"])
     sc.read_reg(0, 0x04)
     sc.step("a jump after the CONTROL writes, then the air moves on")
@@ -294,7 +311,7 @@ def run_ring_reset():
 # ----------------------------------------------------------------------
 def run_ring():
     """Ring protocol: forwarding, unknown nodes and addresses, read-only and counter writes, gaps."""
-    sc = Scenario("ring", 60000)
+    sc = Scenario("ring", 60000, ring_ns=FAST_RING_NS)
     base = ((3 * 10 + 2) << MU) + 1
     prologue(sc, 14 * base + 3)
     sc.step("ID of every node and frames that only pass")
@@ -313,7 +330,7 @@ def run_ring():
     sc.ring_sync()
 
     sc.step("unknown addresses, read-only writes, CONTROL values")
-    for node, address in ((0, 0x4C), (4, 0x1C)):
+    for node, address in ((0, 0x4C), (0, 0x80), (0, 0xFC), (4, 0x1C), (4, 0x80)):
         sc.read_reg(node, address, 0)
         sc.write_reg(node, address, 0xDEADBEEF)
         sc.read_reg(node, address, 0)
@@ -360,7 +377,7 @@ def run_ring():
 def run_parser():
     """Header, truncation, malformed and skipped-extension cases, and field decoding."""
     rng = random.Random(4)
-    sc = Scenario("parser", 80000)
+    sc = Scenario("parser", 80000, ring_ns=LOCKED_RING_NS, ring_delay_ns=0.941)
     base = ((77 * 10 + 8) << MU) + 4
 
     def early():
@@ -393,6 +410,15 @@ def run_parser():
     sc.send(message(first + 2, [Section(section_id=0x604, beam=4, start_prb=240, num_prb=33, num_symbol=1)],
                     trailer=bytes([0xEE] * 5)))
     sc.send(message(first + 2, [], number_of_sections=0))
+    sc.send(message(first + 2, [], number_of_sections=0, section_type=3))
+    sc.send(message(first + 2, [
+        Section(section_id=0x605, beam=5, start_prb=180, num_prb=4, num_symbol=1),
+        Section(section_id=0x606, beam=4, start_prb=190, num_prb=4, num_symbol=1, exts=[ExtOther(25, 1)])],
+        section_type=3))
+    sc.send(message(first + 2, [
+        Section(section_id=0x607, beam=3, start_prb=200, num_prb=30, num_symbol=2,
+                exts=[ExtOther(9, 1), Ext6(rbg_size_code=2, rbg_mask=0x2AAB, symbol_mask=0x0004)]),
+        Section(section_id=0x608, beam=2, start_prb=232, num_prb=8, num_symbol=1, exts=[ExtOther(26, 1)])]))
 
     sc.step("header errors")
     good = [Section(section_id=0x700, beam=1, start_prb=250, num_prb=2, num_symbol=1)]
@@ -434,14 +460,25 @@ def run_parser():
     sc.slice_counter("WEIGHT_WORDS", 2)
     sc.walk(first + 6, period=300)
     sc.slice_counter("CONFLICTS", 5)
+    sc.step("every counter of every node")
+    sc.sweep()
     return sc
 
 
 # ----------------------------------------------------------------------
+def modulo_cases(sc, single):
+    """First symbols behind the air and ahead of it by about half the frame cycle."""
+    air = sc.model.air
+    cycle = sc.model.frame_cycle
+    half = cycle // 2
+    for distance in (-28, -14 * 40, 14 * 3, half - 1, half, half + 1, half + 14, cycle - 3):
+        single((air + distance) % cycle, beam=2)
+
+
 def run_window():
     """Admission rules and their order, strobe steps, frame wrap and a change of mu."""
     rng = random.Random(5)
-    sc = Scenario("window", 90000)
+    sc = Scenario("window", 90000, ring_ns=FAST_RING_NS)
     last_slot = (2560 << MU) - 1
     base = last_slot - 1
     prologue(sc, 14 * base + 4)
@@ -460,6 +497,12 @@ def run_window():
     single(14 * (base + 1) + 10, num_symbol=5)
     wrong_start = Message(start_symbol=14, sections=[Section(0x101, beam=1)], **slot_fields(base + 1, MU))
     sc.send(wrong_start.to_bytes())
+    frame = slot_fields(base + 1, MU)["frame"]
+    for subframe, slot in ((10, 0), (15, 7), (9, 8), (0, 63)):
+        odd = Message(frame=frame, subframe=subframe, slot=slot, start_symbol=5,
+                      sections=[Section(0x102, beam=1, num_prb=4)])
+        sc.send(odd.to_bytes())
+        sc.advance(4)
 
     sc.step("late, out of window, and the rule order")
     single(now + 2)
@@ -467,6 +510,7 @@ def run_window():
     single(now - 5)
     single(14 * (base + 2) + 1)
     single(now + 1, beam=64)
+    modulo_cases(sc, single)
     sc.step("weights late, beam reloaded, no weights")
     single(now + 6, exts=[ext1(rng)])
     single(14 * (base + 1), beam=5, exts=[ext1(rng)], start_prb=0, num_prb=20, num_symbol=2)
@@ -476,10 +520,18 @@ def run_window():
     sc.counters(["REJ_UNSUPPORTED", "REJ_LATE", "REJ_WINDOW", "REJ_WEIGHTS_LATE", "REJ_BEAM_RELOADED",
                  "REJ_NO_WEIGHTS", "SECTIONS", "WEIGHT_LOADS"])
 
-    sc.step("repeated strobe, dropped strobe, walk across the frame wrap")
+    sc.step("repeated strobe, strobes with fields out of range, dropped strobe, walk across the frame wrap")
     sc.advance(300)
     sc.strobe_to(now)
     sc.advance(200)
+    sc.write_reg(0, 0x44, 0)
+    odd = sym_time(base, 5, MU)
+    for time in ((odd & ~0x3C00) | (10 << 10), (odd & ~0x3C00) | (15 << 10), (odd & ~0x3F0) | (8 << 4),
+                 (odd & ~0xF) | 14, (odd & ~0xF) | 15):
+        sc.strobe(time)
+        sc.advance(40)
+    sc.counter("TIMING_ERRORS")
+    sc.read_reg(0, 0x0C)
     sc.walk(now + 3)
     sc.wait_written(now + 6, 300)
     sc.strobe_to(now + 5)
@@ -504,6 +556,9 @@ def run_window():
     sc.strobe_to(wrap + 3)
     sc.advance(JUMP_SETTLE + 600)
     sc.counters(["TIMING_ERRORS", "REJ_NO_WEIGHTS"])
+    sc.step("late by the modulo rule with the air in the first half of the frame cycle")
+    modulo_cases(sc, single)
+    sc.counters(["REJ_LATE", "REJ_WINDOW", "SECTIONS"])
     for node in (1, 8):
         sc.read_reg(node, 0x04)
 
@@ -520,19 +575,25 @@ def run_window():
     sc.send(message(14 * nxt, loads))
     sc.walk(14 * nxt + 2)
 
-    sc.step("mu 4, written as 6")
+    sc.step("mu 4, written as 6, with an O-RAN slot count above 32,767")
     sc.write_reg(0, 0x04, 6)
     sc.read_reg(0, 0x04)
-    base4 = ((100 * 10 + 5) << 4) + 13
+    base4 = ((230 * 10 + 5) << 4) + 13
     sc.strobe_to(14 * base4 + 5)
     sc.advance(JUMP_SETTLE + 600)
+    sc.counter("TIMING_ERRORS")
+    sc.read_reg(0, 0x0C)
     sc.write_reg(0, 0x44, 0)
+    sc.strobe(sym_time(base4, 6, 4) | (16 << 4))
+    sc.advance(40)
+    odd = Message(frame=230, subframe=5, slot=16, start_symbol=9, sections=[Section(0x3FF, beam=1)])
+    sc.send(odd.to_bytes())
     loads = [Section(section_id=0x400 + beam, beam=beam, start_prb=50 * beam, num_prb=50, num_symbol=2,
                      exts=[ext1(rng)]) for beam in range(2)]
     sc.send(message(14 * (base4 + 1), loads, mu=4))
     sc.walk(14 * (base4 + 1) + 2)
     sc.read_reg(0, 0x0C)
-    sc.counters(["TIMING_ERRORS", "SECTIONS", "WEIGHT_LOADS"])
+    sc.counters(["TIMING_ERRORS", "SECTIONS", "WEIGHT_LOADS", "REJ_UNSUPPORTED"])
 
     sc.step("mu 0")
     sc.write_reg(0, 0x04, 0)
@@ -546,6 +607,24 @@ def run_window():
     sc.walk(14 * (base0 + 1) + 3)
     sc.read_reg(0, 0x0C)
     sc.counters(["TIMING_ERRORS", "SECTIONS", "WEIGHT_LOADS", "REJ_LATE", "REJ_WINDOW"])
+
+    # at mu 1 the walk crosses the middle of the frame cycle, at mu 2 a frame boundary
+    for mu, frame, subframe in ((1, 127, 9), (2, 201, 9)):
+        sc.step("mu %d, across the last slot of a subframe" % mu)
+        sc.write_reg(0, 0x04, mu)
+        slots = ((frame * 10 + subframe) << mu) + (1 << mu) - 1
+        sc.strobe_to(14 * slots + 10)
+        sc.advance(JUMP_SETTLE + 600)
+        odd = Message(frame=frame, subframe=subframe, slot=1 << mu, start_symbol=12,
+                      sections=[Section(0x3FE, beam=1)])
+        sc.send(odd.to_bytes())
+        loads = [Section(section_id=0x600 + beam, beam=beam, start_prb=90 * beam, num_prb=90, num_symbol=2,
+                         exts=[ext1(rng)]) for beam in range(3)]
+        sc.send(message(14 * (slots + 1), loads, mu=mu))
+        sc.send(message(14 * slots + 13, [Section(section_id=0x610, beam=1, start_prb=5, num_prb=9)], mu=mu))
+        sc.walk(14 * (slots + 1) + 1)
+        sc.read_reg(0, 0x0C)
+    sc.counters(["TIMING_ERRORS", "SECTIONS", "REJ_UNSUPPORTED", "REJ_NO_WEIGHTS"])
     return sc
 
 
@@ -553,7 +632,7 @@ def run_window():
 def run_conflict():
     """Two beams on one PRB, same-beam masks, extension 6 groups, PRBs above 272."""
     rng = random.Random(6)
-    sc = Scenario("conflict", 60000)
+    sc = Scenario("conflict", 60000, ring_ns=LOCKED_RING_NS)
     base = ((55 * 10 + 0) << MU) + 0
     prologue(sc, 14 * base + 9, sparse=True)
     target = 14 * (base + 1)
@@ -594,11 +673,16 @@ def run_conflict():
     for prb in (272, 273, 300, 511):
         sc.read(0xFF, sc.model.air % 4, prb)
         sc.advance(1)
+    sc.reads(0x00)
+    for slot in range(4):
+        for prb in range(273, 512):
+            sc.read(0xFF, slot, prb)
+            sc.advance(1)
+    sc.reads(0xFF)
     sc.walk(target + 10, period=320)
     sc.counters(["SECTIONS", "WEIGHT_LOADS"])
-    for node in (1, 4, 8):
-        sc.slice_counter("CONFLICTS", node)
-    sc.slice_counter("WRITES_DROPPED", 2)
+    sc.step("every counter of every node")
+    sc.sweep()
     return sc
 
 
@@ -677,7 +761,7 @@ def run_entries():
 def run_slots():
     """Sections just before a strobe, reads of every slot state, writes dropped at a freeze."""
     rng = random.Random(8)
-    sc = Scenario("slots", 60000)
+    sc = Scenario("slots", 150000, ring_ns=FAST_RING_NS)
     base = ((40 * 10 + 3) << MU) + 6
     prologue(sc, 14 * base + 1)
     nxt = 14 * (base + 1)
@@ -745,17 +829,135 @@ def run_slots():
     sc.slice_counter("WRITES_DROPPED", 8)
     sc.walk(air + 5, period=300)
     sc.counters(["SECTIONS", "TIMING_ERRORS"])
+    stale_entries(sc, rng)
+    writer_load(sc, rng)
     return sc
+
+
+def stale_entries(sc, rng):
+    """Entries freed because their symbol froze unwritten, at steps of 2 and 3, with many entries in use."""
+    depth = sc.depth
+    slot = sc.model.air // 14 + 3
+    later = 14 * (slot + 1)
+
+    sc.step("a jump, then eight loads for the next slot that hold their entries")
+    sc.strobe_to(14 * slot + 8)
+    sc.advance(JUMP_SETTLE + 600)
+    holders = [Section(section_id=0x100 + beam, beam=beam, start_prb=beam, num_prb=1, num_symbol=1,
+                       exts=[ext1(rng)]) for beam in range(10, 18)]
+    sc.send(message(later + 13, holders))
+    sc.walk(14 * slot + 10, period=300)
+    for node in range(1, 9):
+        sc.write_reg(node, 0x10, 0)
+
+    def victims(ident, symbols):
+        return [Section(section_id=ident + index, beam=10 + index, start_prb=32 * index, num_prb=30,
+                        num_symbol=symbols) for index in range(8)]
+
+    sc.step("eight sections on the slot that the last strobe reopened, frozen unwritten by a step of 2")
+    sc.strobe_to(14 * slot + 11)
+    sc.advance(8)
+    sc.send(message(later, victims(0x200, 1)))
+    sc.advance(30)
+    sc.strobe_to(14 * slot + 13)
+    sc.advance(300)
+    sc.read_reg(6, 0x04)
+
+    sc.step("the same over two symbols with a step of 3, which makes the reopened slot the air slot")
+    sc.strobe_to(later)
+    sc.advance(8)
+    sc.send(message(later + 3, victims(0x300, 2)))
+    sc.advance(30)
+    sc.strobe_to(later + 3)
+    sc.advance(300)
+    for node in range(1, 9):
+        sc.slice_counter("WRITES_DROPPED", node)
+
+    sc.step("the freed entries come back as credits: DESC_DEPTH - 8 sections are admitted, one more is not")
+    credits_back(sc, depth)
+    fill = [Section(section_id=0x400 + index, beam=10 + index % 8, start_prb=100 + index, num_prb=1,
+                    num_symbol=1) for index in range(depth - 8 + 1)]
+    sc.send(message(later + 7, fill))
+    sc.counters(["SECTIONS", "REJ_NO_ENTRY", "TIMING_ERRORS"])
+    for node in (3, 6):
+        sc.read_reg(node, 0x04)
+    sc.walk(later + 6, period=300)
+
+    sc.step("a step of 2 that freezes a slot in the middle of a full-band write")
+    credits_back(sc, depth)
+    air = sc.model.air
+    sc.send(message(air + 3, [Section(section_id=0x500, beam=11, start_prb=0, num_prb=0, re_mask=0x0F0,
+                                      num_symbol=1)]))
+    sc.advance(150)
+    sc.strobe_to(air + 2)
+    sc.advance(300)
+    sc.slice_counter("WRITES_DROPPED", 3)
+    sc.walk(air + 3, period=300)
+
+    sc.step("a jump in the middle of a full-band write counts nothing")
+    credits_back(sc, depth)
+    sc.write_reg(3, 0x10, 0)
+    air = sc.model.air
+    sc.send(message(air + 3, [Section(section_id=0x510, beam=12, start_prb=0, num_prb=0, re_mask=0x00F,
+                                      num_symbol=1)]))
+    sc.advance(150)
+    sc.strobe_to(air + 7)
+    sc.advance(JUMP_SETTLE + 600)
+    sc.slice_counter("WRITES_DROPPED", 3)
+    sc.counters(["SECTIONS", "TIMING_ERRORS"])
+
+
+def writer_load(sc, rng, spacing=4200):
+    """DESC_DEPTH full-band sections on one symbol, with strobes closer than the 240 kHz symbol."""
+    depth = sc.depth
+    slot = sc.model.air // 14 + 2
+    target = 14 * (slot + 1)
+
+    sc.step("a jump, then DESC_DEPTH full-band sections on the first symbol of the next slot")
+    sc.strobe_to(14 * slot + 9)
+    sc.advance(JUMP_SETTLE + 600)
+    sc.write_reg(4, 0x0C, 0)
+    sc.write_reg(7, 0x10, 0)
+    beams = (20, 21, 22, 23)
+    sections = [Section(section_id=0x800 + beam, beam=beam, start_prb=0, num_prb=0, re_mask=1 << (beam - 20),
+                        num_symbol=1, exts=[ext1(rng)]) for beam in beams]
+    # every third section has the first beam and ORs its mask, the others mostly conflict
+    sections += [Section(section_id=0x810 + index, beam=beams[0] if index % 3 == 0 else beams[index % 4],
+                         start_prb=0, num_prb=0, re_mask=(0x10 << (index % 8)) & 0xFFF, num_symbol=1)
+                 for index in range(depth - len(beams))]
+    sc.send(message(target, sections))
+    sc.advance(100)
+    for symbol in (11, 12, 13):
+        sc.strobe_to(14 * slot + symbol)
+        sc.advance(spacing if symbol < 13 else 300)
+    sc.strobe_to(target)
+    sc.advance(400)
+    sc.slice_counter("CONFLICTS", 4)
+    sc.slice_counter("WRITES_DROPPED", 7)
+    sc.counters(["SECTIONS", "WEIGHT_LOADS", "REJ_NO_ENTRY"])
 
 
 # ----------------------------------------------------------------------
 def run_boundary():
     """Weights near the O-RAN slot boundary, truncated weight messages, jumps during loads."""
     rng = random.Random(10)
-    sc = Scenario("boundary", 80000)
+    sc = Scenario("boundary", 80000, ring_ns=FAST_RING_NS)
     base = ((60 * 10 + 2) << MU) + 1
-    prologue(sc, 14 * base + 8, sparse=True)
+    prologue(sc, 14 * (base - 8) + 3)
+    weights_behind_reads(sc, rng, base - 8)
+
+    sc.step("a jump to the slot of the boundary cases")
+    sc.reads(0xFF, sparse=True)
+    sc.strobe_to(14 * base + 8)
+    sc.advance(JUMP_SETTLE + 600)
     nxt = 14 * (base + 1)
+
+    sc.step("every weight width, back to back")
+    # exponent 0 keeps every mantissa bit visible, since nothing saturates
+    sc.send(message(nxt + 2, [
+        Section(section_id=0x620 + width, beam=39 + width, start_prb=150 + 7 * width, num_prb=7, num_symbol=1,
+                exts=[ext1(rng, width, exponent=0)]) for width in range(1, 17)]))
+    credits_back(sc)
 
     sc.step("weights in symbol 11 with a strobe to 12 during the payload")
     sc.send(message(nxt + 3, [Section(section_id=0x10, beam=10, start_prb=0, num_prb=10, num_symbol=2,
@@ -823,8 +1025,75 @@ def run_boundary():
                                                   num_symbol=1, exts=[ext1(rng)])]))
     sc.counters(["REJ_NO_WEIGHTS", "REJ_LATE", "TIMING_ERRORS", "WEIGHT_LOADS", "SECTIONS"])
     sc.slice_counter("WEIGHT_DROPS", 4)
+
+    sc.step("a jump during a weight payload whose message is then cut short")
+    # 280 of 284 bytes, so the message ends six beats after the strobe
+    data = message(14 * (base + 3) + 4, [Section(section_id=0x45, beam=42, start_prb=120, num_prb=4,
+                                                 num_symbol=1, exts=[ext1(rng, 16)])], cut=280)
+    sc.send(data, strobes=during_payload(data, sym_time(base + 2, 8, MU)))
+    sc.advance(JUMP_SETTLE + 600)
+    sc.send(message(14 * (base + 3) + 3, [Section(section_id=0x46, beam=42, start_prb=124, num_prb=4,
+                                                  num_symbol=1, exts=[ext1(rng)])]))
+    sc.send(message(14 * (base + 3) + 3, [Section(section_id=0x47, beam=0, start_prb=128, num_prb=4,
+                                                  num_symbol=1)]))
+    sc.counters(["ERR_TRUNCATED", "MESSAGES", "REJ_LATE", "REJ_BEAM_RELOADED", "REJ_NO_WEIGHTS",
+                 "TIMING_ERRORS", "WEIGHT_LOADS"])
+    sc.slice_counter("WEIGHT_DROPS", 6)
     sc.walk(14 * (base + 3) + 3, period=300)
     return sc
+
+
+def weights_behind_reads(sc, rng, slot):
+    """Weight words that wait while the read port reads their table, are replaced, or meet the boundary."""
+    table = (slot + 1) % 2
+    beams = (50, 51, 52, 53)
+
+    sc.step("weights of beams 50 to 53 in table %d, then a jump to the slot before the next load" % table)
+    sc.send(message(14 * (slot + 1) + 4, [Section(section_id=0x50 + beam, beam=beam, start_prb=4 * beam - 180,
+                                                  num_prb=4, num_symbol=1, exts=[ext1(rng)])
+                                          for beam in beams]))
+    sc.advance(200)
+    sc.strobe_to(14 * (slot + 2) + 9)
+    sc.advance(JUMP_SETTLE + 600)
+
+    sc.step("a full-band section on the first symbol of the slot after, in table %d" % table)
+    first = 14 * (slot + 3)
+    sc.send(message(first, [Section(section_id=0x60, beam=54, start_prb=0, num_prb=0, re_mask=0xFFF,
+                                    num_symbol=1, exts=[ext1(rng)])]))
+    sc.walk(first - 3, period=300)
+    sc.wait_written(first)
+    status, image = sc.model.pending_image(first)
+    sc.load_image(first % 4, first, status, image)
+
+    sc.step("beams 50 to 52 loaded while every slice reads that symbol's slot: two are replaced")
+    sc.write_reg(5, 0x14, 0)
+    sc.read_table_start(first % 4, table)
+    sc.advance(12)
+    sc.send(message(first + 5, [Section(section_id=0x70 + beam, beam=beam, start_prb=3 * beam - 100, num_prb=3,
+                                        num_symbol=1, exts=[ext1(rng)]) for beam in beams[:3]]))
+    sc.advance(300)
+    sc.read_table_stop(table)
+    sc.advance(100)
+    sc.slice_counter("WEIGHT_WORDS", 1)
+    sc.slice_counter("WEIGHT_DROPS", 2)
+
+    sc.step("beam 53 waits through the boundary, where its table becomes the air table")
+    sc.write_reg(3, 0x18, 0)
+    sc.read_table_start(first % 4, table)
+    sc.advance(12)
+    sc.send(message(first + 5, [Section(section_id=0x73, beam=53, start_prb=59, num_prb=3, num_symbol=1,
+                                        exts=[ext1(rng)])]))
+    sc.walk(first, period=300)
+    sc.advance(100)
+    sc.read_table_stop(table)
+    sc.advance(100)
+    for node in range(1, 9):
+        sc.slice_counter("WEIGHT_DROPS", node)
+    sc.slice_counter("WEIGHT_WORDS", 5)
+    sc.counters(["WEIGHT_LOADS", "SECTIONS", "REJ_WEIGHTS_LATE"])
+
+    sc.step("the dropped beams still hold their old weights")
+    sc.walk(first + 6, period=300)
 
 
 RUNS = {

@@ -9,7 +9,8 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from cpd_ref import CpdModel, AmbiguousCase, beats_of          # noqa: E402
-from cpd_ref.model import COUNTER_ADDRESS, SLICE_ADDRESS, PRBS, NEVER, GUARD_AFTER  # noqa: E402
+from cpd_ref.model import (COUNTER_ADDRESS, SLICE_ADDRESS, SLICE_COUNTERS, TOP_COUNTERS, PRBS, NEVER,  # noqa: E402
+                           GUARD_AFTER)
 
 # opcodes, as decoded by tb/cpd_tb.sv
 OP_BEAT = 0x01
@@ -75,11 +76,17 @@ def slot_fields(slot_count, mu=3):
 
 
 class Scenario:
-    def __init__(self, name, limit):
+    def __init__(self, name, limit, ring_ns=None, ring_delay_ns=0.0):
         self.name = name
         self.depth = desc_depth()
         self.model = CpdModel(self.depth)
-        self.lines = [encode(OP_LIMIT, limit)]
+        self.ring_access_cycles = RING_ACCESS_CYCLES
+        ring_ps = 0
+        if ring_ns is not None:
+            ring_ps = int(round(ring_ns * 1000))
+            self.ring_access_cycles = int(7 * ring_ns / CORE_NS)
+        delay_ps = int(round(ring_delay_ns * 1000))
+        self.lines = [encode(OP_LIMIT, limit, ring_ps | (delay_ps << 32))]
         self.cycle = 0
         self.deferred = []
         self.weights_sent = 0
@@ -253,6 +260,8 @@ class Scenario:
     # beamformer reads
     def reads(self, mask=0xFF, fixed_slot=None, length=PRBS, base=0, sparse=False):
         """Background reads; sparse leaves out about one request in four."""
+        if not 0 < length < 512:
+            raise ValueError("read sweep length %d" % length)
         a = mask | (length << 16) | (int(sparse) << 11)
         if fixed_slot is not None:
             a |= (1 << 8) | (fixed_slot << 9)
@@ -260,6 +269,17 @@ class Scenario:
 
     def read(self, mask, slot, prb):
         self.emit(OP_READ, mask | (slot << 8) | (prb << 16))
+
+    def read_table_start(self, slot, table):
+        """Every slice reads a slot whose entries all name weight table table, in every cycle."""
+        self.model.reads_table(table, self.cycle)
+        self._emit_weights()
+        self.reads(0xFF, fixed_slot=slot)
+
+    def read_table_stop(self, table):
+        self.model.reads_table_end(table, self.cycle)
+        self._emit_weights()
+        self.reads(0xFF)
 
     def image_off(self, slot):
         self.emit(OP_IMAGE_OFF, slot)
@@ -281,7 +301,7 @@ class Scenario:
 
     def ring_sync(self):
         self.emit(OP_RING_SYNC)
-        self.cycle += RING_ACCESS_CYCLES
+        self.cycle += self.ring_access_cycles
         self.model.run_until(self.cycle)
 
     def read_reg(self, node, address, low=None, high=None, wait=True):
@@ -316,10 +336,30 @@ class Scenario:
         for name in names:
             self.counter(name)
 
+    def sweep(self, nodes=range(9)):
+        """Every counter of the nodes, with the background reads paused."""
+        self.reads(0x00)
+        for node in nodes:
+            addresses = sorted(TOP_COUNTERS) if node == 0 else sorted(SLICE_COUNTERS)
+            for address in addresses:
+                self.read_reg(node, address)
+        self.reads(0xFF)
+
     # ------------------------------------------------------------------
     # resets
     def ring_reset_release(self):
         self.emit(OP_RING_RESET_OFF)
+
+    def ring_reset_after(self, frame_bytes, delay=1, outcome=None, hold=24):
+        """ring_rst_n asserted delay ring cycles after the last byte of a frame, which is then lost."""
+        self.ring_sync()
+        self.emit(OP_RING_RESET_ON, 1 | (delay << 8))
+        self.ring(frame_bytes, RING_SILENT)
+        self.ring_sync()
+        self.advance(hold)
+        self.emit(OP_RING_RESET_OFF)
+        if outcome:
+            outcome()
 
     def core_reset(self, hold=8):
         """rst_n low for hold cycles; returns the cycle of the first accepted transfer."""

@@ -122,6 +122,7 @@ def reference(timeline, depth):
     air = {'known': False, 'mu': 0, 'count': 0, 'symbol': 0, 'settle': 0}
     mu_history = {}
     jumped = False
+    load_since_strobe = False
     boundary = False
     header_unready = False
     header_passed = False
@@ -161,6 +162,7 @@ def reference(timeline, depth):
                     expect.append((cycle + 1, 'DESC', event['desc']))
                 if all(rules[:5]) and event['weights']:
                     expect.append((cycle + 1, 'EVT', 'weight_load'))
+                    load_since_strobe = True
             elif all(rules[:5]):
                 forward_now = event
                 header_passed = True
@@ -273,6 +275,11 @@ def reference(timeline, depth):
                 if step != 0:
                     jump = fresh or step > 3
                     new_slot = not jump and count != air['count']
+                    # a load judged since the last strobe would be stranded by a step of 2 or 3 into the next slot
+                    if new_slot and step >= 2 and load_since_strobe:
+                        jump = True
+                        new_slot = False
+                    load_since_strobe = False
                     if jump and air['known']:
                         expect.append((cycle + 1, 'EVT', 'timing_error'))
                     expect.append((cycle + 2, 'SYM', (int(jump), 0 if jump else step, count & 3, symbol)))
