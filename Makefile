@@ -171,3 +171,4 @@ clean-top:
 	rm -rf $(TOP_ORFS) $(TOP_BUILD)/1_synth.v
 
 include flow/top/top.mk
+include flow/own.mk

@@ -1,0 +1,339 @@
+Own checks
+==========
+
+Sign-off judges each level on its own: function, timing, layout, power and
+IR drop. A few things it does not measure, because they span both levels or
+are targets of the specification with no sign-off check behind them. Our
+own scripts in ``scripts/own/`` cover these, and ``flow/own.mk``
+runs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Make target
+     - What is checked
+     - Limit
+   * - ``fourstate``
+     - ``own-fourstate``
+     - No control output of ``cpd_top`` is X or Z once reset has acted
+       (Icarus, RTL or netlists)
+     - none unknown
+   * - ``scan_shift``
+     - ``own-scan-shift``
+     - A random pattern passes every chain of both levels on the netlist
+     - length and polarity as listed
+   * - ``flat_timing``
+     - ``own-flat-timing``
+     - Setup and hold of the top with its eight slices, flat, in both modes
+       at SS and FF
+     - slack not negative
+   * - ``utilization``
+     - ``own-targets``
+     - Cells, taps and macros over the slice's core
+     - 54% within 2 points
+   * - ``channel_width``
+     - ``own-targets``
+     - Gap between neighbouring slices in the top
+     - at most 10 um
+   * - ``slvt_share``
+     - ``own-targets``
+     - SLVT cells over all logic cells, in each level and in the whole design
+     - at most 28%
+   * - ``placed_instances``
+     - ``own-targets``
+     - Logic cells and macros of the top plus eight slices
+     - 193,000 within 10%
+   * - ``port_clock_skew``
+     - ``own-targets``
+     - Clock arrival at the port registers of both levels, flat, against
+       the mean arrival (insertion) of their clock
+     - 5% of the period or 30 ps, whichever is larger
+   * - ``ir_drop``
+     - ``own-targets``
+     - Static drop per rail in the top's cells and in each slice instance
+       (top drop at its pins plus the slice's own), at 1.25 times the
+       workload's power
+     - 3% of the supply
+
+Every script prints ``PASS key`` or ``MISS key`` with its figures. A miss
+writes the row ``key  reason`` into ``signoff/pending``, and a pass removes
+that row, so the list always shows the last result of each check. The keys
+carry no colon, which keeps them apart from sign-off's own rows. A check
+that cannot reach a verdict is a miss with the reason ``cannot run``: a
+missing netlist, database, chain list, SPEF or IR table, a tool that
+exits with an error or runs past its time limit, or a line of output that
+the script does not understand. A crash of the script itself writes the
+same reason into the rows of every key it judges. ``make own`` runs all
+four targets and fails if any of them missed.
+
+Four-state simulation
+---------------------
+
+The bench ``tests/own/fourstate_tb.v`` drives ``cpd_top`` with every input
+known and both resets low from time zero. Checks start at the fourth core
+edge and the third ring edge in reset, when the synchronous resets have
+reached the output registers, and run half a cycle after every edge to the
+end. In each core cycle ``bf_rsp_valid`` and ``pt_out_valid`` must be 0 or
+1. ``pt_out_data`` must be known when ``pt_out_valid`` is high, and
+``bf_rsp_entry`` and ``bf_rsp_weight`` in every cycle with a response. In
+each ring cycle ``ring_out_valid`` and ``ring_out_data`` must be known.
+``scan_out`` is left out, since in function mode it shows a data flop that
+has no reset.
+
+The traffic after reset is short but reaches every output: all eight read
+ports read the air slot in every cycle, a pass-through word comes in about
+every other cycle, a section of type 1 with extension 1 (beam 5, 9-bit
+weights, PRBs 0 to 9) is sent for O-RAN slot 1, the air is stepped one
+symbol at a time to that slot, and the ring host reads the ``ID`` of node
+0. Then ``rst_n`` alone is pulsed in mid-traffic, and a second message and
+a ring frame for node 3 follow. The bench fails unless it has seen
+responses, pass-through words, ring bytes and at least one valid entry,
+so that traffic that never arrives cannot pass.
+
+The RTL run uses our SRAM and clock gate models from ``sim/``. With
+``own-fourstate-netlist`` the same bench runs on sign-off's final netlists
+of both levels, with the kit's cell models copied at run time (see
+`Kit cell models`_).
+
+Scan shift
+----------
+
+The chain lists are written by the stitch stage of each level
+(``build/cpd_top/scan_chains.txt`` and ``build/cpd_slice/scan_chains.txt``),
+one flop a line from scan-in to scan-out: ``chain position instance`` in
+the slice and ``chain clock position instance x y`` in the top. Chain N
+runs from ``scan_in[N]`` to ``scan_out[N]`` of its level. In the top, chain
+``c`` of slice ``s`` is reached through ``scan_in[4s+4+c]`` and
+``scan_out[4s+4+c]``.
+
+``own-scan-shift`` simulates the whole design flat in Icarus: the top's
+netlist, the slice's netlist for all eight copies, our SRAM models and the
+kit's cell models. ``scan_en`` is held high and the resets inactive, both
+clocks toggle together at 10 ns, and a random pattern enters every
+``scan_in`` bit for the length of the longest chain plus 96 cycles. A
+chain of ``L`` flops passes when, from cycle ``L`` on, its ``scan_out``
+equals its ``scan_in`` of ``L`` cycles before, inverted when ``L`` is odd,
+because every SDFH drives only ``QN``. An inverter in the list would
+count once more, a buffer not at all. When a chain fails, the script looks
+for the delay and polarity at which the output does follow, and names
+them, or reports an output that stays constant or unknown.
+
+Flat timing
+-----------
+
+Sign-off times the top with the slice's Liberty view, so it sees no path
+inside a slice and does not compare the two levels' budgets. The flat run
+reads sign-off's final netlist of each level
+(``build/signoff/LEVEL/layout/final.v``), links ``cpd_top`` with eight
+copies of the slice, and reads the parasitics of each level
+(``build/signoff/LEVEL/parasitics/SS.spef`` or ``FF.spef``), the slice's
+once for each instance with ``read_spef -path u_slice_N``. It then reads
+the committed SDC of the top for the mode, with the clock tree taken as
+built, and reads the top's parasitics once more, because OpenSTA times a
+port load set after the parasitics wrongly until they are read again. It
+reports the worst and total negative slack for setup and hold.
+The func and shift modes each run at SS and FF, four OpenSTA sessions, up
+to three at a time. The reports go to ``build/own/flat/MODE/CORNER/``.
+
+The check misses on a negative slack, on a driver without parasitics, and
+on fewer than eight slices linked. A net that crosses a slice's edge gets
+its two halves from the two SPEF files, and OpenSTA counts its driver as
+partly annotated, because the part in the other level belongs to another
+network. Those are expected (about 4,200 in the design). A driver whose
+missing part lies in its own level is a miss.
+
+Targets
+-------
+
+``scripts/own/targets.tcl`` measures one level's database in OpenROAD and
+prints its figures. ``targets.py`` reads the newest database of each level
+(``final.odb``, else the highest numbered stage) and judges the figures
+below. With ``--slice-figures`` and ``--top-figures`` it reads saved
+figure lines in place of a database, which is how the bad inputs are
+given.
+
+* Utilization counts standard cells, taps and macros over the slice's core
+  area, as sign-off's placement check does. The specification gives 54% as
+  a design point, not a bound, so we hold it to within 2 points. A slice
+  that comes out denser or emptier than that has a wrong outline and
+  should be resized.
+* Channel widths are the gaps between the outlines of neighbouring
+  ``u_slice_*`` in the top, which must also lie side by side in one row.
+* SLVT share is the count of ``*_SL`` cells over all logic cells (taps,
+  fill and decap excluded), for each level and for the whole design with
+  the slice counted eight times.
+* Placed instances are the top's logic cells and macros plus eight times
+  the slice's. Taps, fill and decap are left out of the count and
+  reported beside it, because they follow the outline alone and the
+  estimate counts logic (17,000 in the top and 22,000 in each slice). The
+  specification says about 193,000, and scan, repair, hold buffers and the
+  clock tree all move that figure after synthesis. We hold it to 10% either
+  way, so 173,700 to 212,300. A count outside that means that the cell
+  estimates of the plan, and the outline sized from them, no longer hold.
+* Port clock skew needs a built clock tree. The script first looks at the
+  net of each clock port, directly or behind its port buffer. If one net
+  reaches more than 64 clock sinks there is no tree yet, and the check
+  misses with "no clock tree yet". Otherwise it reads the clock arrivals
+  that flat timing wrote (``arrivals.tsv``, func mode, both corners), takes
+  the mean arrival of each clock over all its registers as the insertion,
+  and holds every register on a data port of either level to it. The bar
+  is the one that sign-off uses for each level on its own, 5% of the
+  period or 30 ps, whichever is larger (47 ps on ``clk``, 500 ps on
+  ``ring_clk``).
+* IR drop reads sign-off's ``ir/NET.voltage.csv`` of the top's run and of
+  the slice's run. For each rail the drop at the top's cells, and the drop
+  at each slice instance's pins plus the slice's own worst drop, are
+  scaled to 1.25 times the run's power and held to 3% of the 0.7 V supply
+  of the typical corner. Sign-off holds each level to its own share (1.9%
+  and 0.5% at the measured power). This check adds the two for each slice
+  instance. The slice's drop comes from one run at the power of
+  ``u_slice_0``, and it is added to every instance.
+
+Kit cell models
+---------------
+
+The kit ships Verilog models for its RVT cells only. At run time the
+scripts copy them, with the kit's empty modules for taps, fill and decap,
+into the run folder and add LVT and SLVT twins under the ``_L`` and
+``_SL`` names, since the three flavours differ only in timing. Flop and
+latch outputs get 10 ps of delay in the copies. The clock tree is
+simulated with zero delay, and a flop behind a deeper branch could
+otherwise capture data launched at the same edge. The slice's netlist
+after the tree shifted correctly with and without that delay, so it is a
+precaution. Icarus warns that it does not support ``ifnone`` on
+edge-sensitive paths in the sequential models, which has no effect
+without path delays.
+
+Seen to fail
+------------
+
+``make own-bad`` runs each check on a bad input, with the rows written to
+a scratch list, and fails unless every check misses with the expected
+fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``fourstate``
+     - A copy of the RTL in which the reset of ``stage2_valid`` in
+       ``cpd_passthru`` is removed
+     - 47 unknown values, first ``pt_out_valid`` at 3,764 ps
+   * - ``scan_shift``
+     - ``tests/own/scan_small_broken.v``, a copy of the scratch netlist
+       ``scan_small.v`` with the SI of one flop tied low and another flop
+       bypassed
+     - ``scan_out[0]`` stays at 0, and ``scan_in[1]`` reaches
+       ``scan_out[1]`` after 1 cycle and inverted, expected 2
+   * - ``flat_timing``
+     - No sign-off run
+     - cannot run: no top netlist
+   * - all targets
+     - ``tests/own/targets_bad_*.figures`` (59.9% utilization, a 12.1 um
+       channel, 31.2% SLVT, 255,180 instances, no clock tree) and
+       ``tests/own/ir_bad`` (3.37% on VDD at ``u_slice_3``)
+     - each of the six keys misses
+
+The unbroken scratch netlist passes. Beyond ``own-bad`` we saw the scan
+check fail on the placed slice with one SI opened in chain 2 of 4
+(``scan_out[2]`` unknown), and flat timing miss on the placed netlists
+with parasitics estimated from placement (see `What was run`_).
+
+What was run
+------------
+
+No level has been through sign-off on a routed layout yet, so there is no
+final netlist, SPEF or IR table. We ran each script on what the flow has
+built so far, writing the rows to a scratch list unless said otherwise.
+The netlists and parasitics of a stage were written from its database in
+a scratch OpenROAD session (``write_verilog`` and ``estimate_parasitics
+-placement -spef_file``), and the chain lists are those of the stitch
+stages.
+Figures from parasitics that OpenROAD estimated from placement are
+estimates and say so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Result
+   * - ``own-fourstate``
+     - RTL
+     - Pass: 3,594 core and 336 ring cycles checked, 3,320 with a
+       response, 10 valid entries read back, 14 ring bytes (17 s)
+   * - Scan shift, slice alone
+     - Netlist of ``4_1_stitch.odb`` of the slice, its chain list
+     - Pass: 4 chains of 72 to 1,281 flops, 1,377 shift cycles (84 s,
+       0.4 GB)
+   * - Scan shift, slice alone
+     - The same with the SI of flop 100 of chain 2 opened
+     - Miss: ``scan_out[2]`` is X or Z in every cycle compared
+   * - Scan shift, slice alone
+     - Netlist of ``4_2_cts.odb`` of the slice, with its clock tree
+     - Pass: the same 4 chains (59 s)
+   * - Scan shift, flat
+     - Netlists of ``4_1_stitch.odb`` of both levels, both chain lists
+     - Pass: 36 chains of 72 to 1,621 flops, 1,717 shift cycles (16 min,
+       3.3 GB)
+   * - Scan shift, flat
+     - Netlists of ``4_2_cts.odb`` of both levels, with their clock trees
+     - Pass: the same 36 chains (18 min, 3.5 GB)
+   * - Flat timing, ideal clocks
+     - Netlists of ``4_1_stitch.odb``, parasitics estimated
+     - Miss in func: setup WNS -685.9 ps at SS and -216.8 ps at FF, hold
+       -1.0 ps at FF. Shift passes (setup 434.4 ps, hold 7.7 ps). The
+       worst setup paths end at ``scan_out[0]`` to ``scan_out[2]``, whose
+       chains end far from their pins and are held to the func output
+       budget of 470 ps. The worst other path ends in the drop stage of
+       slice 3 (-198.1 ps at SS).
+   * - Flat timing, propagated clocks
+     - Netlists of ``4_2_cts.odb``, parasitics estimated
+     - Miss: setup WNS -314.0 ps at SS and -71.0 ps at FF in func, hold
+       WNS -159.7 ps at SS and -180.2 ps at FF in both modes. The hold
+       misses run from the top's drop stage (``u_dist.gen_drop[N]``) into
+       the input registers of slice ``N``, which the slice's own tree
+       clocks later than the top's. The setup misses are the slice chains'
+       last flops driving ``scan_out[4]`` and up under the func budget.
+       All 1,456 drivers without parasitics are the tree's dummy loads,
+       which drive nothing.
+   * - Port clock skew
+     - Arrivals of the run above
+     - Miss: on ``clk`` the mean arrival is 516 ps at SS and 356 ps at FF,
+       and 3,828 of 5,155 port registers lie more than 47 ps from it at SS
+       (worst ``u_passthru.out_data[126]``, 217 ps)
+   * - Four-state, netlists
+     - Netlists of ``4_2_cts.odb`` of both levels, with their clock trees
+     - Pass: the same cycles and figures as the RTL, 10 valid entries
+       (6 min, 3.5 GB)
+   * - ``own-targets``, into ``signoff/pending``
+     - ``4_2_cts.odb`` of both levels
+     - Utilization 52.4% (pass), channels 8.640 um (pass), SLVT 3.4% in
+       the slice, 2.3% in the top and 3.2% overall (pass), 244,635
+       placed instances (35,467 in the top and 8 x 26,146), 26.8% over
+       (miss), port skew and IR cannot run yet (miss)
+   * - ``own-bad``
+     - the bad inputs above
+     - Every check misses as expected (18 s)
+
+What was not run
+----------------
+
+* ``own-fourstate-netlist`` has not run on sign-off's final netlists,
+  which do not exist yet. The same script did run on netlists written
+  from ``4_2_cts.odb`` (see above).
+* ``own-scan-shift`` and ``own-flat-timing`` have not run on sign-off's
+  final netlists and extracted SPEF, which do not exist yet. Their rows
+  in ``signoff/pending`` say "cannot run" until then.
+* Port clock skew has only been measured on estimated parasitics after
+  the clock tree stage. The real figure needs flat timing on the final
+  layout.
+* IR drop has never been judged on real data. The column names of the
+  voltage table (``Instance``, ``Voltage``) are those that sign-off itself
+  reads from OpenROAD's output, and the bad input was written to match
+  them. The check has only been seen to fail.
+* The flat timing of the scan shift mode runs both corners, but the
+  skew check reads func only, since port budgets bind in func.

@@ -1,0 +1,69 @@
+# Project's own checks, included by the Makefile. Each writes its row in signoff/pending when it misses
+# and removes it when it passes. own-bad runs each check on a bad input, which it must fail.
+
+OWN_THREADS ?= 3
+OWN_RUN := NUM_CORES=$(OWN_THREADS) PYTHONDONTWRITEBYTECODE=1 python3
+OWN_BUILD := build/own
+SIGNOFF_OUT ?= build/signoff
+
+# Netlists for the four-state and scan runs: sign-off's export of each level's final layout
+OWN_TOP_NETLIST ?= $(SIGNOFF_OUT)/cpd_top/layout/final.v
+OWN_SLICE_NETLIST ?= $(SIGNOFF_OUT)/cpd_slice/layout/final.v
+
+.PHONY: own own-fourstate own-fourstate-netlist own-scan-shift own-flat-timing own-targets own-bad
+
+# Every check runs, and the target fails at the end if any of them missed
+OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+own:
+	status=0; \
+	for target in own-fourstate own-scan-shift own-flat-timing own-targets; do \
+		$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$target || status=1; \
+	done; \
+	exit $$status
+
+own-fourstate:
+	$(OWN_RUN) scripts/own/fourstate.py --work $(OWN_BUILD)/fourstate
+
+# The same bench on the final netlists, with the kit's cell models
+own-fourstate-netlist:
+	$(OWN_RUN) scripts/own/fourstate.py --netlist $(OWN_TOP_NETLIST) --slice-netlist $(OWN_SLICE_NETLIST) \
+		--work $(OWN_BUILD)/fourstate_netlist
+
+# Every chain of both levels, flat: the top's four and each slice's four through the top's ports
+own-scan-shift:
+	$(OWN_RUN) scripts/own/scan_shift.py --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_SLICE_NETLIST) --top cpd_top \
+		--chains $(TOP_BUILD)/scan_chains.txt --slice-chains $(SLICE_BUILD)/scan_chains.txt --work $(OWN_BUILD)/scan_shift
+
+own-flat-timing:
+	$(OWN_RUN) scripts/own/flat_timing.py --signoff $(SIGNOFF_OUT) --work $(OWN_BUILD)/flat
+
+# Port-register skew reads the clock arrivals that flat timing wrote
+own-targets:
+	$(OWN_RUN) scripts/own/targets.py --signoff $(SIGNOFF_OUT) --flat-reports $(OWN_BUILD)/flat/func --work $(OWN_BUILD)/targets
+
+# Bad inputs. Their rows go to a scratch list, and each run must miss with the named fault.
+OWN_BAD := $(OWN_BUILD)/bad
+OWN_BAD_RUN := OWN_PENDING=$(OWN_BAD)/pending $(OWN_RUN)
+own-bad:
+	rm -rf $(OWN_BAD)
+	mkdir -p $(OWN_BAD)/checkout
+	cp -r rtl $(OWN_BAD)/checkout/
+	sed -i '/stage2_valid <= 1.b0;/d' $(OWN_BAD)/checkout/rtl/top/cpd_passthru.v
+	! $(OWN_BAD_RUN) scripts/own/fourstate.py --rtl-from $(OWN_BAD)/checkout --work $(OWN_BAD)/fourstate \
+		> $(OWN_BAD)/fourstate.out
+	grep -q 'X/Z on pt_out_valid' $(OWN_BAD)/fourstate.out
+	$(OWN_BAD_RUN) scripts/own/scan_shift.py --netlist tests/own/scan_small.v --top scan_small \
+		--chains tests/own/scan_small.chains --work $(OWN_BAD)/scan_good
+	! $(OWN_BAD_RUN) scripts/own/scan_shift.py --netlist tests/own/scan_small_broken.v --top scan_small \
+		--chains tests/own/scan_small.chains --work $(OWN_BAD)/scan_broken > $(OWN_BAD)/scan_shift.out
+	grep -q 'scan_out\[0\] stays at 0' $(OWN_BAD)/scan_shift.out
+	grep -q 'reaches scan_out\[1\] after 1 cycles and inverted, expected 2' $(OWN_BAD)/scan_shift.out
+	! $(OWN_BAD_RUN) scripts/own/flat_timing.py --signoff $(OWN_BAD)/no_signoff_run --work $(OWN_BAD)/flat \
+		> $(OWN_BAD)/flat_timing.out
+	grep -q 'cannot run: no top netlist' $(OWN_BAD)/flat_timing.out
+	! $(OWN_BAD_RUN) scripts/own/targets.py --slice-figures tests/own/targets_bad_slice.figures \
+		--top-figures tests/own/targets_bad_top.figures --signoff tests/own/ir_bad \
+		--flat-reports $(OWN_BAD)/flat/func --work $(OWN_BAD)/targets > $(OWN_BAD)/targets.out
+	for key in utilization channel_width slvt_share placed_instances port_clock_skew ir_drop; do \
+		grep -q "^MISS $$key:" $(OWN_BAD)/targets.out || { echo "own-bad: $$key passed a bad input"; exit 1; }; done
+	@echo "own-bad: every check missed its bad input"
