@@ -172,3 +172,5 @@ clean-top:
 
 include flow/top/top.mk
 include flow/own.mk
+include flow/slice/stages.mk
+include flow/top/stages.mk

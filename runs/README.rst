@@ -138,6 +138,22 @@ taps and SRAMs, with the utilization of the core in brackets.
      - not run
      - not run
      - 152,368 (74%)
+   * - Slice back end: chains, clock tree, global route (`slice_backend.rst`_)
+     - detailed route stopped at 26,414 violations after four passes
+     - -162.4 (-14.6 without the reset bound)
+     - -520.1
+     - +16.4 SS, -3.3 FF
+     - 0
+     - 26,414 (router, not converging)
+     - 9,538 (52%)
+   * - Top back end: chains, clock tree with the slices' insertion, global route (`top_backend.rst`_)
+     - detailed route stopped at 65 violations in pass 14
+     - -237.0
+     - -43,005
+     - +13.4 SS, -23.6 FF
+     - 0
+     - 65 (router)
+     - 152,436 (74%)
 
 .. _slice_synthesis.rst: slice_synthesis.rst
 .. _slice_placement.rst: slice_placement.rst
@@ -146,3 +162,5 @@ taps and SRAMs, with the utilization of the core in brackets.
 .. _top_floorplan_grid.rst: top_floorplan_grid.rst
 .. _top_placement.rst: top_placement.rst
 .. _trial_netlist.rst: trial_netlist.rst
+.. _slice_backend.rst: slice_backend.rst
+.. _top_backend.rst: top_backend.rst

@@ -24,20 +24,29 @@ set sdc_copy $views/cpd_slice_$corner.sdc
 set sdc_out [open $sdc_copy w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
-set clock_tree_built $::env(CLOCK_TREE_BUILT)
-read_strict_sdc $sdc_copy
-
 # Parasitics and clocks
 # The slice's own derates stay in. The top derates the model's delay arcs once more,
 # which costs about 5% of the slice's clock-to-output, but the setup and hold values
 # keep the slice's OCV, which the top could not add to them.
-if {$::env(SLICE_SPEF) ne ""} {
-    read_spef $::env(SLICE_SPEF)
-} else {
-    puts "note: the slice is not routed yet, so its wires are estimated from placement"
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+proc load_parasitics {} {
+    if {$::env(SLICE_SPEF) ne ""} {
+        read_spef $::env(SLICE_SPEF)
+    } else {
+        puts "note: the slice is not routed yet, so its wires are estimated from placement"
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+    }
 }
+
+# With a built tree the port budgets count from the registers' mean clock arrival, which
+# needs the wires while the constraints are read. The port loads that the constraints set
+# are annotated only when the parasitics are read again after them.
+set clock_tree_built $::env(CLOCK_TREE_BUILT)
+if {$clock_tree_built} {
+    load_parasitics
+}
+read_strict_sdc $sdc_copy
+load_parasitics
 if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

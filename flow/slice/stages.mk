@@ -1,0 +1,44 @@
+# Slice back end: scan chains, clock tree, routing, final layout and the views for the top.
+#
+#   build/cpd_slice/4_1_stitch.odb     scan chains stitched, scan_chains.txt beside it
+#   build/cpd_slice/4_2_cts.odb        clock tree, setup and hold repair at both corners
+#   build/cpd_slice/5_1_grt.odb        pin-face blockages, global route, its repair
+#   build/cpd_slice/5_2_route.odb      detailed route
+#   build/cpd_slice/6_final.*          fill, final odb, def, v, spef and gds; final.odb and final.gds beside them
+
+.PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-gds slice-views-final
+slice-stitch: $(SLICE_BUILD)/4_1_stitch.odb
+slice-cts: $(SLICE_BUILD)/4_2_cts.odb
+slice-grt: $(SLICE_BUILD)/5_1_grt.odb
+slice-route: $(SLICE_BUILD)/5_2_route.odb
+slice-final: $(SLICE_BUILD)/final.odb
+slice-gds: $(SLICE_BUILD)/final.gds
+
+SLICE_BACKEND := $(SLICE_COMMON) flow/slice/corners.tcl
+
+$(SLICE_BUILD)/4_1_stitch.odb: $(SLICE_BUILD)/3_3_place_dp.odb flow/slice/scan_stitch.tcl $(SLICE_BACKEND)
+	$(call SLICE_STAGE,scan_stitch,4_1_stitch)
+
+$(SLICE_BUILD)/4_2_cts.odb: $(SLICE_BUILD)/4_1_stitch.odb flow/slice/cts.tcl $(SLICE_BACKEND)
+	$(call SLICE_STAGE,cts,4_2_cts)
+
+$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_2_cts.odb flow/slice/global_route.tcl $(SLICE_BACKEND)
+	$(call SLICE_STAGE,global_route,5_1_grt)
+
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/slice/detail_route.tcl $(SLICE_BACKEND)
+	$(call SLICE_STAGE,detail_route,5_2_route)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_2_route.odb flow/slice/finish.tcl $(SLICE_BACKEND)
+	$(call SLICE_STAGE,finish,6_final)
+	cp $(SLICE_BUILD)/6_final.odb $@
+
+# The GDS is streamed from the final DEF with the platform's layer map, the cells kept as instances.
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/slice/stream_gds.py
+	$(PYTHON_KLAYOUT) flow/slice/stream_gds.py $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds \
+		2>&1 | tee $(SLICE_BUILD)/logs/6_gds.log
+	cp $(SLICE_BUILD)/6_final.gds $@
+
+# Views for the top from the routed slice, each corner in a session of its own
+slice-views-final: $(SLICE_BUILD)/final.odb
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=$(SLICE_BUILD)/6_final.odb \
+		SLICE_VIEW_SPEF=$(SLICE_BUILD)/6_final.spef SLICE_CLOCK_TREE_BUILT=1

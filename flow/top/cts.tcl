@@ -1,0 +1,247 @@
+# cpd_top clock trees, then setup repair at SS and hold repair at SS and FF
+source flow/common/kit.tcl
+source flow/top/geometry.tcl
+source flow/top/netlist_query.tcl
+
+# Both corners in one session, each with its own slice view
+proc read_corner_libs {} {
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach corner {slow fast} {
+        set code [dict get {slow SS fast FF} $corner]
+        foreach vt $::env(VT_LIST) {
+            foreach name [list AO_${vt}_${code}_nldm_211120.lib.gz INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+                              OA_${vt}_${code}_nldm_211120.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+                              SEQ_${vt}_${code}_nldm_220123.lib] {
+                read_liberty -corner $corner $::kit_lib_dir/asap7sc7p5t_$name
+            }
+        }
+        read_liberty -corner $corner $::env(SLICE_VIEWS)/cpd_slice_$corner.lib
+    }
+}
+
+read_corner_libs
+read_db $::env(STAGE_DIR)/4_1_stitch.odb
+read_strict_sdc constraints/cpd_top.func.sdc
+free_scan_enable
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::kit_dont_use
+set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
+set block [ord::get_db_block]
+
+# Clock trees
+#
+# The slices' clock pins are sinks whose insertion delay comes from the slice's view, so
+# the tree builder clocks each slice early by that much and its input registers land near
+# the drop stage above it. A view written before the slice has a clock tree gives no
+# insertion delay, and its clk pin carries the slice's whole unbuffered clock net (871 fF
+# at SS). The builder read that as 2.2 ns of latency on the slices' own tree and answered
+# with 128 delay buffers ahead of every register. With such a view the slices' clock pins
+# leave the trees, and each is hung afterwards behind a BUFx24 of its own on the net after
+# the tree's first buffer. The slices then still come 100 to 250 ps after their drop stages.
+set view_in [open $::env(SLICE_VIEWS)/cpd_slice_slow.lib]
+set slice_tree_built [regexp {max_clock_tree_path} [read $view_in]]
+close $view_in
+set slice_clock_pins {}
+if {!$slice_tree_built} {
+    puts "note: the slice view has no clock tree, so the slices are hung on the trees afterwards"
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin {clk ring_clk} {
+            set iterm [$inst findITerm $pin]
+            lappend slice_clock_pins [list $inst $pin [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+
+# Clock wires are estimated on M5 rather than the platform's average, which is three times
+# as resistive and overbuilds the tree. The trees get no double spacing, which kept global
+# routing from converging in the top strip.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -macro_clustering_size 1 -apply_ndr none \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
+
+foreach entry $slice_clock_pins {
+    lassign $entry inst pin port_net
+    set tap ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set tap [[output_net [$iterm getInst]] getName]
+        }
+    }
+    if {$tap eq ""} {
+        error "no clock tree net to hang [$inst getName]/$pin on"
+    }
+    set iterm [$inst findITerm $pin]
+    $iterm connect [$block findNet $tap]
+    set box [$iterm getBBox]
+    set name [$inst getName]_${pin}
+    insert_buffer -load_pins [list [$inst getName]/$pin] -buffer_cell BUFx24_ASAP7_75t_SL \
+        -buffer_name ${name}_buffer -net_name $name -location [list \
+        [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]]
+    puts "[$inst getName]/$pin hangs on $tap"
+}
+repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Port delays count from the mean clock arrival once the tree is built
+set ::clock_tree_built 1
+read_strict_sdc constraints/cpd_top.func.sdc
+free_scan_enable
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+puts "after the tree:"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair
+# Hold is repaired at both corners together. The 5 ps of margin stay for the step from
+# placement wires to the routed ones.
+repair_design
+repair_timing -setup -setup_margin 10
+# A hold repair that reaches the resizer's buffer limit leaves its misses in the figures
+# below rather than stopping the flow.
+if {[catch {repair_timing -hold -hold_margin 5} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    puts "hold repair stopped at the buffer limit: $message"
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Figures of the stage
+# The slack of each corner, the skew of each clock and the clock arrival at the registers
+# next to the ports and at the slices, the drop stage above each slice beside its clk pin.
+proc ps {seconds} {
+    format %.1f [expr {$seconds * 1e12}]
+}
+
+# Early and late clock arrival at a pin at one corner
+proc pin_arrival {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set result {}
+    foreach side {min max} {
+        set best ""
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) } [$path tag] -> scene] || $scene ne $corner} {
+                continue
+            }
+            set time [$path arrival]
+            if {$best eq "" || ($side eq "min" ? $time < $best : $time > $best)} {
+                set best $time
+            }
+        }
+        $paths finish
+        if {$best eq ""} {
+            error "no clock arrives at $pin at the $corner corner"
+        }
+        lappend result $best
+    }
+    return $result
+}
+
+proc arrival_range {pins corner} {
+    if {[llength $pins] == 0} {
+        error "no register to measure"
+    }
+    set low ""
+    set high ""
+    foreach pin $pins {
+        lassign [pin_arrival $pin $corner] early late
+        if {$low eq "" || $early < $low} {
+            set low $early
+        }
+        if {$high eq "" || $late > $high} {
+            set high $late
+        }
+    }
+    return "[ps $low] to [ps $high]"
+}
+
+# Hold buffers lengthen the way from a port or pin to its register, hence the depth.
+proc clock_pins {insts} {
+    lmap inst $insts {expr {[[$inst getMaster] isBlock] ? [continue] : "[$inst getName]/CLK"}}
+}
+
+proc port_registers {pattern direction} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            if {$direction eq "in"} {
+                lappend found {*}[registers_loading [$bterm getNet] 12]
+            } else {
+                lappend found {*}[register_driving [$bterm getNet] 12]
+            }
+        }
+    }
+    return [clock_pins [lsort -unique $found]]
+}
+
+proc drop_stage {slice} {
+    set found {}
+    foreach iterm [$slice getITerms] {
+        if {[string match dist_* [[$iterm getMTerm] getName]] && [$iterm isInputSignal]} {
+            lappend found {*}[register_driving [$iterm getNet] 12]
+        }
+    }
+    return [clock_pins [lsort -unique $found]]
+}
+
+proc stage_figures {name} {
+    set block [ord::get_db_block]
+    set reports $::env(STAGE_DIR)/reports
+    file mkdir $reports
+    set out [open $reports/$name.summary w]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts $out "setup_wns_${corner}_ps [ps [sta::worst_slack_scene $scene max]]"
+        puts $out "setup_tns_${corner}_ps [ps [sta::total_negative_slack_scene_cmd $scene max]]"
+        puts $out "hold_wns_${corner}_ps [ps [sta::worst_slack_scene $scene min]]"
+        puts $out "hold_tns_${corner}_ps [ps [sta::total_negative_slack_scene_cmd $scene min]]"
+    }
+
+    # Clock arrival in ps, early to late. The ring enters logic before any register of the
+# top and leaves from the last slice.
+    set groups [list ingress [port_registers fh_* in] pass_through_in [port_registers pt_in_* in] \
+                    pass_through_out [port_registers pt_out_* out]]
+    foreach corner {slow fast} {
+        foreach {group pins} $groups {
+            puts $out "clock_arrival_${group}_${corner}_ps [arrival_range $pins $corner]"
+        }
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set slice [$inst getName]
+            puts $out "clock_arrival_${slice}_${corner}_ps clk pin [arrival_range $slice/clk $corner],\
+                drop stage [arrival_range [drop_stage $inst] $corner], ring_clk pin [arrival_range $slice/ring_clk $corner]"
+        }
+    }
+    close $out
+
+    foreach corner {slow fast} {
+        report_clock_latency -scenes $corner > $reports/$name.latency_$corner.rpt
+        report_clock_skew -setup -scenes $corner > $reports/$name.skew_$corner.rpt
+        report_clock_skew -hold -scenes $corner >> $reports/$name.skew_$corner.rpt
+        report_checks -path_delay max -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+            -format full_clock_expanded -fields {fanout cap slew input_pin} > $reports/$name.setup_$corner.rpt
+        report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+            -format full_clock_expanded -fields {fanout cap slew input_pin} > $reports/$name.hold_$corner.rpt
+    }
+    puts [exec cat $reports/$name.summary]
+    report_design_area
+}
+
+save_stage 4_2_cts
+stage_figures 4_2_cts
+puts "top placed instances [placed_instances $block]"

@@ -1,0 +1,61 @@
+# cpd_top stages after placement, included by the Makefile after flow/top/top.mk
+#
+# Build layout, beside top.mk's:
+#   build/cpd_top/4_1_stitch.odb       the top's four scan chains, scan_chains.txt beside it
+#   build/cpd_top/4_2_cts.odb          clock trees, repair at SS and FF, detailed placement
+#   build/cpd_top/5_1_grt.odb          global route, antenna check, congestion map in reports/
+#   build/cpd_top/5_2_route.odb        detailed route
+#   build/cpd_top/6_final.odb          fill, with 6_final.def, .v and .gds beside it
+#   build/cpd_top/final.odb, final.gds copies of the final database and stream
+
+.PHONY: top-stitch top-cts top-route top-final top-gds
+top-stitch: $(TOP_BUILD)/4_1_stitch.odb
+top-cts: $(TOP_BUILD)/4_2_cts.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/final.gds
+
+TOP_CORNERS := $(SLICE_VIEWS)/cpd_slice_fast.lib
+
+$(TOP_BUILD)/4_1_stitch.odb $(TOP_BUILD)/scan_chains.txt &: $(TOP_BUILD)/3_3_place_dp.odb flow/top/scan_stitch.tcl \
+		$(TOP_COMMON)
+	$(call TOP_STAGE,flow/top/scan_stitch.tcl,4_1_stitch)
+
+$(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_stitch.odb flow/top/cts.tcl $(TOP_COMMON) $(TOP_CORNERS)
+	$(call TOP_STAGE,flow/top/cts.tcl,4_2_cts)
+
+# Global route stops on overflow, so detailed route never starts on a congested guide.
+$(TOP_BUILD)/5_1_grt.odb: export ROUTE_STEP = global
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_cts.odb flow/top/route.tcl $(TOP_COMMON) $(TOP_CORNERS)
+	$(call TOP_STAGE,flow/top/route.tcl,5_1_grt)
+
+$(TOP_BUILD)/5_2_route.odb: export ROUTE_STEP = detailed
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl $(TOP_COMMON) $(TOP_CORNERS)
+	$(call TOP_STAGE,flow/top/route.tcl,5_2_route)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_2_route.odb \
+		flow/top/finish.tcl $(TOP_COMMON) $(TOP_CORNERS)
+	$(call TOP_STAGE,flow/top/finish.tcl,6_final)
+	cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.odb
+
+# Stream out
+# The slice's GDS comes from its own run once it is routed. Until then the slice stays an
+# empty cell in the stream, which GDS_ALLOW_EMPTY must name.
+SLICE_GDS ?=
+TOP_GDS_ALLOW_EMPTY ?= $(if $(SLICE_GDS),,^cpd_slice$$)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_VIEWS)/cpd_slice.lef
+	$(PYTHON_KLAYOUT) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEF) $(abspath $(SLICE_VIEWS)/cpd_slice.lef) --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(SLICE_GDS)
+	cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=cpd_top \
+		-rd in_def=6_final.def -rd in_files="$(KIT_GDS) $(if $(SLICE_GDS),$(abspath $(SLICE_GDS)))" \
+		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/6_final.gds
+	cp $< $@
