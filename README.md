@@ -8,15 +8,16 @@ partition `cpd_slice` and 48 SRAMs.
 
 ![cpd_top placed: the eight slices along the south edge, the top strip to the north](runs/top_place_dp.png)
 
-The design is **not signed off**. Both levels are placed at full size (trial netlist); clock trees, routing,
-GDS and the sign-off runs are still to come.
+The design is **not signed off**. Both levels are placed at full size (trial netlist), and both have scan
+chains, clock trees and a global route with no overflow. Detailed routing has not converged at either level (the
+slice's read channel is too narrow for the nets that cross it), so there is no GDS and no full sign-off run yet.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | placed, ideal clocks: slice +8.8 ps; top -1.2 ps, on the flow's own scan-enable tree only | trial netlist |
-| Hold, both modes, SS and FF | no violation | not run | |
+| Hold, both modes, SS and FF | no violation | func, after global route: slice +16.4 SS / -3.3 FF; top +13.4 SS / -23.6 FF (shift not run) | slice and top back end |
 | Scan shift, mode `shift` | 100 MHz | not run | |
 | Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | not run | |
 | Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (2,205 M6-M7 vias each) | top floorplan and grid |
@@ -24,7 +25,7 @@ GDS and the sign-off runs are still to come.
 | Channel between slices | at most 10 um | 8.64 um | trial netlist |
 | SLVT share | at most 28% of cells | 2.1% in the slice, placed | trial netlist |
 | Cells at synthesis, top's own / each slice | 17,000 / 22,000 | 16,778 / 21,707 (`DESC_DEPTH` 19) | trial netlist |
-| Placed instances | about 193,000 | 243,586, of which about 36,000 scan-input ties until stitching | trial netlist |
+| Placed instances | about 193,000 | 244,635 after the clock trees, taps excluded (listed in signoff/pending) | own targets script |
 | Beam load, 64 TRX of 9-bit weights | 19 cycles | 19.5 (fronthaul limit; listed in signoff/pending) | bench, `test=workload` |
 | Read rate per slice | one PRB per cycle | 1.0 | bench, `test=workload` |
 | Read latency | at most 5 cycles | 4 | bench, `test=workload` |
@@ -68,5 +69,11 @@ Closed: the specification (doc/spec.rst), the interface (doc/interface.rst), the
 (doc/design_review.rst), the full RTL, the reference model and testbench (doc/verification.rst), constraints by
 mode, synthesis and placement of both levels.
 
-Open: mutant survivors, scan stitching, clock trees, routing, GDS, hand-off views from the routed slice, IR
-analysis, and sign-off in every mode. Listed misses are in signoff/pending.
+Open: detailed routing of both levels (the slice's floorplan needs a wider read channel), fill and GDS,
+hand-off views from the routed slice, IR analysis, sign-off in every mode, coverage in CI and RTL freeze.
+Listed misses are in signoff/pending.
+
+The project's own checks (`make own`, doc/own_checks.rst) stand beside sign-off: the four-state simulation, the
+scan shift flush of every chain, flat timing across the levels in sta, and the targets that sign-off does not
+measure. The four-state run and the scan flush pass on the netlists after the clock trees; flat timing and IR
+wait for the routed levels.
