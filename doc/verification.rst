@@ -84,25 +84,37 @@ release of ``rst_n`` a pass-through word is presented at each edge, and in
 beat and a strobe. After ``ring_rst_n`` the next frame starts at the first
 edge that accepts it. ``rst_n`` is low from time zero, but the flops take
 their reset values only at the clock edges after it, so the outputs of the
-first three cycles are not judged. This lets every run start from random
-flop and SRAM contents (``+verilator+rand+reset+2``), as gate simulation
-does.
+first three cycles are not judged. The clocks are initialised in their
+declarations, so that no start value gives an extra edge at time zero.
+Every run therefore also passes from random or all-ones flop and SRAM
+contents (``+verilator+rand+reset+2`` or ``+1``), as in gate simulation
+and in the mutant runs. Only such a start can show the rule for PRBs above
+272, because their schedule words (137 to 255) are never written and read
+as zero from a start of zeros.
 
 The clock is 941 ps in every run. The ring clock is 10 ns in
-``test=workload``, ``test=core_reset``, ``test=ring_reset``,
-``test=parser`` and ``test=entries``. The other five runs use 2.9 ns, which
-the first line of their case file sets. That period still leaves ``clk``
-more than 3 times faster than ``ring_clk``, so the crossing guarantees of
-the interface hold under either reading of its bound. It also shortens
-the register reads, which take most of the time of those runs.
+``test=workload``, ``test=core_reset``, ``test=ring_reset`` and
+``test=entries``. ``test=ring``, ``test=window``, ``test=slots`` and
+``test=boundary`` use 2.9 ns. That still leaves ``clk`` more than three
+times faster than ``ring_clk``, so the crossing guarantees hold under
+either reading of their bound, and it shortens the register reads, which
+take most of the time of those runs. ``test=parser`` and ``test=conflict``
+use 5.646 ns, exactly six core cycles, so that every register access of a
+run falls on core cycles of one parity. The parser run starts its ring
+clock one core cycle later than the conflict run, and both read every
+counter of every node before any counter is cleared. A counter flop whose
+output is inverted toggles its bit in every cycle, and a read at a
+drifting phase sees that only half of the time. With the two fixed and
+opposite phases it shows in one of the two runs. The first line of a case
+file sets the ring period and the extra start delay.
 
 Runs
 ----
 
 Each run is named by its plusargs, and ``+period_ns=0.941`` is added to
 each. The times were taken on the shared build machine by the sign-off
-command's Verilator build of the RTL, and they add up to 22.5 s. Over 99.7%
-of the responses in each run are compared, and the rest fall in the
+command's Verilator build of the RTL, and they add up to 22.4 s. Over
+99.5% of the responses in each run are compared, and the rest fall in the
 windows after jumps and strobes listed below.
 
 .. list-table::
@@ -126,7 +138,7 @@ windows after jumps and strobes listed below.
      - R2, R4
      - S2
      - 18,689
-     - 2.8
+     - 2.3
    * - ``test=core_reset``
      - ``rst_n`` alone in the middle of a weight message, with entries in
        the air slot, writes pending and a ring access outstanding. A bad
@@ -138,29 +150,33 @@ windows after jumps and strobes listed below.
      - R5, R6
      - S2, S3
      - 14,778
-     - 1.7
+     - 1.4
    * - ``test=ring_reset``
      - ``ring_rst_n`` alone during fronthaul traffic: after one access
        with a ``CONTROL`` write outstanding, after two accesses with a
        counter clear outstanding, with a slice counter clear outstanding,
        and with nothing outstanding. Then ``ring_rst_n`` one ring cycle
        after the last byte of a read and of a counter clear for node 0,
-       and after frames for slices 7 and 3 had reached their node. Each
-       release is followed by a frame at the first accepted ring edge, and
-       registers are read back twice to catch a late repeat.
+       and after frames for slices 7 and 3 had reached their node. Last,
+       valid bytes on ``ring_in`` through the reset and at the two edges
+       after it, which must be ignored, with a frame for node 0 or slice 4
+       starting at the third edge. Each release is followed by a frame at
+       the first accepted ring edge, and registers are read back twice to
+       catch a late repeat.
      - R6
      -
-     - 18,335
-     - 2.0
+     - 19,504
+     - 2.2
    * - ``test=ring``
      - The ID of every node, frames for nodes 9, 15 and 200, response
        frames sent by the host, addresses with no register (0x4C, 0x80,
        0xFC), writes to read-only registers, ``CONTROL`` values up to 7,
-       frames abandoned by a gap, and counters cleared by writes. Ring
-       clock 2.9 ns.
+       ``ring_rst_n`` one ring cycle after the last byte of a read and of
+       a write for node 0 and released at once, frames abandoned by a gap,
+       and counters cleared by writes. Ring clock 2.9 ns.
      -
      -
-     - 6,608
+     - 6,928
      - 0.9
    * - ``test=parser``
      - A section before the first strobe (late). Weights of width 1, 5,
@@ -169,11 +185,12 @@ windows after jumps and strobes listed below.
        the end of a chain, extension 6 starting in the second half of a
        beat, bytes after the last section. Every header error, truncation
        in section fields, in extension 6, in a skipped extension and in a
-       weight payload, and every malformed case of the error table.
+       weight payload, and every malformed case of the error table. Every
+       counter of every node. Ring clock 5.646 ns, one core cycle late.
      -
      - S4
-     - 9,528
-     - 1.0
+     - 16,571
+     - 1.7
    * - ``test=window``
      - Every reject cause and the rule order, sections with
        ``subframeId`` 10 or more or ``slotId`` of ``2^mu`` or more,
@@ -189,18 +206,18 @@ windows after jumps and strobes listed below.
      - R7
      - S5
      - 35,450
-     - 4.2
+     - 3.9
    * - ``test=conflict``
      - PDSCH on beam 3 (``reMask`` 0xF3F) and CSI-RS on beam 9 (0x0C0) in
        one PRB range, the same beam with disjoint and with overlapping
        masks, extension 6 with every group size and a symbol mask, a full
        band from ``startPrbc`` 0, reads of PRBs 273 to 511 in all four
-       slots of every slice, and every counter of every slice. Ring clock
-       2.9 ns.
+       slots of every slice, and every counter of every node. Ring clock
+       5.646 ns.
      - R3
      -
-     - 10,303
-     - 1.6
+     - 15,910
+     - 2.0
    * - ``test=entries``
      - ``DESC_DEPTH`` + 1 one-beat sections followed on the very next beat
        by another message, the entries held until the strobe that freezes
@@ -209,7 +226,7 @@ windows after jumps and strobes listed below.
      - R1
      - S2
      - 16,128
-     - 1.9
+     - 1.7
    * - ``test=slots``
      - A section ending in the last cycles before a strobe, whose symbol's
        slot is then cleared and written. All slices read the clearing slot
@@ -231,18 +248,21 @@ windows after jumps and strobes listed below.
        a writable slot: of three loads two are replaced and the third is
        written when the reads stop, and a fourth is dropped when its table
        becomes the air table. The dropped beams are read back with the
-       weights they had before. Every weight width back to back with
-       exponents up to 15. Weights with a strobe from symbol 11 to 12
-       during the payload (admitted), from 12 into the next slot
-       (dropped), and with the air in symbol 13 (rejected). A truncated
+       weights they had before. Weights with a strobe from symbol 11 to 12
+       during the payload (admitted), a step of 2 into the next slot after
+       that load was judged (a jump), and the air in symbol 13 (rejected).
+       Every weight width back to back, with exponent 0 so that no value
+       saturates and every mantissa bit shows. Weights in symbol 12 with
+       no load judged since the strobe, cut by a strobe into the next slot
+       during the payload (dropped as weights late). A truncated
        weight message and one that is malformed after its payload, each
        followed by a good load of the same beam. A jump that clears the
        loaded bits, a jump during a payload, and a jump during a payload
        whose message is then truncated. Ring clock 2.9 ns.
      - R2, R7
      - S1, S4, S5
-     - 21,154
-     - 2.5
+     - 23,642
+     - 3.0
 
 The pass-through latency is checked in every cycle of every run. The
 sign-off command repeats these runs on the netlists and with mutants.
@@ -370,60 +390,106 @@ Mutants and coverage
 --------------------
 
 The mutant check draws 30 mutants over all modules and 20 more in control
-logic. With the seed of the sign-off configuration, the first draw left
-seven survivors. Each is answered by a directed case:
+logic, and runs every case from all-ones flop and SRAM contents. With the
+seed of the sign-off configuration the first draw left seven survivors.
+Each was answered by a directed case, and one more came up on the way
+(files and lines as the draw named them):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 38 28
+   :widths: 34 40 26
 
    * - Survivor
      - Answer
      - Result
-   * - ``cpd_slice_regs.v:38``, bit 22 of ``CONFLICTS`` of slice 3
-       inverted
-     - The inverted flop toggles the bit in every cycle, so a read shows
-       it with a chance of one half. ``test=conflict`` now reads every
-       counter of every slice, and the counters are also read after a
-       clear by a write.
-     - Caught
+   * - ``cpd_slice_regs.v:38``, the flop of bit 22 of ``CONFLICTS`` in
+       slice 3 read inverted
+     - The inverted flop toggles its bit in every cycle, so a read at a
+       drifting phase shows it only half of the time. ``test=parser`` and
+       ``test=conflict`` read every counter of every node on core cycles
+       of fixed and opposite parity.
+     - Caught in ``test=conflict``
    * - ``cpd_read_port.v:48``, the PRB limit of slice 2 compares a PRB
        with bit 4 cleared
-     - Reads of PRBs 273 to 511 in all four slots of every slice. Those
-       PRBs read words 137 to 255, which nothing ever writes, so from a
-       start of zeros they read as zero whatever the limit does. The case
-       shows the fault only from random SRAM contents.
-     - Caught with ``+verilator+rand+reset+2``, which the run list does not
-       have yet
-   * - ``cpd_weight_store.v:31`` and ``:39``, no count of a replaced word,
-       and no waiting word
+     - Reads of PRBs 273 to 511 in all four slots of every slice. They
+       read words 137 to 255, which are never written, so they show the
+       fault from the all-ones start of the mutant runs.
+     - Caught
+   * - ``cpd_weight_store.v:31`` and ``:39``, a replaced word not
+       counted, and a waiting word lost
      - Weight words behind reads of their table in ``test=boundary``, with
        ``WEIGHT_DROPS`` of every slice read exactly
      - Caught
-   * - ``cpd_top.v:60``, node 0 never in ring reset
-     - ``ring_rst_n`` one ring cycle after the last byte of a frame for
-       node 0, so that only a node that ignored the reset would answer it
-     - Caught
+   * - ``cpd_top.v:60``, the inverted ring reset of node 0 held low
+     - The mutant reaches only the request handshake of node 0 and its
+       copy on the core side, so a frame that node 0 has taken off the
+       ring before the reset is still performed and answered. At a ring
+       clock of 10 ns the answer falls inside the reset and is lost. At
+       2.9 ns the core takes longer in ring cycles, and ``test=ring`` sees
+       the answer to a frame that the reset should have dropped.
+     - Caught in ``test=ring``
    * - ``cpd_bfp_unpack.v:139``, the beam of the finished word taken on
-       any cycle but the last beat
-     - Every width back to back. The mutant differs only for a beam whose
-       first beat is also its last, and the top never sends one, because
-       the smallest field (width 1) is 16 bytes, two beats.
+       every cycle but the last beat
+     - The mutant differs only for a beam whose first beat is also its
+       last. The top never sends one, because the smallest field (width 1)
+       is 16 bytes, two beats.
      - Survives, cannot be reached from the ports
    * - ``cpd_window.v:459``, every slot in the front half with the air in
        the first half of the frame cycle
-     - First symbols behind the air by 2 and 40 slots and about half a
+     - First symbols behind the air by 2 and 40 slots and around half a
        frame cycle ahead, with the air in either half
      - Caught
    * - ``cpd_desc_entry.v:80``, stale symbols removed without their count
-     - Sixteen sections frozen unwritten by steps of 2 and 3 with eight
-       other entries held, so that entries 8 to 15 go stale, and
-       ``WRITES_DROPPED`` of every slice read exactly
+     - Sixteen sections frozen unwritten by steps of 2 and 3 while eight
+       other entries are held, with ``WRITES_DROPPED`` of every slice read
+       exactly
+     - Caught
+   * - ``cpd_bfp_unpack.v:101``, byte 29 of the unpacker buffer of slice 7
+       written one beat late
+     - The byte holds the low half of a 16-bit value, which saturation
+       hid in the earlier width-16 loads. Every width is now loaded with
+       exponent 0 and read back in every slice.
      - Caught
 
-RERUN_TABLE
+The same seed was run again as the cases were added. The first of these
+runs was on the RTL before a step of 2 or 3 after a weight load was taken
+as a jump, the others on the RTL with it, and the last has every case of
+this document. Two control mutants were proved to change no output and
+were replaced.
 
-Coverage over all runs, before and after these cases:
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - First draw
+     - 26 of 30
+     - 16 of 20
+     - the seven above
+   * - With the first cases, counters read at a drifting phase
+     - 28 of 30
+     - 18 of 20
+     - counter bit, node 0 reset, finished beam, byte 29
+   * - With the counters read at fixed phases
+     - 29 of 30
+     - 18 of 20
+     - node 0 reset, finished beam, byte 29
+   * - With every weight width at exponent 0
+     - 29 of 30
+     - 19 of 20
+     - node 0 reset, finished beam
+   * - With the ring reset of node 0 at 2.9 ns (812 s)
+     - 30 of 30
+     - 19 of 20
+     - finished beam
+
+The remaining survivor changes no output that the top can cause, so it
+stays.
+
+Coverage over all runs, before and after these cases (the RTL grew by a
+few lines in between):
 
 .. list-table::
    :header-rows: 1
@@ -433,12 +499,22 @@ Coverage over all runs, before and after these cases:
      - After
    * - Lines
      - 98.38% (1,278 of 1,299)
-     - COVERAGE_LINES
+     - 100% (1,306 of 1,306)
    * - Branches
      - 96.77% (479 of 495)
-     - COVERAGE_BRANCHES
+     - 99.80% (498 of 499)
 
-COVERAGE_REST
+The points that were missed before were the writer stopped in the middle
+of a word by a strobe, a stale job over two symbols, the clear of
+``CONFLICTS``, ``WEIGHT_WORDS`` and ``WEIGHT_DROPS`` by a write, reads of
+addresses from 0x80 up, ``mu`` 1, the air count crossing the middle of the
+frame cycle, type 3 messages with no section or with a section without
+extensions, one-word extensions at the end of a chain and extension 6
+starting in the second half of a beat. Each now has a case. The one
+branch left is the limit of ``mu`` to 4 in the window checker
+(``cpd_window.v:145``), which no input can reach, because the register
+block already limits the value it passes on. It is a candidate for an
+exclusion, or for removal from the RTL, and is not excluded here.
 
 Not covered
 -----------
@@ -447,8 +523,11 @@ Not covered
 * A sustained writer load on every symbol at the real symbol rate. The
   writer case loads one symbol, and the other runs step the air every few
   hundred cycles.
-* PRBs 273 to 511 with random SRAM contents, until a run carries
-  ``+verilator+rand+reset+2`` (above).
+* PRBs 273 to 511 with SRAM contents other than zero in the runs of the
+  bench check itself, which start from zeros. The mutant runs and gate
+  simulation cover them.
+* Whether an access is performed when its request and ``ring_rst_n`` reach
+  the core in the same cycle, which the interface leaves open.
 
 Seen to fail
 ------------
@@ -477,19 +556,30 @@ outside the repository:
    * - Stand-in whose read port answers PRBs up to 287, from a random start
        (``conflict``)
      - ``slice 2 entry cd925c84, expected 00000000``
+   * - PRB limit of slice 2 with bit 4 of the PRB cleared, from the
+       all-ones start of the mutant runs (``conflict``)
+     - ``slice 2 entry ffffffff, expected 00000000``
    * - Bit 22 of ``CONFLICTS`` of slice 3 inverted (``conflict``)
      - ``node 4 register 0c reads 0040003d, expected 0000003d``
    * - A replaced weight word not counted (``boundary``)
      - ``node 2 register 18 reads 00000000, expected 00000002``
    * - A waiting weight word lost (``boundary``)
-     - ``node 2 register 14 reads 00000000, expected 00000001``, and the
-       weights of the beam that should have been written differ
+     - ``node 2 register 18 reads 00000000, expected 00000002``, and on
+       the older RTL also ``node 2 register 14 reads 00000000, expected
+       00000001`` and the weights of the beam that should have been
+       written
    * - Late rule of the front half stuck (``window``)
      - ``node 0 register 18 reads 0000000a, expected 0000000f``
    * - Stale symbols removed without their count (``slots``)
-     - ``node 6 register 10 reads 000000d2, expected 000000f0 to 000000f8``
-   * - NODE0_RESET_FAIL
-     - NODE0_RESET_MSG
+     - ``node 6 register 10 reads 0000013b, expected 00000168 to 00000170``
+   * - Node 0 that keeps a taken frame through ``ring_rst_n``
+       (``ring``)
+     - ``ring response byte 2 is 04, expected 00``
+   * - Stand-in whose ring nodes keep their byte count through
+       ``ring_rst_n`` (``ring_reset``, valid bytes during the reset)
+     - ``ring response byte 1 is 00, expected 80``
+   * - Unpacker byte 29 of slice 7 written a beat late (``boundary``)
+     - ``slice 7 weights of entry f662ffff differ``
 
 The model's own tests (``python3 -m unittest discover -s model -p
 'test_*.py'``) include bytes typed from the message layout tables, and
@@ -509,8 +599,11 @@ bench is built and run from the project root::
 
     verilator --binary --timing -Wno-fatal --x-initial unique --top-module cpd_tb -Irtl -o simv \
         tb/cpd_tb.sv rtl/*/*.v sim/*.v
-    obj_dir/simv +test=workload +period_ns=0.941
-    obj_dir/simv +test=conflict +period_ns=0.941 +verilator+rand+reset+2 +verilator+seed+5
+    obj_dir/simv +test=workload +period_ns=0.941 +verilator+seed+1
+    obj_dir/simv +test=conflict +period_ns=0.941 +verilator+seed+5 +verilator+rand+reset+2
+
+Without ``+verilator+seed`` the random inputs differ from one run to the
+next.
 
 The first line of a case file holds the cycle limit of the watchdog and,
 if not zero, the ring clock period in ps. Without it the ring clock is

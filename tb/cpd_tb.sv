@@ -187,6 +187,7 @@ module cpd_tb;
   int ring_bytes;
   logic ring_reset_on;
   logic ring_reset_armed;
+  logic ring_noise;
   int ring_reset_delay;
   logic ring_level;
   int ring_edges;
@@ -293,6 +294,7 @@ module cpd_tb;
     ring_bytes = 0;
     ring_reset_on = 1'b1;
     ring_reset_armed = 1'b0;
+    ring_noise = 1'b0;
     ring_reset_delay = 0;
     ring_level = 1'b0;
     ring_edges = 0;
@@ -606,12 +608,16 @@ module cpd_tb;
         end
       end
       OP_RING_RESET_ON: begin
-        // with a[0] the ring side asserts it a[15:8] ring cycles after the last byte of the next frame
+        // with a[0] the ring side asserts it a[15:8] ring cycles after the last byte of the next frame.
+        // With a[1] the host drives valid bytes until its next frame, through the reset and the two
+        // edges after it that must be ignored, and a frame issued meanwhile waits for the first edge
+        // that accepts it.
         if (a[0]) begin
           ring_reset_armed = 1'b1;
           ring_reset_delay = int'(a[15:8]);
         end else begin
           ring_reset_on = 1'b1;
+          ring_noise = a[1];
         end
       end
       OP_RING_RESET_OFF: begin
@@ -864,8 +870,10 @@ module cpd_tb;
     if (ring_reset_on || !ring_level) begin
       ring_state = 0;
       ring_received = 0;
-      ring_taken = ring_issued;
-      ring_completed = ring_issued;
+      if (!ring_noise) begin
+        ring_taken = ring_issued;
+      end
+      ring_completed = ring_taken;
     end
 
     if (trace && ring_out_valid === 1'b1) begin
@@ -935,6 +943,7 @@ module cpd_tb;
       ring_received = 0;
       ring_state = 1;
       ring_sent_at = ring_cycle;
+      ring_noise = 1'b0;
     end
     if (ring_state == 1) begin
       ring_in_valid = 1'b1;
@@ -944,6 +953,8 @@ module cpd_tb;
         ring_state = 2;
         ring_deadline = ring_cycle + (ring_active_mode == RING_SILENT ? RING_SILENCE : RING_DEADLINE);
       end
+    end else if (ring_noise) begin
+      ring_in_valid = 1'b1;
     end
   end
 

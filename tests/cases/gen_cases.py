@@ -298,6 +298,10 @@ def run_ring_reset():
     sc.slice_counter("DESCRIPTORS", 8)
     sc.ring_reset_after([4, 0x00, 0x08, 0, 0, 0, 0], delay=5)
     sc.read_reg(4, 0x00)
+
+    sc.step("valid bytes on ring_in during ring_rst_n and at the two edges after it, then a frame")
+    for node, address, hold in ((0, 0x00, 60), (0, 0x04, 75), (5, 0x00, 91)):
+        sc.ring_reset_noise(node, address, hold)
     sc.counters(["MESSAGES", "SECTIONS", "REJ_LATE", "TIMING_ERRORS"])
     sc.read_reg(0, 0x04)
     sc.step("a jump after the CONTROL writes, then the air moves on")
@@ -343,6 +347,13 @@ def run_ring():
     for value in (0, 4, 7, 3):
         sc.write_reg(0, 0x04, value)
         sc.read_reg(0, 0x04)
+
+    sc.step("ring_rst_n one ring cycle after the last byte of a frame for node 0, released at once")
+    sc.ring_reset_after([0, 0x00, 0x04, 0, 0, 0, 0], hold=2)
+    sc.read_reg(0, 0x00)
+    sc.ring_reset_after([0, 0x01, 0x04, 5, 0, 0, 0], hold=2, outcome=lambda: sc.model.write_maybe(0, 0x04, 5))
+    sc.read_reg(0, 0x04)
+    sc.write_reg(0, 0x04, 3)
 
     sc.step("frames with a gap are abandoned")
     sc.ring([0, 0x01, 0x04, 6, 0, 0, 0], RING_SILENT, count=3)
@@ -900,7 +911,8 @@ def stale_entries(sc, rng):
     air = sc.model.air
     sc.send(message(air + 3, [Section(section_id=0x510, beam=12, start_prb=0, num_prb=0, re_mask=0x00F,
                                       num_symbol=1)]))
-    sc.advance(150)
+    # a cycle later than above, so that the two strobes meet a word write in both of its cycles
+    sc.advance(151)
     sc.strobe_to(air + 7)
     sc.advance(JUMP_SETTLE + 600)
     sc.slice_counter("WRITES_DROPPED", 3)
@@ -952,13 +964,6 @@ def run_boundary():
     sc.advance(JUMP_SETTLE + 600)
     nxt = 14 * (base + 1)
 
-    sc.step("every weight width, back to back")
-    # exponent 0 keeps every mantissa bit visible, since nothing saturates
-    sc.send(message(nxt + 2, [
-        Section(section_id=0x620 + width, beam=39 + width, start_prb=150 + 7 * width, num_prb=7, num_symbol=1,
-                exts=[ext1(rng, width, exponent=0)]) for width in range(1, 17)]))
-    credits_back(sc)
-
     sc.step("weights in symbol 11 with a strobe to 12 during the payload")
     sc.send(message(nxt + 3, [Section(section_id=0x10, beam=10, start_prb=0, num_prb=10, num_symbol=2,
                                       exts=[ext1(rng, 16)])]))
@@ -966,7 +971,7 @@ def run_boundary():
     data = message(nxt + 3, [Section(section_id=0x11, beam=11, start_prb=10, num_prb=10, num_symbol=2,
                                      exts=[ext1(rng, 16)])])
     sc.send(data, strobes=during_payload(data, sym_time(base, 12, MU)))
-    sc.step("weights in symbol 12 with a strobe into the next slot during the payload")
+    sc.step("a load judged in symbol 12, then a step of 2 into the next slot, which acts as a jump")
     sc.advance(300)
     sc.wait_written(14 * base + 14)
     data = message(nxt + 4, [Section(section_id=0x12, beam=12, start_prb=20, num_prb=10, num_symbol=2,
@@ -1040,6 +1045,27 @@ def run_boundary():
                  "TIMING_ERRORS", "WEIGHT_LOADS"])
     sc.slice_counter("WEIGHT_DROPS", 6)
     sc.walk(14 * (base + 3) + 3, period=300)
+
+    sc.step("every weight width, back to back, for the next slot")
+    last = 14 * (base + 4)
+    sc.strobe_to(last - 4)
+    sc.advance(JUMP_SETTLE + 600)
+    # exponent 0 keeps every mantissa bit visible, since nothing saturates
+    sc.send(message(last, [
+        Section(section_id=0x620 + width, beam=39 + width, start_prb=150 + 7 * width, num_prb=7, num_symbol=1,
+                exts=[ext1(rng, width, exponent=0)]) for width in range(1, 17)]))
+    sc.walk(last - 2, period=300)
+    sc.wait_written(last)
+
+    sc.step("weights in symbol 12, no load judged since, and a strobe into the next slot during the payload")
+    data = message(last + 3, [Section(section_id=0x15, beam=12, start_prb=20, num_prb=10, num_symbol=1,
+                                      exts=[ext1(rng, 16)])])
+    sc.send(data, strobes=during_payload(data, sym_time(base + 4, 0, MU)))
+    sc.advance(300)
+    sc.send(message(last + 3, [Section(section_id=0x16, beam=12, start_prb=30, num_prb=5, num_symbol=1)]))
+    sc.counters(["REJ_WEIGHTS_LATE", "REJ_NO_WEIGHTS", "TIMING_ERRORS", "WEIGHT_LOADS"])
+    sc.slice_counter("WEIGHT_DROPS", 2)
+    sc.walk(last + 1, period=300)
     return sc
 
 
@@ -1062,6 +1088,7 @@ def weights_behind_reads(sc, rng, slot):
                                     num_symbol=1, exts=[ext1(rng)])]))
     sc.walk(first - 3, period=300)
     sc.wait_written(first)
+    sc.settle()
     status, image = sc.model.pending_image(first)
     sc.load_image(first % 4, first, status, image)
 
@@ -1083,7 +1110,17 @@ def weights_behind_reads(sc, rng, slot):
     sc.advance(12)
     sc.send(message(first + 5, [Section(section_id=0x73, beam=53, start_prb=59, num_prb=3, num_symbol=1,
                                         exts=[ext1(rng)])]))
-    sc.walk(first, period=300)
+    # step by hand, so that the slot read by every slice keeps a known image
+    for symbol in (first - 2, first - 1):
+        sc.advance(300)
+        sc.strobe_to(symbol)
+        if symbol == first - 1:
+            status, image = sc.model.symbol_image(first)
+        else:
+            status, image = sc.model.pending_image(first)
+        sc.load_image(first % 4, first, status, image)
+    sc.advance(300)
+    sc.strobe_to(first)
     sc.advance(100)
     sc.read_table_stop(table)
     sc.advance(100)

@@ -350,6 +350,18 @@ class Scenario:
     def ring_reset_release(self):
         self.emit(OP_RING_RESET_OFF)
 
+    def ring_reset_noise(self, node, address, hold):
+        """ring_rst_n with valid bytes on ring_in through the reset and the two ignored edges after it,
+        then a read that starts at the first edge that accepts it."""
+        self.ring_sync()
+        self.emit(OP_RING_RESET_ON, 2)
+        self.advance(hold)
+        low, high = self.model.read(node, address)
+        self.ring([node, 0x00, address, 0, 0, 0, 0], RING_RESPONSE, low, high)
+        self.advance(8)
+        self.emit(OP_RING_RESET_OFF)
+        self.ring_sync()
+
     def ring_reset_after(self, frame_bytes, delay=1, outcome=None, hold=24):
         """ring_rst_n asserted delay ring cycles after the last byte of a frame, which is then lost."""
         self.ring_sync()
