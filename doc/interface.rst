@@ -457,11 +457,17 @@ and it is never written.
 Weight tables
 ~~~~~~~~~~~~~
 
-During O-RAN slot ``s`` every read uses table ``s mod 2``, through the
-``copy`` bit of the entries, and loads go to table ``(s + 1) mod 2``. A
-read and a weight write never meet on one table, except for the four reads
-still in the pipeline at a slot boundary, which the write waits for. A load
-whose table becomes the air table before it is written is dropped.
+During O-RAN slot ``s`` every read of the air slot uses table ``s mod 2``,
+through the ``copy`` bit of the entries, and loads go to table
+``(s + 1) mod 2``. Reads of the air slot and weight writes therefore never
+meet on one table, except for the four reads still in the pipeline at a
+slot boundary, which the write waits for. A read of another slot can reach
+the load table: the weight word then waits until the reads stop, is
+replaced (and counted in ``WEIGHT_DROPS``) when the next word for that
+table is finished first, or is dropped and counted when its table becomes
+the air table. A dropped word leaves the table unchanged. Only answers for
+the air slot are meant for use; answers for other slots are defined so
+that a wrong ``bf_req_slot`` has a known result.
 
 Pass-through bus
 ----------------

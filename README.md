@@ -31,7 +31,8 @@ slice's read channel is too narrow for the nets that cross it), so there is no G
 | Read latency | at most 5 cycles | 4 | bench, `test=workload` |
 | Pass-through latency | 2 cycles | 2, checked in every cycle of every run | bench |
 | Testbench | every run passes | 10 of 10 runs pass, 22 s | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | bars met, 8 survivors being answered | `make mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught; the one survivor is unreachable from the ports | `make mutants` |
+| Coverage (from RTL freeze) | 90% of lines and branches | 100% of lines, 99.8% of branches; not yet in CI | signoff coverage |
 
 The trial netlist's figures are in runs/trial_netlist.rst, and the table of all runs in runs/README.rst.
 
