@@ -364,7 +364,11 @@ full-band sections, 32 being the largest ``DESC_DEPTH`` allowed:
 
 The margin is about 570 cycles in the shortest symbol. If a slot is still
 being written when it freezes, the rest of its writes are dropped and
-counted.
+counted. At ``DESC_DEPTH`` 19 the worst symbol is 137 + 19 x 137 x 2 =
+5,343 cycles. This fits 120 kHz easily, but not the 4,743-cycle symbol of
+``mu`` 4 (240 kHz), which ``CONTROL`` allows: there a full load on every
+symbol drops writes, and they are counted. The sizing holds for ``mu`` 3
+and below.
 
 Read pipeline
 -------------
