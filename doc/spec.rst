@@ -615,13 +615,22 @@ netlist run record).
 Inside the slice a row strip of about 12 um along the south edge holds the
 request and output registers, so the 301 south pins spread over the whole
 width on M5. Above it the weight tables are stacked at the west edge,
-mirrored (MY) so their pins face east, 93.6 um high. The schedule macros
-are stacked at the east edge in R0 with their pins facing west, 168 um
-high. The read port lies in the 26 um channel between them, which also has
-room for the hold buffers at the SRAM pins. The descriptor buffer, mask
-expander, schedule writer and unpacker lie north of the macros, near the
-``dist_*`` pins on the north edge. The ring pins are on M4 on the west
-and east edges, above the macro stacks.
+mirrored (MY) so their pins face east, 93.6 um high. Each table has 523
+pins on M4 along one face, one on every track. The schedule macros stand
+above the tables in two stacks of two, slots 0 and 1 mirrored at the west
+edge and slots 2 and 3 in R0 at the east edge, all pins facing the middle.
+The whole width east of the tables, 42.8 um, is then free for the read
+port, the hold buffers at the table pins and every net between the north
+logic and the south strip, and the channel between the two schedule
+stacks is 42.6 um. The descriptor buffer, mask expander, schedule writer
+and unpacker lie between and north of the schedule stacks, near the
+``dist_*`` pins on the north edge. The ring pins are on M4 on the west and
+east edges, above the macro stacks.
+
+The first layout had all four schedule slots stacked at the east edge
+beside the tables, which left a read channel of 26 um. Detailed routing
+did not converge there (slice back-end run record), because about 1,000
+nets crossed the channel beside the tables' pin faces.
 
 Top strip
 ~~~~~~~~~

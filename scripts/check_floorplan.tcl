@@ -12,7 +12,7 @@ set target_utilization 54.0
 # growth factors), and it carries one tie cell per unstitched SI pin (about one point).
 set utilization_tolerance 4.0
 set min_halo 1.0
-set min_channel 25.0
+set min_channel 38.0
 set max_strip_height 14.0
 set south_spread 0.8
 set target_signal_layer M5
@@ -81,9 +81,15 @@ if {[um [$die xMin]] != 0 || [um [$die yMin]] != 0 || $width != $slice_width || 
     pass "outline $width x $height um on the $x_grid x $y_grid um grid"
 }
 
-# Macros: weight tables MY flush west, schedule slots R0 flush east, both stacks above the south strip
+# Macros: weight tables and schedule slots 0 and 1 MY flush west, slots 2 and 3 R0 flush east, all above
+# the south strip. The read channel is the narrowest gap from a west macro to the east edge or to an east
+# macro beside it.
+set expected {
+    fakeram7_64x256 {{u_wt_0.u_ram MY west} {u_wt_1.u_ram MY west}}
+    fakeram_256x64 {{u_sched_0.u_ram MY west} {u_sched_1.u_ram MY west}
+                    {u_sched_2.u_ram R0 east} {u_sched_3.u_ram R0 east}}
+}
 set macros {}
-set expected {fakeram7_64x256 {2 MY west} fakeram_256x64 {4 R0 east}}
 set core_cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -92,18 +98,22 @@ foreach inst [$block getInsts] {
         lappend core_cells $inst
     }
 }
-set west_edge 0.0
-set east_edge $width
-dict for {master rule} $expected {
-    lassign $rule count orient side
+set west_boxes {}
+set east_boxes {}
+dict for {master rules} $expected {
     set found [expr {[dict exists $macros $master] ? [dict get $macros $master] : {}}]
-    if {[llength $found] != $count} {
-        fail "macros: [llength $found] of $master, expected $count"
+    if {[llength $found] != [llength $rules]} {
+        fail "macros: [llength $found] of $master, expected [llength $rules]"
         continue
     }
-    foreach inst $found {
+    foreach rule $rules {
+        lassign $rule name orient side
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            fail "macros: no $master named $name"
+            continue
+        }
         set box [$inst getBBox]
-        set name [$inst getName]
         if {[$inst getOrient] ne $orient} {
             fail "macros: $name is [$inst getOrient], expected $orient"
         }
@@ -116,19 +126,27 @@ dict for {master rule} $expected {
         if {[um [$box yMin]] < $strip_height} {
             fail "macros: $name reaches into the south strip"
         }
-        if {$side eq "west"} {
-            set west_edge [expr {max($west_edge, [um [$box xMax]])}]
-        } else {
-            set east_edge [expr {min($east_edge, [um [$box xMin]])}]
-        }
+        set corners [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        if {$side eq "west"} { lappend west_boxes $corners } else { lappend east_boxes $corners }
     }
 }
-set channel [expr {$east_edge - $west_edge}]
+set channel $width
+foreach west $west_boxes {
+    lassign $west - wy0 wx1 wy1
+    set gap [expr {$width - $wx1}]
+    foreach east $east_boxes {
+        lassign $east ex0 ey0 - ey1
+        if {$ey0 < $wy1 && $ey1 > $wy0} {
+            set gap [expr {min($gap, $ex0 - $wx1)}]
+        }
+    }
+    set channel [expr {min($channel, $gap)}]
+}
 if {$channel < $min_channel} {
     fail [format "macros: read channel of %.3f um is under %.1f" $channel $min_channel]
 }
 if {![llength $failures]} {
-    pass [format "macros: weight tables MY at the west edge, schedule slots R0 at the east edge, channel %.3f um" $channel]
+    pass [format "macros: tables and slots 0 and 1 MY at the west edge, slots 2 and 3 R0 at the east edge, channel %.3f um" $channel]
 }
 
 # Keep-outs: no row and no cell within the halo of a macro

@@ -21,8 +21,10 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Macros
-# Weight tables stack at the west edge above the south strip, mirrored so that their pins face the read
-# channel. Schedule slots stack at the east edge in R0, pins facing the same channel.
+# Weight tables stack at the west edge above the south strip, mirrored so that their pins face east. The
+# schedule slots stand above them in two stacks, slots 0 and 1 mirrored at the west edge and slots 2 and 3
+# in R0 at the east edge, all pins facing the middle. Beside the tables the whole east side stays free,
+# because their 523 pins a face and every net between the north logic and the south strip share it.
 set block [ord::get_db_block]
 set weight_tables [macros_by_name $block fakeram7_64x256 {u_wt_(\d+)\.u_ram$} 2]
 set schedule_slots [macros_by_name $block fakeram_256x64 {u_sched_(\d+)\.u_ram$} 4]
@@ -32,8 +34,13 @@ foreach inst $weight_tables {
     place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY
     set y [next_macro_origin $inst $macro_gap]
 }
-set y [expr {$strip_height + $macro_halo}]
-foreach inst $schedule_slots {
+set slots_y $y
+foreach inst [lrange $schedule_slots 0 1] {
+    place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY
+    set y [next_macro_origin $inst $macro_gap]
+}
+set y $slots_y
+foreach inst [lrange $schedule_slots 2 3] {
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     place_macro -macro_name [$inst getName] -location [list [expr {$slice_width - $width}] $y] -orientation R0
     set y [next_macro_origin $inst $macro_gap]

@@ -10,12 +10,11 @@ set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 
 # Track reserve
-# Every net between the north logic and the south strip runs down the 22 um channel between the weight
-# tables and the schedule slots, on M3 and M5, beside the tables' 530 M4 pins. With the stock reserve of
-# a quarter of each layer, that band overflowed by 10,511 gcell edges. M2 keeps a fifth for the cells' pin
-# access, and M3 to M5, whose channel tracks carry long straight runs, keep none.
+# M2 keeps a fifth of its tracks for the cells' pin access. M3 to M5 keep a tenth: the nets between the
+# north logic and the south strip run straight down the channel beside the weight tables, and a stock
+# quarter there left the detailed router too little room around the tables' 523 M4 pins a face.
 set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3-$max_signal_layer 0.0
+set_global_routing_layer_adjustment M3-$max_signal_layer 0.10
 
 # The stage stops if any overflow remains, so detailed routing never starts on it. Timing-driven global
 # routing is off, because it recomputes slack in every pass and took over a quarter of an hour at two
