@@ -27,6 +27,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Latest of the mean clock arrivals over the corners in the session, 0 before the tree
+proc latest_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latest 0.0
+    dict for {corner seconds} $means { set latest [expr {max($latest, $seconds)}] }
+    return [sta::time_sta_ui $latest]
+}
+
 # Broadcast from the top, north edge
 set_input_delay {*}$core -max 350 [get_ports dist_*]
 set_input_delay {*}$core -min 0 [get_ports dist_*]
@@ -74,7 +82,10 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 # rst_n and ring_rst_n assert asynchronously and enter only the reset synchronizers, which own their
 # release. The bound keeps each synchronizer close to its pin.
-set_max_delay -ignore_clock_latency 350 -from [get_ports {rst_n ring_rst_n}]
+# The reset's input delay counts from the registers' mean clock arrival, which -ignore_clock_latency
+# leaves in, so the bound adds that arrival back. With two corners in one session the later one counts.
+set_max_delay -ignore_clock_latency [expr {350 + [latest_mean_arrival clk]}] -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {350 + [latest_mean_arrival ring_clk]}] -from [get_ports ring_rst_n]
 # Removal of an asynchronous assertion is not a hold check, because the synchronizer re-times the release.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -84,6 +95,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # against the request. The paths are the same in both modes, and so is the bound.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 941 -from [get_clocks ring_clk] -to [get_clocks clk]
+# slice_id's input delay counts from the mean clk arrival, which -ignore_clock_latency leaves in, so its
+# bound into the ring node adds that arrival back.
+set_max_delay -ignore_clock_latency [expr {941 + [latest_mean_arrival clk]}] -from [get_ports slice_id*] \
+    -to [get_clocks ring_clk]
 # The two clocks have no phase relation, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -24,6 +24,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Latest of the mean clock arrivals over the corners in the session, 0 before the tree
+proc latest_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latest 0.0
+    dict for {corner seconds} $means { set latest [expr {max($latest, $seconds)}] }
+    return [sta::time_sta_ui $latest]
+}
+
 # Fronthaul ingress, west edge
 set_input_delay {*}$core -max 425 [get_ports fh_*]
 set_input_delay {*}$core -min 0 [get_ports fh_*]
@@ -49,8 +57,9 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # Scan chains, north edge
 # Bits 3:0 are the top's own chains and bits 4s+7:4s+4 those of slice s. Chain 3 of each group shifts on
 # ring_clk, the others on clk.
-# Nothing shifts in function mode, but the flops at the chain ends still check SI and drive scan_out, so the
-# scan ports get half of their clock's period each way.
+# Nothing shifts in function mode, and the tester parks the scan pins, but the flops at the chain ends still
+# check SI and drive scan_out. The outside gets a token 100 ps each way on clk, which leaves the chains' long
+# wires between the north pins and the slices the rest of the period, and half the period on ring_clk.
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
@@ -64,9 +73,9 @@ for {set bit 0} {$bit < 36} {incr bit} {
         lappend core_scan_out scan_out\[$bit\]
     }
 }
-set_input_delay {*}$core -max 470 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 470 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring -max 5000 [get_ports $ring_scan_in]
 set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
@@ -79,7 +88,10 @@ set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 # rst_n and ring_rst_n assert asynchronously and enter only the reset synchronizers of the top and of each
 # slice, which own their release. One core period from the pin to the farthest synchronizer keeps the nine
 # of them within a cycle of each other.
-set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n ring_rst_n}]
+# The reset's input delay counts from the registers' mean clock arrival, which -ignore_clock_latency
+# leaves in, so the bound adds that arrival back. With two corners in one session the later one counts.
+set_max_delay -ignore_clock_latency [expr {941 + [latest_mean_arrival clk]}] -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {941 + [latest_mean_arrival ring_clk]}] -from [get_ports ring_rst_n]
 # Removal of an asynchronous assertion is not a hold check, because the synchronizer re-times the release.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

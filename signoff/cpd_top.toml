@@ -39,7 +39,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched in the physical stages"
 
-# Port environment of the plan; scan ports in both modes, and the function-mode budgets kept in shift
+# Port environment of the plan; scan ports in both modes, and the function-mode budgets kept in shift.
+# The scan pins stand still in function mode, so their clk budget there is a token 100 ps.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -48,12 +49,12 @@ load_ff = 4
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_in*"]
