@@ -47,7 +47,7 @@ SLICE_ORFS := $(PROJECT_DIR)/$(SLICE_BUILD)/synth
 SLICE_ORFS_RESULT := $(SLICE_ORFS)/results/asap7/cpd_slice/base
 SLICE_RTL := $(wildcard rtl/slice/*.v rtl/common/*.v rtl/*.vh)
 
-TOP_BUILD := build/cpd_top
+TOP_BUILD ?= build/cpd_top
 TOP_ORFS := $(PROJECT_DIR)/$(TOP_BUILD)/synth
 TOP_ORFS_RESULT := $(TOP_ORFS)/results/asap7/cpd_top/base
 TOP_RTL := $(wildcard rtl/top/*.v rtl/common/*.v rtl/slice/*.v rtl/*.vh)
@@ -132,7 +132,7 @@ top-early: $(TOP_BUILD)/1_synth.v
 # Function checks: sign-off's bench on both levels, and mutants on the top (the slice is tested where it
 # stands, by the top's bench)
 SIGNOFF_JOBS ?= 6
-.PHONY: bench mutants model
+.PHONY: bench mutants coverage model
 bench:
 	signoff run signoff/cpd_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench-top
 	signoff run signoff/cpd_slice.toml --only lock,design,bench -j 2 --out build/signoff/bench-slice
@@ -140,11 +140,14 @@ bench:
 mutants:
 	signoff run signoff/cpd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants-top
 
+coverage:
+	signoff run signoff/cpd_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage-top
+
 # Protocol model check, outside CI
 model:
 	model/murphi/run.sh
 
-# CI: the top's bench and mutants, the slice's bench, the slice placed with its constraint, macro and
+# CI: the top's bench, mutants and coverage, the slice's bench, the slice placed with its constraint, macro and
 # supply checks on the way, the early check on the placed slice and on the top's netlist, and the
 # floorplan check with its deliberate failure. The slice goes on past global placement to a legal
 # placement, which the floorplan check and the tap rule need. The three groups run side by side.
@@ -153,7 +156,7 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-function ci-slice ci-top
 
 ci-function:
-	signoff run signoff/cpd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
+	signoff run signoff/cpd_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
 	signoff run signoff/cpd_slice.toml --only lock,design,bench -j 2 --out build/signoff/ci-slice
 
 ci-slice:
@@ -163,6 +166,24 @@ ci-slice:
 ci-top:
 	$(MAKE) synth-top
 	$(MAKE) top-early
+
+# Sign-off from the committed files: each level to GDS, the slice's views for the top, sign-off of both levels
+# in every mode and corner, then the project's own checks. Every step runs, and the target fails at the end if
+# any of them failed. It takes hours, so it stays out of CI.
+SIGNOFF_RUN_JOBS ?= 4
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own || status=1; \
+	exit $$status
+
+signoff-slice: $(SLICE_BUILD)/final.gds
+	signoff run signoff/cpd_slice.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/cpd_slice
+
+signoff-top: $(TOP_BUILD)/final.gds
+	signoff run signoff/cpd_top.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/cpd_top
 
 .PHONY: clean-slice clean-top
 clean-slice:

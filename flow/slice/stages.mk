@@ -40,5 +40,4 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/slice/stream_gds.py
 
 # Views for the top from the routed slice, each corner in a session of its own
 slice-views-final: $(SLICE_BUILD)/final.odb
-	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=$(SLICE_BUILD)/6_final.odb \
-		SLICE_VIEW_SPEF=$(SLICE_BUILD)/6_final.spef SLICE_CLOCK_TREE_BUILT=1
+	$(MAKE) --no-print-directory slice-views

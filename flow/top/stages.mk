@@ -8,9 +8,10 @@
 #   build/cpd_top/6_final.odb          fill, with 6_final.def, .v and .gds beside it
 #   build/cpd_top/final.odb, final.gds copies of the final database and stream
 
-.PHONY: top-stitch top-cts top-route top-final top-gds
+.PHONY: top-stitch top-cts top-grt top-route top-final top-gds
 top-stitch: $(TOP_BUILD)/4_1_stitch.odb
 top-cts: $(TOP_BUILD)/4_2_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/final.gds
@@ -39,9 +40,9 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TO
 	cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.odb
 
 # Stream out
-# The slice's GDS comes from its own run once it is routed. Until then the slice stays an
-# empty cell in the stream, which GDS_ALLOW_EMPTY must name.
-SLICE_GDS ?=
+# The slice's GDS comes from its own run. A trial of the top on an earlier slice stage gives
+# SLICE_GDS empty, and the slice then stays an empty cell in the stream, which GDS_ALLOW_EMPTY names.
+SLICE_GDS ?= $(SLICE_BUILD)/final.gds
 TOP_GDS_ALLOW_EMPTY ?= $(if $(SLICE_GDS),,^cpd_slice$$)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

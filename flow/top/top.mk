@@ -12,14 +12,15 @@
 #   build/cpd_top/3_3_place_dp.odb     detailed placement, the placed database
 #   build/cpd_top/logs/, reports/      one log and report set per stage
 
-SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_VIEWS ?= $(SLICE_BUILD)/views
 export SLICE_VIEWS
 
-# The slice database that the views are written from. The placed one stands in until the slice is
-# routed; then give the routed database, its SPEF and SLICE_CLOCK_TREE_BUILT = 1.
-SLICE_VIEW_SOURCE ?= $(SLICE_BUILD)/3_3_place_dp.odb
-SLICE_VIEW_SPEF ?=
-SLICE_CLOCK_TREE_BUILT ?= 0
+# The slice database that the views are written from: the routed one, with its SPEF. An earlier
+# stage can stand in for a trial of the top (SLICE_VIEW_SPEF empty, and SLICE_CLOCK_TREE_BUILT = 0
+# before the tree).
+SLICE_VIEW_SOURCE ?= $(SLICE_BUILD)/final.odb
+SLICE_VIEW_SPEF ?= $(SLICE_BUILD)/6_final.spef
+SLICE_CLOCK_TREE_BUILT ?= 1
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/cpd_slice.lef $(SLICE_VIEWS)/cpd_slice_slow.lib \
                     $(SLICE_VIEWS)/cpd_slice_fast.lib $(SLICE_VIEWS)/cpd_slice_typical.lib
 
