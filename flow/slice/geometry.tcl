@@ -24,4 +24,4 @@ set max_signal_layer M5
 set supply_pin_layer M6
 
 # Global placement target density over the free rows
-set place_density 0.60
+set place_density 0.40
