@@ -69,21 +69,6 @@ foreach slice $slices {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $slice_halo_x -halo_width_y $slice_halo_y
 
-# Margins and channels beside the slices carry only the ring hops and the wires down to the
-# slices. The placer had stacked 315 port buffers of the west pins in the west margin, below
-# the ingress fence that keeps them out of the strip, and the narrow column overflowed in
-# global routing. Their rows stay, with taps, but take no cells.
-set gaps [list [list 0 $margin_x]]
-for {set index 0} {$index < 7} {incr index} {
-    set x0 [expr {$margin_x + $index * $slice_pitch + $slice_width}]
-    lappend gaps [list $x0 [expr {$x0 + $channel}]]
-}
-lappend gaps [list [expr {$die_width - $margin_x}] $die_width]
-foreach gap $gaps {
-    lassign $gap x0 x1
-    odb::dbBlockage_create $block {*}[lmap value [list $x0 $port_strip $x1 $strip_bottom] {ord::microns_to_dbu $value}]
-}
-
 # Pins
 suppress_message PPL 70
 
