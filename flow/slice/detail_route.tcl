@@ -13,9 +13,10 @@ if {![grt::have_routes]} {
     error "detailed route: the database holds no global route"
 }
 
-# Routing runs at eight threads whatever the other stages use, so its result repeats. It stops after six
-# passes and saves what it has, so that sign-off can count what is left. Six passes took the count from
-# 15,109 to 1,699. Passes 12 to 15 took 8 to 14 minutes each, most of it in one worker, and left 530.
+# Routing runs at eight threads whatever the other stages use, so its result repeats. It stops after pass 6
+# (seven passes, counted from 0) and saves what it has, so that sign-off can count what is left. These took
+# the count from 15,109 to 1,665. Passes 12 to 15 took 8 to 14 minutes each, most of it in one worker, and
+# left 530.
 set_thread_count 8
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
     -droute_end_iter 6 -verbose 1
