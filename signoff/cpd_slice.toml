@@ -65,3 +65,36 @@ output_ns = [0.0, 5.5]
 [[timing.port]]
 name = ["slice_id*"]
 input_ns = [0.0, 0.1]
+
+# Clock-domain crossings of the ring node and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta", "u_reset_sync.stable"]
+reason = "the core reset asserts at once and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.stable"]
+reason = "the ring reset asserts at once and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_ring_node.ack", "u_reset_sync.stable", "u_ring_reset_sync.stable"]
+reason = "handshake levels and each domain's reset level, each through a two-flop cpd_sync into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame_addr", "u_ring_node.frame_op"]
+reason = "held from the rising req until ack returns; the core takes them when req_core, out of u_sync_req, starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.resp_data", "u_ring_node.resp_not_ready"]
+reason = "held from ack until req falls; the ring side takes them when ack_ring, out of u_sync_ack, answers"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "the top ties slice_id to a constant beside the pins"

@@ -1,8 +1,9 @@
 """Small layout picture of a stage's database for the run records: standard cells, macros with their halos,
-and pins, one pixel per PIXEL_UM microns.
+and pins, one pixel per PIXEL_UM microns, with the markers of a detailed router's DRC report on top if given.
 
-Usage: openroad -python flow/common/layout_image.py ODB PNG [PIXEL_UM]
+Usage: openroad -python flow/common/layout_image.py ODB PNG [PIXEL_UM] [DRC_REPORT]
 """
+import re
 import struct
 import sys
 import zlib
@@ -16,6 +17,7 @@ MACRO = (120, 120, 120)
 HALO = (232, 232, 232)
 PIN = (200, 32, 32)
 EDGE = (0, 0, 0)
+MARKER = (255, 128, 0)
 
 
 def write_png(path, pixels, width, height):
@@ -83,6 +85,15 @@ def main():
             for box in bpin.getBoxes():
                 grow = int(0.3 * dbu)
                 paint(box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow, PIN)
+
+    if len(sys.argv) > 4:
+        with open(sys.argv[4]) as report:
+            boxes = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report.read())
+        grow = 0.3
+        for box in boxes:
+            x0, y0, x1, y1 = (float(value) for value in box)
+            paint(int((x0 - grow) * dbu), int((y0 - grow) * dbu), int((x1 + grow) * dbu), int((y1 + grow) * dbu), MARKER)
+        print(f"layout_image: {len(boxes)} router markers drawn")
 
     write_png(png_path, pixels, width, height)
 
