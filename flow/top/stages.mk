@@ -41,9 +41,10 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TO
 
 # Stream out
 # The slice's GDS comes from its own run. A trial of the top on an earlier slice stage gives
-# SLICE_GDS empty, and the slice then stays an empty cell in the stream, which GDS_ALLOW_EMPTY names.
+# SLICE_GDS empty, and the slice then stays an empty cell in the stream too. The kit's SRAMs
+# have no layout and stay empty cells in every case, as in the slice's own stream.
 SLICE_GDS ?= $(SLICE_BUILD)/final.gds
-TOP_GDS_ALLOW_EMPTY ?= $(if $(SLICE_GDS),,^cpd_slice$$)
+TOP_GDS_ALLOW_EMPTY ?= $(if $(SLICE_GDS),fakeram.*,^cpd_slice$$|fakeram.*)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
