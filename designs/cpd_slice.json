@@ -66,7 +66,16 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=parser",
+      "+test=window",
+      "+test=entries",
+      "+test=slots",
+      "+test=boundary",
+      "+test=conflict",
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",
