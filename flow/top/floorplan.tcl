@@ -66,6 +66,21 @@ foreach slice $slices {
 }
 
 # Rows and taps
+# The margins at the west and east edges carry only the ring's way down and back, so their
+# rows beside the slices go. With rows there the placer had stacked 315 port buffers of
+# the west pins in the west margin, below the ingress fence, and global route overflowed
+# in that column. The channels keep their rows, because the detailed placer needs a row
+# at every height.
+cut_rows -halo_width_x $slice_halo_x -halo_width_y $slice_halo_y
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    if {$y0 >= $port_strip && $y0 < $strip_bottom && ($x1 <= $margin_x || $x0 >= $die_width - $margin_x)} {
+        odb::dbRow_destroy $row
+    }
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $slice_halo_x -halo_width_y $slice_halo_y
 

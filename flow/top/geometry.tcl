@@ -15,11 +15,8 @@ set port_strip $grid_y
 set top_strip [expr {6 * $grid_y}]
 
 # Rows stay this far from each slice. The abstract covers M1 to M6 up to its outline, and
-# a rail of the top on the shared edge would overlap it. Across x the halo takes the
-# margins and channels whole, so they carry only the ring hops and the wires down to the
-# slices. With rows there the placer had stacked 315 port buffers of the west pins in the
-# west margin, below the ingress fence, and global route overflowed in that column.
-set slice_halo_x $margin_x
+# a rail of the top on the shared edge would overlap it.
+set slice_halo_x 1.08
 set slice_halo_y 0.27
 
 # Fenced register stages: x of the pass-through stages' centres from the west edge, and
