@@ -182,7 +182,7 @@ signoff:
 signoff-slice: $(SLICE_BUILD)/final.gds
 	signoff run signoff/cpd_slice.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/cpd_slice
 
-signoff-top: $(TOP_BUILD)/final.gds
+signoff-top: $(TOP_BUILD)/final.gds slice-views-final
 	signoff run signoff/cpd_top.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/cpd_top
 
 .PHONY: clean-slice clean-top

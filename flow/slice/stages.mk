@@ -6,7 +6,7 @@
 #   build/cpd_slice/5_2_route.odb      detailed route
 #   build/cpd_slice/6_final.*          fill, final odb, def, v, spef and gds; final.odb and final.gds beside them
 
-.PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-gds slice-views-final
+.PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-gds
 slice-stitch: $(SLICE_BUILD)/4_1_stitch.odb
 slice-cts: $(SLICE_BUILD)/4_2_cts.odb
 slice-grt: $(SLICE_BUILD)/5_1_grt.odb
@@ -38,6 +38,3 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/slice/stream_gds.py
 		2>&1 | tee $(SLICE_BUILD)/logs/6_gds.log
 	cp $(SLICE_BUILD)/6_final.gds $@
 
-# Views for the top from the routed slice, each corner in a session of its own
-slice-views-final: $(SLICE_BUILD)/final.odb
-	$(MAKE) --no-print-directory slice-views

@@ -1,8 +1,9 @@
 # cpd_top physical stages and the slice's views for the top, included by the Makefile
 #
 # Build layout, beside the Makefile's:
-#   build/cpd_slice/views/          cpd_slice.lef, cpd_slice_{slow,fast,typical}.lib and the
-#                                   slice's placed instance count, written from the slice database
+#   build/cpd_slice/views_cts/      cpd_slice.lef, cpd_slice_{slow,fast,typical}.lib and the slice's
+#                                   placed instance count, from the slice's clock tree database
+#   build/cpd_slice/views/          the same from the routed slice, for sign-off and the hand-off
 #   build/cpd_top/2_1_floorplan.odb    outline, slices, rows and taps, pins, fences
 #   build/cpd_top/bump_map/            bump array, strap plan and IR source points (scripts/bump_map.tcl)
 #   build/cpd_top/2_2_pdn.odb          power grid from M1 to M9
@@ -12,34 +13,43 @@
 #   build/cpd_top/3_3_place_dp.odb     detailed placement, the placed database
 #   build/cpd_top/logs/, reports/      one log and report set per stage
 
-SLICE_VIEWS ?= $(SLICE_BUILD)/views
-export SLICE_VIEWS
-
-# The slice database that the views are written from: the routed one, with its SPEF. An earlier
-# stage can stand in for a trial of the top (SLICE_VIEW_SPEF empty, and SLICE_CLOCK_TREE_BUILT = 0
-# before the tree).
-SLICE_VIEW_SOURCE ?= $(SLICE_BUILD)/final.odb
-SLICE_VIEW_SPEF ?= $(SLICE_BUILD)/6_final.spef
+# Two sets of slice views. The top is placed and routed against the views of the slice's clock
+# tree database, so that it can start while the slice routes. Sign-off, flat timing and the
+# hand-off take the views of the routed slice with its SPEF. Both keep each corner in a session
+# of its own.
+SLICE_VIEWS ?= $(SLICE_BUILD)/views_cts
+SLICE_VIEW_SOURCE ?= $(SLICE_BUILD)/4_2_cts.odb
+SLICE_VIEW_SPEF ?=
 SLICE_CLOCK_TREE_BUILT ?= 1
-SLICE_VIEW_FILES := $(SLICE_VIEWS)/cpd_slice.lef $(SLICE_VIEWS)/cpd_slice_slow.lib \
-                    $(SLICE_VIEWS)/cpd_slice_fast.lib $(SLICE_VIEWS)/cpd_slice_typical.lib
+export SLICE_VIEWS
+SLICE_FINAL_VIEWS := $(SLICE_BUILD)/views
+VIEW_NAMES := cpd_slice.lef cpd_slice_slow.lib cpd_slice_fast.lib cpd_slice_typical.lib
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,$(VIEW_NAMES))
+SLICE_FINAL_VIEW_FILES := $(addprefix $(SLICE_FINAL_VIEWS)/,$(VIEW_NAMES))
 
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: slice-views
+.PHONY: slice-views slice-views-final
 slice-views: $(SLICE_VIEW_FILES)
+slice-views-final: $(SLICE_FINAL_VIEW_FILES)
 
-$(SLICE_VIEWS)/cpd_slice.lef $(SLICE_VIEWS)/cpd_slice.instances &: $(SLICE_VIEW_SOURCE) flow/handoff/abstract.tcl \
-		flow/top/netlist_query.tcl
-	mkdir -p $(SLICE_VIEWS)
-	SLICE_DB=$(SLICE_VIEW_SOURCE) $(OPENROAD) flow/handoff/abstract.tcl 2>&1 | tee $(SLICE_VIEWS)/abstract.log
+# Views of one slice database: folder, database, SPEF (empty for placement wires), whether the
+# tree is built
+define slice_view_rules
+$(1)/cpd_slice.lef $(1)/cpd_slice.instances &: $(2) flow/handoff/abstract.tcl flow/top/netlist_query.tcl
+	mkdir -p $(1)
+	SLICE_VIEWS=$(1) SLICE_DB=$(2) $$(OPENROAD) flow/handoff/abstract.tcl 2>&1 | tee $(1)/abstract.log
 
-# One session for each corner
-$(SLICE_VIEWS)/cpd_slice_%.lib: $(SLICE_VIEW_SOURCE) flow/handoff/timing_model.tcl flow/common/kit.tcl \
-		constraints/cpd_slice.func.sdc
-	mkdir -p $(SLICE_VIEWS)
-	CORNER=$* SLICE_DB=$(SLICE_VIEW_SOURCE) SLICE_SPEF=$(SLICE_VIEW_SPEF) CLOCK_TREE_BUILT=$(SLICE_CLOCK_TREE_BUILT) \
-		$(OPENROAD) flow/handoff/timing_model.tcl 2>&1 | tee $(SLICE_VIEWS)/timing_model_$*.log
+$(1)/cpd_slice_%.lib: $(2) flow/handoff/timing_model.tcl flow/common/kit.tcl constraints/cpd_slice.func.sdc
+	mkdir -p $(1)
+	SLICE_VIEWS=$(1) CORNER=$$* SLICE_DB=$(2) SLICE_SPEF=$(3) CLOCK_TREE_BUILT=$(4) \
+		$$(OPENROAD) flow/handoff/timing_model.tcl 2>&1 | tee $(1)/timing_model_$$*.log
+endef
+
+$(eval $(call slice_view_rules,$(SLICE_VIEWS),$(SLICE_VIEW_SOURCE),$(SLICE_VIEW_SPEF),$(SLICE_CLOCK_TREE_BUILT)))
+ifneq ($(SLICE_FINAL_VIEWS),$(SLICE_VIEWS))
+$(eval $(call slice_view_rules,$(SLICE_FINAL_VIEWS),$(SLICE_BUILD)/final.odb,$(SLICE_BUILD)/6_final.spef,1))
+endif
 
 # Top stages
 TOP_STAGE = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && \
