@@ -155,7 +155,42 @@ taps and SRAMs, with the utilization of the core in brackets.
      - 65 (router)
      - 152,436 (74%)
 
+   * - Slice routing, schedule slots above the tables, density 0.60 (`slice_routing.rst`_)
+     - detailed route stopped in its seventh pass at 5,299 violations
+     - -55.3 at global route
+     - not reported
+     - +12.8 SS, -23.5 FF at global route
+     - 0
+     - 5,299 (router)
+     - not reported
+   * - Slice routing, density 0.40, the committed flow (`slice_routing.rst`_)
+     - final database and GDS
+     - -49.7 (sign-off)
+     - -1,484 (sign-off)
+     - +3.3 SS, -13.3 FF (sign-off)
+     - 0
+     - 1,663 (router), 83 (deck)
+     - 9,561 (52.5%)
+   * - Top trial on the first slice views, margins with rows (`top_routing.rst`_)
+     - global route failed with 19 overflows
+     - not run
+     - not run
+     - not run
+     - 19
+     - not run
+     - not reported
+   * - Top routing, the committed flow (`top_routing.rst`_)
+     - final database and GDS
+     - -52.6 (flow, extracted)
+     - -158.4 (flow)
+     - +22.4 SS, -10.5 FF (flow)
+     - 0
+     - 21 (router)
+     - not reported
+
 .. _slice_synthesis.rst: slice_synthesis.rst
+.. _slice_routing.rst: slice_routing.rst
+.. _top_routing.rst: top_routing.rst
 .. _slice_placement.rst: slice_placement.rst
 .. _slice_vt_density.rst: slice_vt_density.rst
 .. _slice_ci_checks.rst: slice_ci_checks.rst

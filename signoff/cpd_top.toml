@@ -98,3 +98,29 @@ to_ns = "burst_end_ns"
 [[rebuilt]]
 committed = "signoff/cpd_top.sources.toml"
 built = "build/cpd_top/bump_map/power_sources.toml"
+
+# Clock-domain crossings of the top's ring node and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset asserts at once and is released through a two-flop synchronizer in the top and in each slice"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "the ring reset asserts at once and is released through a two-flop synchronizer in the top and in each slice"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_ring_node.ack", "u_core_reset.stable", "u_ring_reset.stable"]
+reason = "handshake levels and each domain's reset level, each through a two-flop cpd_sync into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame_addr", "u_ring_node.frame_op"]
+reason = "held from the rising req until ack returns; the core takes them when req_core, out of u_sync_req, starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.resp_data", "u_ring_node.resp_not_ready"]
+reason = "held from ack until req falls; the ring side takes them when ack_ring, out of u_sync_ack, answers"

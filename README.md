@@ -8,33 +8,36 @@ partition `cpd_slice` and 48 SRAMs.
 
 ![cpd_top placed: the eight slices along the south edge, the top strip to the north](runs/top_place_dp.png)
 
-The design is **not signed off**. Both levels are placed at full size (trial netlist), and both have scan
-chains, clock trees and a global route with no overflow. Detailed routing has not converged at either level (the
-slice's read channel is too narrow for the nets that cross it), so there is no GDS and no full sign-off run yet.
+The design is **not signed off**. Both levels have been taken to a routed database and a GDS at full size, and
+`signoff` has judged the slice in both modes; the figures below name the run behind them. The RTL is frozen
+(runs/rtl_freeze.rst). What failed is listed in signoff/pending with its figure.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | placed, ideal clocks: slice +8.8 ps; top -1.2 ps, on the flow's own scan-enable tree only | trial netlist |
-| Hold, both modes, SS and FF | no violation | func, after global route: slice +16.4 SS / -3.3 FF; top +13.4 SS / -23.6 FF (shift not run) | slice and top back end |
-| Scan shift, mode `shift` | 100 MHz | not run | |
-| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | not run | |
+| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice -49.7 ps (87 endpoints, slot state to descriptor entries); top -52.6 ps in the flow's extracted timing | slice sign-off; top routing |
+| Hold, both modes, SS and FF | no violation | slice +3.3 ps SS, -13.3 ps FF (22 endpoints, scan hops); top -10.5 ps FF in the flow | slice sign-off; top routing |
+| Scan shift, mode `shift` | 100 MHz | slice: setup +149 ps at SS, hold as in `func` | slice sign-off |
+| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.39% VDD, 0.37% VSS at 43.9 mW of workload power (TT) | slice sign-off |
 | Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (2,205 M6-M7 vias each) | top floorplan and grid |
-| Slice utilization | 54% | 52% placed, before clock tree and hold buffers | trial netlist |
+| Slice utilization | 54% | 52.5% routed | slice sign-off |
 | Channel between slices | at most 10 um | 8.64 um | trial netlist |
-| SLVT share | at most 28% of cells | 2.1% in the slice, placed | trial netlist |
+| SLVT share | at most 28% of cells | 3.2% in the slice, routed | slice routing |
 | Cells at synthesis, top's own / each slice | 17,000 / 22,000 | 16,778 / 21,707 (`DESC_DEPTH` 19) | trial netlist |
-| Placed instances | about 193,000 | 244,635 after the clock trees, taps excluded (listed in signoff/pending) | own targets script |
+| Placed instances | about 193,000 | 230,474 routed (27,314 in the top, 25,395 in each slice with its SRAMs), taps and fill excluded (listed in signoff/pending) | slice and top routing |
+| Detailed routing, router violations | none | slice 1,663 after seven passes, in front of one weight table's pins; top 21 | slice and top routing |
 | Beam load, 64 TRX of 9-bit weights | 19 cycles | 19.5 (fronthaul limit; listed in signoff/pending) | bench, `test=workload` |
 | Read rate per slice | one PRB per cycle | 1.0 | bench, `test=workload` |
 | Read latency | at most 5 cycles | 4 | bench, `test=workload` |
 | Pass-through latency | 2 cycles | 2, checked in every cycle of every run | bench |
-| Testbench | every run passes | 10 of 10 runs pass, 22 s | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught; the one survivor is unreachable from the ports | `make mutants` |
-| Coverage (from RTL freeze) | 90% of lines and branches | 100% of lines, 99.8% of branches; not yet in CI | signoff coverage |
+| Testbench | every run passes | 10 of 10 runs pass | CI |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught at the top; the one survivor is unreachable from the ports | CI |
+| Coverage (from RTL freeze) | 90% of lines and branches | 100% of lines, 99.8% of branches at the top | CI |
 
-The trial netlist's figures are in runs/trial_netlist.rst, and the table of all runs in runs/README.rst.
+Runs: runs/slice_routing.rst (slice routing), runs/top_routing.rst (top routing), runs/trial_netlist.rst (trial
+netlist) and the table of all runs in runs/README.rst. "Slice sign-off" is `signoff run signoff/cpd_slice.toml` on
+the routed slice of the slice routing run, in both modes at SS, TT and FF.
 
 ## Tools
 
@@ -56,25 +59,41 @@ The ASAP7 platform is taken from the installed OpenROAD-flow-scripts, and no kit
     make ci        # the test command: what CI runs on every landing
     make bench     # sign-off's testbench check on both levels
     make mutants   # testbench, then sign-off's mutants on the top
+    make coverage  # testbench, then sign-off's coverage on the top
     make model     # protocol model check (outside CI)
     make slice-place top-place   # both levels through detailed placement
+    make signoff   # both levels to GDS, sign-off of each in every mode and corner, then the own checks (hours)
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` on the top and the slice's bench, places the slice
-with its constraint, macro and supply checks, runs `signoff run --early` on the placed slice and on the top's
+`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the top and the slice's bench, places the
+slice with its constraint, macro and supply checks, runs `signoff run --early` on the placed slice and on the top's
 netlist, and holds the placed slice to its floorplan and scan targets with `scripts/check_floorplan.tcl`, which is
-also run once on a deliberately broken copy and must fail.
+also run once on a deliberately broken copy and must fail. On a clean clone with an empty HOME it took about 25
+minutes.
+
+The slice's stages write `build/cpd_slice/final.odb` and `final.gds`. The top is placed and routed against views
+of the slice's clock tree database (`build/cpd_slice/views_cts`), so that it can start while the slice routes;
+sign-off, flat timing and the hand-off read the views of the routed slice (`build/cpd_slice/views`). The two
+abstracts are the same file.
 
 ## Status
 
+RTL freeze is declared (runs/rtl_freeze.rst): from here on an RTL change needs a reason from a report, a review
+finding or a failing test.
+
 Closed: the specification (doc/spec.rst), the interface (doc/interface.rst), the design review table
 (doc/design_review.rst), the full RTL, the reference model and testbench (doc/verification.rst), constraints by
-mode, synthesis and placement of both levels.
+mode, synthesis, scan chains, clock trees, routing, fill and GDS of both levels, the slice's sign-off run in both
+modes, and coverage in CI.
 
-Open: detailed routing of both levels (the slice's floorplan needs a wider read channel), fill and GDS,
-hand-off views from the routed slice, IR analysis, sign-off in every mode, coverage in CI and RTL freeze.
-Listed misses are in signoff/pending.
+Open, with every miss in signoff/pending:
+
+- The slice's detailed routing stops with 1,663 violations in one patch in front of a weight table's pins, which
+  also gives the deck markers and the shorts that sign-off finds. Setup misses by 49.7 ps and hold by 13.3 ps.
+- The top's sign-off run covered the timing, structure and layout checks listed in runs/top_routing.rst; its DRC,
+  LVS, gate-level simulation, RTL match and routing checks did not run in this pass.
+- The project's own checks that need both routed levels (flat timing, scan shift on the final netlists, port clock
+  skew across the levels, IR drop per slice instance) are listed as not run where they did not run.
 
 The project's own checks (`make own`, doc/own_checks.rst) stand beside sign-off: the four-state simulation, the
 scan shift flush of every chain, flat timing across the levels in sta, and the targets that sign-off does not
-measure. The four-state run and the scan flush pass on the netlists after the clock trees; flat timing and IR
-wait for the routed levels.
+measure.
