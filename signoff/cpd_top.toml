@@ -103,21 +103,29 @@ built = "build/cpd_top/bump_map/power_sources.toml"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the core reset asserts at once and is released through a two-flop synchronizer in the top and in each slice"
+to = ["u_core_reset.meta", "u_core_reset.rst_n_sync"]
+reason = "the core reset asserts at once and is released through the top's two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-reason = "the ring reset asserts at once and is released through a two-flop synchronizer in the top and in each slice"
+to = ["u_ring_reset.meta", "u_ring_reset.rst_n_sync"]
+reason = "the ring reset asserts at once and is released through the top's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_slice_*"]
+reason = "each slice releases both resets through synchronizers of its own, which the slice's sign-off checks as reset crossings"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.req", "u_ring_node.ack", "u_core_reset.stable", "u_ring_reset.stable"]
+from = ["u_ring_node.req", "u_ring_node.ack", "u_core_reset.rst_n_sync", "u_ring_reset.rst_n_sync"]
 reason = "handshake levels and each domain's reset level, each through a two-flop cpd_sync into the other domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.frame_addr", "u_ring_node.frame_op"]
+from = ["u_ring_node.frame_addr", "u_ring_node.frame_op", "u_ring_node.frame_data"]
 reason = "held from the rising req until ack returns; the core takes them when req_core, out of u_sync_req, starts the access"
 
 [[crossing]]
