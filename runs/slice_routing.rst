@@ -145,7 +145,9 @@ at SS, TT and FF, gave SIGNOFF FAIL with 18 checks passed. Each miss is now a ro
        own (``--only crossings``, 8 of 8 items)
    * - coverage, mutants
      - 83.6% of branches and 20 of 30 and 11 of 20 mutants, because the slice's
-       design listed only the workload run. It now lists all ten runs of the top's bench
+       design listed only the workload run. It now lists all ten runs of the top's bench,
+       and a run of ``--only lock,design,bench,coverage,mutants`` with them covered every
+       line and branch of the slice's modules
    * - ir
      - passed: 0.39% on VDD and 0.37% on VSS against 0.5%, at 43.9 mW of workload power
    * - placement, grid, macros, power, equiv, rtl, gatesim, structure, sdc,
@@ -157,5 +159,4 @@ Not run or not checked
 
 - The patch in front of ``u_wt_0`` was located from the router's markers, but no net in
   it was traced.
-- The slice's coverage and mutants with all ten runs, the longer detailed route to its
-  end, and setup repair on the routed database.
+- The longer detailed route to its end, and setup repair on the routed database.
