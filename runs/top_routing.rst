@@ -142,13 +142,19 @@ of the routed slice:
    * - ``--only lock,design,size,structure,equiv,crossings,placement,macros,grid,``
        ``corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
      - as listed
-     - lock, design, size, structure, equiv, placement, grid and macros passed.
-       Crossings failed on five unlisted crossings and on the raw resets that go on to the
-       slices' pins; with the entries now in ``signoff/cpd_top.toml`` the check passes on
-       its own (``--only crossings``, 8 of 8 items).
+     - lock, design, size, structure, equiv, placement, grid, macros, parasitics and
+       corners passed. Slack failed: setup -52.4 ps at SS (12 endpoints, from ``fh_tdata``
+       into the ingress registers), hold -10.5 ps at FF (16 scan hops) and output hold
+       -11.8 ps at FF (152 ``bf_rsp_*`` paths straight from the slices to the ports).
+       Electrical failed on 132 slew misses at SS. Crossings failed on five unlisted
+       crossings and on the raw resets that go on to the slices' pins; with the entries
+       now in ``signoff/cpd_top.toml`` the check passes on its own (``--only crossings``,
+       8 of 8 items). Clocks, sdc, constrained and exceptions had not finished when the
+       pass ended
    * - ``--only drc,lvs,routing``
      - drc, lvs, routing
-     - did not finish in this pass
+     - LVS failed on 9 shorts, VDD to VSS and ``pt_in_data`` pins among them, not yet
+       located one by one; DRC and routing had not finished when the pass ended
 
 The checks not run on the top in this pass are bench, coverage and mutants (CI runs them
 on every landing), gatesim, rtl, levels, goals and record.

@@ -9,16 +9,15 @@ partition `cpd_slice` and 48 SRAMs.
 ![cpd_top placed: the eight slices along the south edge, the top strip to the north](runs/top_place_dp.png)
 
 The design is **not signed off**. Both levels have been taken to a routed database and a GDS at full size, and
-`signoff` has judged the slice in both modes and the top in part (power, IR, structure and layout, not yet
-timing); the figures below name the run behind them. The RTL is frozen
+`signoff` has judged the slice in both modes and the top in part; the figures below name the run behind them. The RTL is frozen
 (runs/rtl_freeze.rst). What failed is listed in signoff/pending with its figure.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice -49.7 ps (87 endpoints, slot state to descriptor entries); top -52.6 ps in the flow's extracted timing | slice sign-off; top routing |
-| Hold, both modes, SS and FF | no violation | slice +3.3 ps SS, -13.3 ps FF (22 endpoints, scan hops); top -10.5 ps FF in the flow | slice sign-off; top routing |
+| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice -49.7 ps (87 endpoints, slot state to descriptor entries); top -52.4 ps (12 endpoints, fronthaul inputs) | slice and top sign-off |
+| Hold, both modes, SS and FF | no violation | slice +3.3 ps SS, -13.3 ps FF (22 endpoints, scan hops); top -10.5 ps FF (16 scan hops), output hold -11.8 ps FF | slice and top sign-off |
 | Scan shift, mode `shift` | 100 MHz | slice: setup +149 ps at SS, hold as in `func`; all 36 chains flush on the final netlists of both levels | slice sign-off; own scan shift script |
 | Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | top from the bumps 0.95% VDD, 1.09% VSS at 386.9 mW; slice 0.39% VDD, 0.37% VSS at 43.9 mW (TT, workload); per slice instance with the top drop added, 1.19% VDD and 1.36% VSS | top and slice sign-off; own targets script |
 | Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (2,205 M6-M7 vias each) | top floorplan and grid |
@@ -91,8 +90,9 @@ Open, with every miss in signoff/pending:
 - The slice's detailed routing stops with 1,663 violations in one patch in front of a weight table's pins, which
   also gives the deck markers and the shorts that sign-off finds. Setup misses by 49.7 ps and hold by 13.3 ps.
 - The top's sign-off ran in parts (runs/top_routing.rst): power and IR pass, and lock, design, size, structure,
-  equivalence, placement, grid, macros and crossings pass. Its timing checks, DRC, LVS, routing, gate-level
-  simulation and RTL match did not finish in this pass, so the top has no sign-off timing yet.
+  equivalence, placement, grid, macros and crossings pass. Slack misses setup by 52.4 ps at SS and hold by up to
+  11.8 ps at FF, LVS finds 9 shorts (VDD to VSS among them), and 132 pins miss the slew limit. Its clocks,
+  DRC, routing, gate-level simulation and RTL match did not finish in this pass.
 - The project's own flat timing across the levels, and the port clock skew that reads its arrivals, did not run in
   this pass, because they need the top's sign-off parasitics. The scan flush of all 36 chains on the final netlists
   and the IR drop per slice instance pass.
