@@ -75,7 +75,8 @@
       "+test=slots",
       "+test=boundary",
       "+test=conflict",
-      "+test=ring"
+      "+test=ring",
+      "+test=jobs"
     ]
   },
   "spec": "doc/spec.rst",

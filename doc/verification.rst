@@ -113,7 +113,8 @@ Runs
 
 Each run is named by its plusargs, and ``+period_ns=0.941`` is added to
 each. The times were taken on the shared build machine by the sign-off
-command's Verilator build of the RTL, and they add up to 22.4 s. Over
+command's Verilator build of the RTL, ``test=jobs`` in a later run than
+the others, and they add up to 24.5 s. Over
 99.5% of the responses in each run are compared, and the rest fall in the
 windows after jumps and strobes listed below.
 
@@ -263,6 +264,21 @@ windows after jumps and strobes listed below.
      - S1, S4, S5
      - 23,642
      - 3.0
+   * - ``test=jobs``
+     - Sixteen beams loaded into table 1 in pairs that differ only in bit 3
+       of the beam, with mixed widths back to back, and read back in every
+       slice. ``DESC_DEPTH`` sections on air + 4 that a step of 2 turns into
+       the near symbol, so that every entry holds a near job at once.
+       Sections frozen unwritten by a step of 1 and a step of 3 that both
+       come before their slots are cleared, the eighth of them over three
+       symbols, so that the next stale job is chosen while the writer is
+       still busy, with ``WRITES_DROPPED`` of every slice read. Then 108
+       batches of ``DESC_DEPTH`` sections, each freed by a jump, and
+       ``DESCRIPTORS`` of every slice read above 2,047. Ring clock 2.9 ns.
+     - R1, R4
+     -
+     - 17,579
+     - 2.1
 
 The pass-through latency is checked in every cycle of every run. The
 sign-off command repeats these runs on the netlists and with mutants.
@@ -515,6 +531,55 @@ branch left is the limit of ``mu`` to 4 in the window checker
 (``cpd_window.v:145``), which no input can reach, because the register
 block already limits the value it passes on. It is a candidate for an
 exclusion, or for removal from the RTL, and is not excluded here.
+
+The slice's own mutant check runs through the same bench and draws its 50
+mutants in ``cpd_slice`` alone. With the first ten runs it caught 25 of 30
+and 13 of 20. Six of the survivors needed a case that no run made: every
+entry holding a near job at once (entry 8 or 10 losing its near job), a
+stale job chosen while the writer is still busy with the one before (entry
+6 or 8 losing its count), two beams of table 1 that differ in bit 3 (that
+address bit stuck), and more than 2,047 descriptors (bit 11 of
+``DESCRIPTORS`` stuck). ``test=jobs`` makes each of these cases and catches
+all six, so the draw now gives 28 of 30 and 16 of 20. The top's draw stays
+at 30 of 30 and 19 of 20. The other six survivors of the slice stay,
+because the top never drives the slice into the state they need, or no run
+can reach it in time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Reason
+   * - ``cpd_slot_state.v:40``, the slot state loaded in every cycle
+     - The top changes ``dist_sym_slot`` and ``dist_sym_symbol`` only
+       together with ``dist_sym_valid``, and resets them to the values that
+       give the slot state's own reset values, so loading them in every
+       cycle gives the same state.
+   * - ``cpd_clock_gate.v:9``, byte 1 of the unpacker buffer clocked on
+       the falling edge
+     - The byte takes the same data half a cycle earlier. That would show
+       only if a beat of the next beam came in the cycle after a beam's
+       last beat, and the section and extension headers between two
+       payloads always leave a gap.
+   * - ``cpd_desc_buffer.v:284``, a taken job not holding the job choice
+     - After a stale job of one symbol the writer takes the same entry
+       again, with no stale symbols left, so the next job starts one cycle
+       later. No count and no entry changes, and the writer's latency is
+       not stated to the cycle.
+   * - ``cpd_desc_buffer.v:107``, entry 18 loading its fields whenever
+       entries 0 to 17 are in use
+     - It differs only for a descriptor that arrives while every entry is
+       in use, which the top's credits never send.
+   * - ``cpd_slice_regs.v:38``, bit 19 of ``WEIGHT_WORDS`` stuck
+     - It needs 524,288 weight words between two clears, at least two
+       beats each, which is over a million cycles and far beyond the time
+       of all runs together.
+   * - ``cpd_bfp_unpack.v:76``, the byte rotation taken in every cycle but
+       at a first beat
+     - The window sets ``dist_wt_width`` at the weight header, at least one
+       cycle before the first beat, and the next header comes after the
+       last beat, so the rotation is the same in every beat.
 
 Not covered
 -----------

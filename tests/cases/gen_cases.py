@@ -1133,6 +1133,103 @@ def weights_behind_reads(sc, rng, slot):
     sc.walk(first + 6, period=300)
 
 
+# ----------------------------------------------------------------------
+def run_jobs():
+    """Writer jobs of every descriptor entry: near jobs, stale jobs behind a busy writer, beams that differ in
+    one address bit, and DESCRIPTORS past 2,047."""
+    rng = random.Random(11)
+    sc = Scenario("jobs", 60000, ring_ns=FAST_RING_NS)
+    depth = sc.depth
+    base = ((123 * 10 + 4) << MU) + 2
+    odd = 14 * (base + 1)
+    prologue(sc, 14 * base + 9)
+
+    sc.step("beams 0 to 15 of table 1 in pairs that differ in bit 3, mixed widths back to back")
+    widths = (9, 4, 12, 16, 7, 2, 9, 13, 1, 5, 11, 16, 3, 8, 14, 6)
+    loads = [Section(section_id=0x100 + beam, beam=beam, start_prb=17 * beam, num_prb=17, num_symbol=1,
+                     exts=[ext1(rng, widths[beam])]) for beam in range(16)]
+    sc.send(message(odd, loads))
+    sc.walk(odd, period=300)
+    sc.advance(300)
+    for node in (1, 8):
+        sc.read_reg(node, 0x04)
+        sc.slice_counter("WEIGHT_WORDS", node)
+
+    near_jobs(sc, odd, depth)
+    stale_behind_stale(sc, odd + 4, depth)
+    descriptor_count(sc, base + 4, depth)
+    return sc
+
+
+def near_jobs(sc, air, depth):
+    """DESC_DEPTH sections on air + 4 and a step of 2, so that every entry holds a near job at once."""
+    sc.step("DESC_DEPTH sections on air + 4, admitted into entries 0 to DESC_DEPTH - 1 in order")
+    width = 273 // depth
+    sections = [Section(section_id=0x200 + index, beam=(5 * index) % 16, start_prb=width * index, num_prb=width,
+                        re_mask=0xFFF ^ (1 << (index % 12)), num_symbol=1) for index in range(depth)]
+    sc.send(message(air + 4, sections))
+    sc.step("a step of 2 makes air + 4 the near symbol, written oldest first")
+    sc.strobe_to(air + 2)
+    sc.walk(air + 4, period=300)
+    sc.advance(300)
+    for node in (1, 8):
+        sc.slice_counter("WRITES_DROPPED", node)
+        sc.slice_counter("CONFLICTS", node)
+
+
+def stale_behind_stale(sc, air, depth):
+    """Stale jobs taken back to back, one of them three symbols long, so that the writer is busy when the
+    next entry's stale job is chosen."""
+    old = air + 3
+    sc.step("a step of 2 to old - 1, then sections on old + 3 and old + 4, the eighth also on old + 2")
+    for node in range(1, 9):
+        sc.write_reg(node, 0x10, 0)
+    sc.strobe_to(old - 1)
+    sc.advance(8)
+
+    def victims(first, count, symbols):
+        return [Section(section_id=0x300 + index, beam=index % 16, start_prb=4 * index, num_prb=4,
+                        num_symbol=symbols) for index in range(first, first + count)]
+
+    sc.send(message(old + 3, victims(0, 7, 2)))
+    sc.send(message(old + 2, victims(7, 1, 3)))
+    sc.send(message(old + 3, victims(8, depth - 8, 2)))
+    # Both strobes come before the slots of old + 2 and old + 3 have been cleared, so no claim is written.
+    sc.step("a step of 1, then a step of 3 that freezes old + 3 and old + 4 unwritten")
+    sc.strobe_to(old)
+    sc.advance(30)
+    sc.strobe_to(old + 3)
+    sc.advance(300)
+    for node in range(1, 9):
+        sc.slice_counter("WRITES_DROPPED", node)
+
+
+def descriptor_count(sc, slot, depth):
+    """More than 2,047 descriptors, DESC_DEPTH at a time, each batch freed by a jump."""
+    rounds = 2048 // depth + 1
+    sc.step("%d batches of DESC_DEPTH sections, each freed by a jump" % rounds)
+    for node in range(1, 9):
+        sc.write_reg(node, 0x08, 0)
+    sc.write_reg(0, 0x14, 0)
+    sc.strobe_to(14 * slot + 5)
+    sc.advance(JUMP_SETTLE + 8)
+    rng = random.Random(12)
+    for batch in range(rounds):
+        air = sc.model.air
+        target = 14 * (air // 14 + 1) + 2
+        sections = [Section(section_id=0x400 + batch, beam=0, start_prb=batch % 200, num_prb=1, num_symbol=1,
+                            exts=[ext1(rng, 1)])]
+        sections += [Section(section_id=0x480 + index, beam=0, start_prb=200 + index, num_prb=1, num_symbol=1)
+                     for index in range(depth - 1)]
+        sc.send(message(target, sections))
+        sc.strobe_to(air + 28)
+        # section k ends k beats after the first, when credit k is surely back
+        sc.advance(CREDIT_LATEST - 4)
+    for node in range(1, 9):
+        sc.slice_counter("DESCRIPTORS", node)
+    sc.counters(["SECTIONS", "REJ_NO_ENTRY", "TIMING_ERRORS"])
+
+
 RUNS = {
     "workload": run_workload,
     "core_reset": run_core_reset,
@@ -1144,6 +1241,7 @@ RUNS = {
     "entries": run_entries,
     "slots": run_slots,
     "boundary": run_boundary,
+    "jobs": run_jobs,
 }
 
 
