@@ -71,7 +71,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) constraints/cpd_top.func.sdc flow/synth/cpd_t
 
 # Slice stages
 SLICE_STAGE = mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports && \
-	STAGE_DIR=$(SLICE_BUILD) $(OPENROAD) flow/slice/$(1).tcl 2>&1 | tee $(SLICE_BUILD)/logs/$(2).log
+	$(3) STAGE_DIR=$(SLICE_BUILD) $(OPENROAD) flow/slice/$(1).tcl 2>&1 | tee $(SLICE_BUILD)/logs/$(2).log
 
 .PHONY: slice-floorplan slice-pdn slice-scan slice-place-gp slice-place-repair slice-place
 slice-floorplan: $(SLICE_BUILD)/2_1_floorplan.odb

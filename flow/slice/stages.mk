@@ -4,13 +4,15 @@
 #   build/cpd_slice/4_2_cts.odb        clock tree, setup and hold repair at both corners
 #   build/cpd_slice/5_1_grt.odb        pin-face blockages, global route, its repair
 #   build/cpd_slice/5_2_route.odb      detailed route
+#   build/cpd_slice/5_3_eco.odb        ECO on the routed wires: far clock sinks, repair at both corners, reroute
 #   build/cpd_slice/6_final.*          fill, final odb, def, v, spef and gds; final.odb and final.gds beside them
 
-.PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-gds
+.PHONY: slice-stitch slice-cts slice-grt slice-route slice-eco slice-final slice-gds
 slice-stitch: $(SLICE_BUILD)/4_1_stitch.odb
 slice-cts: $(SLICE_BUILD)/4_2_cts.odb
 slice-grt: $(SLICE_BUILD)/5_1_grt.odb
 slice-route: $(SLICE_BUILD)/5_2_route.odb
+slice-eco: $(SLICE_BUILD)/5_3_eco.odb
 slice-final: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
 
@@ -28,7 +30,14 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_2_cts.odb flow/slice/global_route.t
 $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/slice/detail_route.tcl $(SLICE_BACKEND)
 	$(call SLICE_STAGE,detail_route,5_2_route)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_2_route.odb flow/slice/finish.tcl $(SLICE_BACKEND)
+# ECO in three sessions: extraction, repair, and routing again from a new global route
+$(SLICE_BUILD)/5_3_eco.odb: export ECO_ROUTE_PASSES = 6
+$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/slice/eco.tcl flow/common/eco.tcl $(SLICE_BACKEND)
+	$(call SLICE_STAGE,eco,5_3_eco_extract,ECO_STEP=extract)
+	$(call SLICE_STAGE,eco,5_3_eco_repair,ECO_STEP=repair)
+	$(call SLICE_STAGE,eco,5_3_eco_route,ECO_STEP=route)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_3_eco.odb flow/slice/finish.tcl $(SLICE_BACKEND)
 	$(call SLICE_STAGE,finish,6_final)
 	cp $(SLICE_BUILD)/6_final.odb $@
 

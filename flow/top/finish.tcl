@@ -1,30 +1,15 @@
 # cpd_top fill, final database, DEF and netlist, then extracted timing at SS and FF
 source flow/common/kit.tcl
 source flow/top/geometry.tcl
+source flow/top/corners.tcl
 source flow/top/netlist_query.tcl
-
-proc read_corner_libs {} {
-    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-    define_corners slow fast
-    foreach corner {slow fast} {
-        set code [dict get {slow SS fast FF} $corner]
-        foreach vt $::env(VT_LIST) {
-            foreach name [list AO_${vt}_${code}_nldm_211120.lib.gz INVBUF_${vt}_${code}_nldm_220122.lib.gz \
-                              OA_${vt}_${code}_nldm_211120.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
-                              SEQ_${vt}_${code}_nldm_220123.lib] {
-                read_liberty -corner $corner $::kit_lib_dir/asap7sc7p5t_$name
-            }
-        }
-        read_liberty -corner $corner $::env(SLICE_VIEWS)/cpd_slice_$corner.lib
-    }
-}
 
 proc ps {seconds} {
     format %.1f [expr {$seconds * 1e12}]
 }
 
-read_corner_libs
-read_db $::env(STAGE_DIR)/5_2_route.odb
+read_corner_libs $::env(SLICE_VIEWS)
+read_db $::env(STAGE_DIR)/5_3_eco.odb
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 

@@ -5,14 +5,19 @@
 #   build/cpd_top/4_2_cts.odb          clock trees, repair at SS and FF, detailed placement
 #   build/cpd_top/5_1_grt.odb          global route, antenna check, congestion map in reports/
 #   build/cpd_top/5_2_route.odb        detailed route
+#   build/cpd_top/5_3_eco_input.spef   extracted wires of the routed top, read by the ECO's repair
+#   build/cpd_top/5_3_eco_repair.odb   ECO repair against the routed slice's views, legalized and
+#                                      globally routed
+#   build/cpd_top/5_3_eco.odb          ECO detailed route, with 5_3_eco.spef and reports/5_3_eco.summary
 #   build/cpd_top/6_final.odb          fill, with 6_final.def, .v and .gds beside it
 #   build/cpd_top/final.odb, final.gds copies of the final database and stream
 
-.PHONY: top-stitch top-cts top-grt top-route top-final top-gds
+.PHONY: top-stitch top-cts top-grt top-route top-eco top-final top-gds
 top-stitch: $(TOP_BUILD)/4_1_stitch.odb
 top-cts: $(TOP_BUILD)/4_2_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -34,8 +39,28 @@ $(TOP_BUILD)/5_2_route.odb: export ROUTE_STEP = detailed
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl $(TOP_COMMON) $(TOP_CORNERS)
 	$(call TOP_STAGE,flow/top/route.tcl,5_2_route)
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_2_route.odb \
-		flow/top/finish.tcl $(TOP_COMMON) $(TOP_CORNERS)
+# ECO on the routed top, timed against the routed slice's views. Extraction drops the
+# router's patches from the database in memory, so it runs in a session of its own, and
+# repair and detailed route each save their database for a restart.
+export SLICE_FINAL_VIEWS
+
+$(TOP_BUILD)/5_3_eco_input.spef: export ECO_STEP = extract
+$(TOP_BUILD)/5_3_eco_input.spef: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/common/eco.tcl
+	$(call TOP_STAGE,flow/top/eco.tcl,5_3_eco_extract)
+
+$(TOP_BUILD)/5_3_eco_repair.odb: export ECO_STEP = repair
+$(TOP_BUILD)/5_3_eco_repair.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco_input.spef flow/top/eco.tcl \
+		flow/common/eco.tcl flow/top/corners.tcl \
+		$(TOP_COMMON) $(SLICE_FINAL_VIEW_FILES)
+	$(call TOP_STAGE,flow/top/eco.tcl,5_3_eco_repair)
+
+$(TOP_BUILD)/5_3_eco.odb: export ECO_STEP = route
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco_repair.odb flow/top/eco.tcl flow/common/eco.tcl flow/top/corners.tcl \
+		$(TOP_COMMON) $(SLICE_FINAL_VIEW_FILES)
+	$(call TOP_STAGE,flow/top/eco.tcl,5_3_eco)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_3_eco.odb \
+		flow/top/finish.tcl flow/top/corners.tcl $(TOP_COMMON) $(TOP_CORNERS)
 	$(call TOP_STAGE,flow/top/finish.tcl,6_final)
 	cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.odb
 
