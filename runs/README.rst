@@ -187,8 +187,41 @@ taps and SRAMs, with the utilization of the core in brackets.
      - 0
      - 21 (router)
      - not reported
+   * - Top sign-off, whole run on the routing pass (`eco_pass.rst`_)
+     - sign-off in both modes at SS, TT and FF
+     - -52.4 (sign-off)
+     - -161.2 (sign-off)
+     - +22.4 SS, -10.5 FF, output hold -11.8 FF (sign-off)
+     - 0
+     - 25 (sign-off's routing check), 10 shorts
+     - not reported
+   * - Flat timing of both levels on sign-off's parasitics (`eco_pass.rst`_)
+     - own flat timing in sta
+     - -153.3 (flat)
+     - -50,510 (flat)
+     - -108.9 SS, -133.8 FF (flat)
+     - not run
+     - not run
+     - not reported
+   * - Slice ECO, the committed stage (`eco_pass.rst`_)
+     - final database and GDS
+     - -40.7 (sign-off)
+     - -352 (sign-off)
+     - +11.2 SS, +7.4 FF (sign-off)
+     - 0
+     - 1,123 (router), 30 (deck)
+     - not reported
+   * - Top ECO on the slice's first views, own build folder (`eco_pass.rst`_)
+     - ECO detailed route, not signed off
+     - +9.3 (flow, extracted)
+     - 0 (flow)
+     - +34.9 SS, +3.5 FF (flow)
+     - 0
+     - 1 (router)
+     - not reported
 
 .. _slice_synthesis.rst: slice_synthesis.rst
+.. _eco_pass.rst: eco_pass.rst
 .. _slice_routing.rst: slice_routing.rst
 .. _top_routing.rst: top_routing.rst
 .. _slice_placement.rst: slice_placement.rst
