@@ -211,6 +211,14 @@ taps and SRAMs, with the utilization of the core in brackets.
      - 0
      - 1,123 (router), 30 (deck)
      - not reported
+   * - Flat timing, top of the routing pass with the slice after its ECO (`eco_pass.rst`_)
+     - own flat timing in sta
+     - -151.6 (flat)
+     - -38,755 (flat)
+     - -110.6 SS, -134.5 FF (flat)
+     - not run
+     - not run
+     - not reported
    * - Top ECO on the slice's first views, own build folder (`eco_pass.rst`_)
      - ECO detailed route, not signed off
      - +9.3 (flow, extracted)

@@ -114,9 +114,11 @@ better than it is. Flat timing is the check that sees it, and its row in
 
 Port clock skew, which reads flat timing's arrivals, misses for the same reason
 (1,577 of 5,155 port registers over 47 ps at SS). IR drop in each slice instance and in
-the top passes (1.19% VDD, 1.36% VSS against 1.9%). Flat timing and the port clock skew
-were not run again after the ECO stages below, so their figures belong to the routing
-pass.
+the top passes (1.19% VDD, 1.36% VSS against 1.9%). These figures belong to the routing
+pass. With the slice after its ECO (below) and the top still of the routing pass, flat
+timing reads setup -151.6 ps at SS and hold -134.5 ps at FF, the slices' registers sit
+at 483 ps (SS) and 294 ps (FF) against the top's 668 and 447, and 1,659 port registers
+miss the skew window. The scan flush of all 36 chains passes on these netlists.
 
 Slice ECO
 ---------

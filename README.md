@@ -18,9 +18,9 @@ The design is **not signed off**. Both levels have been taken to a routed databa
 |---|---|---|---|
 | Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice -40.7 ps after its ECO (43 endpoints, slot state to descriptor candidates); top -52.4 ps (12 endpoints, fronthaul inputs), +9.3 ps after the top's ECO in the flow's timing, not yet signed off | slice ECO sign-off; top sign-off; top ECO |
 | Hold, both modes, SS and FF | no violation | slice passes after its ECO; top -10.5 ps FF (16 scan hops) and output hold -11.8 ps FF, +3.5 ps after the top's ECO in the flow's timing | slice ECO sign-off; top sign-off; top ECO |
-| Flat timing across the levels (own check) | no violation | setup -153.3 ps SS, hold -133.8 ps FF: the top's registers are clocked 190 ps (SS) after the slices' | own flat timing on the routing pass |
-| Port register clock skew | within 47 ps of the mean | slice passes after its ECO; top 110 ps at SS (52 of 1,129 port registers); flat 279 ps | slice ECO sign-off; top sign-off; own targets script |
-| Scan shift, mode `shift` | 100 MHz | slice: setup +199 ps at SS after its ECO, hold as in `func`; all 36 chains flush on the final netlists of the routing pass | slice ECO sign-off; own scan shift script |
+| Flat timing across the levels (own check) | no violation | setup -151.6 ps SS, hold -134.5 ps FF: the top's registers are clocked 185 ps (SS) after the slices' | own flat timing, top of the routing pass with the slice after its ECO |
+| Port register clock skew | within 47 ps of the mean | slice passes after its ECO; top 110 ps at SS (52 of 1,129 port registers); flat 277 ps | slice ECO sign-off; top sign-off; own targets script |
+| Scan shift, mode `shift` | 100 MHz | slice: setup +199 ps at SS after its ECO, hold as in `func`; all 36 chains flush on the netlists of the top's routing pass and the slice after its ECO | slice ECO sign-off; own scan shift script |
 | Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | top from the bumps 0.95% VDD, 1.09% VSS at 386.9 mW; slice 0.39% VDD, 0.37% VSS at 43.9 mW (TT, workload); per slice instance with the top drop added, 1.19% VDD and 1.36% VSS | top and slice sign-off; own targets script |
 | Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (2,205 M6-M7 vias each) | top floorplan and grid |
 | Slice utilization | 54% | 52.5% routed | slice sign-off |
@@ -99,8 +99,8 @@ Open, with every miss in signoff/pending:
   setup by 52.4 ps and hold by up to 11.8 ps. The top's ECO stage closes setup, hold and slew in the flow's timing
   and leaves one router violation, but it ran against the slice's views from before the slice's ECO and has not
   been signed off, so the next `make` repeats it.
-- Our flat timing across the levels misses setup by 153 ps and hold by 134 ps, because the top's registers are
-  clocked about 190 ps after the slices' at SS. The slice's timing views carry one clock-to-output arc a pin, from
+- Our flat timing across the levels misses setup by 152 ps and hold by 135 ps, because the top's registers are
+  clocked about 185 ps after the slices' at SS. The slice's timing views carry one clock-to-output arc a pin, from
   the late analysis, so the top's sign-off reads hold out of the slices about 70 ps better than flat timing does.
   The next step is to take delay buffers out of the top's register tree.
 - Placed instances are 19.9% over the plan's 193,000, and a beam takes 19.5 cycles against the locked 19, which we
