@@ -40,10 +40,11 @@ runs them:
      - ``own-targets``
      - SLVT cells over all logic cells, in each level and in the whole design
      - at most 28%
-   * - ``placed_instances``
+   * - ``synthesis_cells``
      - ``own-targets``
-     - Logic cells and macros of the top plus eight slices
-     - 193,000 within 10%
+     - Cells at synthesis of the top plus eight slices, macros included,
+       and a report of each level's placed instances by kind
+     - 193,000 within 10%, every placed instance of exactly one kind
    * - ``port_clock_skew``
      - ``own-targets``
      - Clock arrival at the port registers of both levels, flat, against
@@ -125,23 +126,95 @@ Flat timing
 Sign-off times the top with the slice's Liberty view, so it sees no path
 inside a slice and does not compare the two levels' budgets. The flat run
 reads sign-off's final netlist of each level
-(``build/signoff/LEVEL/layout/final.v``), links ``cpd_top`` with eight
-copies of the slice, and reads the parasitics of each level
-(``build/signoff/LEVEL/parasitics/SS.spef`` or ``FF.spef``), the slice's
-once for each instance with ``read_spef -path u_slice_N``. It then reads
-the committed SDC of the top for the mode, with the clock tree taken as
-built, and reads the top's parasitics once more, because OpenSTA times a
-port load set after the parasitics wrongly until they are read again. It
-reports the worst and total negative slack for setup and hold.
-The func and shift modes each run at SS and FF, four OpenSTA sessions, up
-to three at a time. The reports go to ``build/own/flat/MODE/CORNER/``.
+(``build/signoff/LEVEL/layout/final.v``) and links ``cpd_top`` with eight
+copies of the slice. Its parasitics come from one flat SPEF for each
+corner, which ``scripts/own/spef_stitch.py`` writes from the extraction of
+both levels (``build/signoff/LEVEL/parasitics/SS.spef`` or ``FF.spef``)
+into ``build/own/flat/spef/``. The run then reads the committed SDC of the
+top for the mode, with the clock tree taken as built, and reads the flat
+SPEF once more, because OpenSTA times a port load set after the
+parasitics wrongly until they are read again. It reports the worst and
+total negative slack for setup and hold. The func and shift modes each
+run at SS and FF, four OpenSTA sessions, up to three at a time. The
+reports go to ``build/own/flat/MODE/CORNER/``.
 
-The check misses on a negative slack, on a driver without parasitics, and
-on fewer than eight slices linked. A net that crosses a slice's edge gets
-its two halves from the two SPEF files, and OpenSTA counts its driver as
-partly annotated, because the part in the other level belongs to another
-network. Those are expected (about 4,200 in the design). A driver whose
-missing part lies in its own level is a miss.
+Every slice port lies on a net that crosses the slice's edge, and each
+level's SPEF holds only its own part of that net. The top's part ends at
+the slice pin (``u_slice_0:clk``) and the slice's part starts at its port
+(``*P clk``). Read level by level (``read_spef -path u_slice_N``), OpenSTA
+keeps a single network per net, so one level's wire is lost. On ``clk``
+that was the slice's own wire from the port to its two root buffers,
+about 2.7 kohm and 24 fF, and every slice register was timed with too
+early a clock.
+
+The stitcher therefore writes one network for each crossing net. The top's
+nets are copied as they are, and every slice net is written once for each
+instance, with the instance path in front of its names. The net on a slice
+port is added to the top's net at the slice pin: the port node takes the
+name of the top's pin node, the other nodes become nodes of the top's net
+numbered above its own, and the resistors and capacitors follow. This
+renumbering matters because OpenSTA turns a coupling capacitor into ground
+capacitance only at a node of the net it is reading. Coupling stays within
+a level, since neither extraction saw the other level's wires. The
+stitcher stops when the two files differ in units or delimiters, or when
+the top connects a slice pin whose port has no net in the slice's SPEF.
+
+The check misses on a negative slack, on fewer than eight slices linked
+or stitched, on a driver without parasitics, and on a driver whose
+network leaves out one of its loads (``report_parasitic_annotation``
+lists it as partially annotated). ``own-bad`` stitches a small top with
+two slices (``tests/own/flat_top.spef`` and ``flat_slice.spef``), which
+must pass, and then runs the check with ``flat_slice_no_port.spef``, the
+same slice without its ``ring_out`` port net, which must miss with
+``u_slice_0:ring_out`` named.
+
+We ran the func mode on sign-off's final netlists and extraction of both
+levels with each way of reading the parasitics (two threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func)
+     - SPEF per level
+     - Stitched SPEF
+   * - Partially annotated drivers
+     - 4,228
+     - 0
+   * - ``clk`` at ``u_slice_0/delaybuf_15_clk/A``, SS
+     - 204.2 ps
+     - 325.5 ps
+   * - Its slew, SS
+     - 19.5 ps
+     - 316.2 ps
+   * - Mean ``clk`` arrival at the top's registers, SS
+     - 668.0 ps
+     - 668.0 ps
+   * - Mean ``clk`` arrival at each slice's registers, SS
+     - 460.3 to 501.7 ps
+     - 519.2 to 702.5 ps
+   * - Setup WNS and TNS, SS
+     - -151.6 ps, -38,754.8 ps
+     - -133.1 ps, -3,450.6 ps
+   * - Hold WNS, SS and FF
+     - -110.6 ps, -134.5 ps
+     - -20.1 ps, -31.3 ps
+   * - Run time, both corners
+     - 6.6 min
+     - 10.8 min
+
+Before the stitch the worst hold paths ran from each slice's
+``u_sched_writer.ready`` into the top's ``u_dist.gen_drop[N].ready``,
+launched by a slice clock that arrived too early. With the stitch the
+worst setup path is ``u_slice_1/u_read_port.rsp_entry[22]`` to
+``scan_out[8]`` under the func output budget, and the worst hold paths
+run from ``bf_req_*`` into the read port of ``u_slice_7``. The two slices
+on one top clock net now differ (687.4 and 618.8 ps for ``u_slice_0`` and
+``u_slice_1``), since each pin sits at its own point of that net. In the
+shift mode the stitched run misses hold alone, by 16.3 ps at SS and
+30.5 ps at FF, again with no partially annotated driver. The
+stitch takes 35 s and 0.8 GB for each corner, and the flat SPEF is 0.74 GB.
+Most of the added time is the second read of the flat SPEF (124 s against
+11 s for the top's alone).
 
 Targets
 -------
@@ -149,9 +222,12 @@ Targets
 ``scripts/own/targets.tcl`` measures one level's database in OpenROAD and
 prints its figures. ``targets.py`` reads the newest database of each level
 (``final.odb``, else the highest numbered stage) and judges the figures
-below. With ``--slice-figures`` and ``--top-figures`` it reads saved
-figure lines in place of a database, which is how the bad inputs are
-given.
+below. It also runs itself under ``openroad -python`` on each database to
+count the placed instances by kind. The figure lines of both go to
+``LEVEL.figures`` in the work folder, and the verdicts with the table of
+kinds to ``targets.rpt`` beside them. With ``--slice-figures`` and
+``--top-figures`` it reads such saved figure lines in place of a database,
+which is how the bad inputs are given.
 
 * Utilization counts standard cells, taps and macros over the slice's core
   area, as sign-off's placement check does. The specification gives 54% as
@@ -163,14 +239,29 @@ given.
 * SLVT share is the count of ``*_SL`` cells over all logic cells (taps,
   fill and decap excluded), for each level and for the whole design with
   the slice counted eight times.
-* Placed instances are the top's logic cells and macros plus eight times
-  the slice's. Taps, fill and decap are left out of the count and
-  reported beside it, because they follow the outline alone and the
-  estimate counts logic (17,000 in the top and 22,000 in each slice). The
-  specification says about 193,000, and scan, repair, hold buffers and the
-  clock tree all move that figure after synthesis. We hold it to 10% either
-  way, so 173,700 to 212,300. A count outside that means that the cell
-  estimates of the plan, and the outline sized from them, no longer hold.
+* Synthesis cells are the top's own cells plus eight times the slice's,
+  SRAMs included, read from ``synth_stat.txt`` beside each level's
+  ``1_synth.v`` (``--top-stat`` and ``--slice-stat``). The specification's
+  193,000 counts the logic at synthesis, as the plan's estimates do (17,000
+  in the top and 22,000 in each slice). We hold it to 10% either way, so
+  173,700 to 212,300. A count outside that means that the cell estimates
+  of the plan, and the outline sized from them, no longer hold. The count
+  must equal the number of cells in the level's netlist, so that the
+  statistics and the netlist come from one run.
+* Placed instances are reported by kind at each level and for the whole
+  design, with no bound. A cell whose name is in the level's ``1_synth.v``
+  is a synthesis cell, since scan swaps a flop's master but keeps its name.
+  The other kinds follow the names that the stages give: port buffers
+  (``input*``, ``output*``, ``scan_in_buffer_*``, ``scan_in_*_port_buffer*``,
+  ``scan_en_port_buffer*``), clock tree (``clkbuf_*`` with our own
+  ``clkbuf_sram_*``, ``clkload*``, ``delaybuf_*``, ``balance_*``,
+  ``*_clk_buffer``), repair buffers (``wire*``, ``load_slew*``,
+  ``rebuffer*``, ``split*``, ``clone*``, ``slice_output_buffer_*``), hold
+  buffers (``hold*``), ties (any ``TIEHI`` or ``TIELO`` cell) and other
+  (the scan-enable tree, ``scan_en_leaf_*`` and ``scan_en_trunk_*``).
+  Taps, fill and the top's slice instances are counted apart. An instance
+  that fits no kind, or two, makes the check miss with its name, and so do
+  kinds that do not add up to the database's count.
 * Port clock skew needs a built clock tree. The script first looks at the
   net of each clock port, directly or behind its port buffer. If one net
   reaches more than 64 clock sinks there is no tree yet, and the check
@@ -233,9 +324,12 @@ fault:
      - cannot run: no top netlist
    * - all targets
      - ``tests/own/targets_bad_*.figures`` (59.9% utilization, a 12.1 um
-       channel, 31.2% SLVT, 255,180 instances, no clock tree) and
+       channel, 31.2% SLVT, three top instances named ``eco_buffer_*``, no
+       clock tree), ``tests/own/targets_bad_*_stat.txt`` (25,395 slice
+       cells, the first synthesis at a depth of 24) and
        ``tests/own/ir_bad`` (3.37% on VDD at ``u_slice_3``)
-     - each of the six keys misses
+     - each of the six keys misses, ``synthesis_cells`` with 219,957 cells
+       (14.0% over) and with the three instances of no kind
 
 The unbroken scratch netlist passes. Beyond ``own-bad`` we saw the scan
 check fail on the placed slice with one SI opened in chain 2 of 4

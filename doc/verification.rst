@@ -134,12 +134,13 @@ windows after jumps and strobes listed below.
        back in one message, while every read port reads the air slot in
        every cycle. ``DESC_DEPTH`` sections take an entry and the others
        are rejected as "no entry" but load their weights. After the
-       boundary, sections without weights claim beams 24 to 63, and all 64
-       beams are read back in every slice.
+       boundary, the beams without an entry are claimed in messages of at
+       most ``DESC_DEPTH`` sections, and all 64 beams are read back in
+       every slice.
      - R2, R4
      - S2
-     - 18,689
-     - 2.3
+     - 19,369
+     - 3.5
    * - ``test=core_reset``
      - ``rst_n`` alone in the middle of a weight message, with entries in
        the air slot, writes pending and a ring access outstanding. A bad
@@ -295,9 +296,15 @@ The workload run prints these figures.
      - Value
      - Meaning
    * - ``beam_load_cycles``
+     - 19
+     - Largest number of port cycles from the first to the last beat of one
+       beam's extension 1, both included, over the 64 beams of the burst.
+       Printed only when every beam of the burst is read back correctly from
+       its table in every slice, else the run fails.
+   * - ``beam_interval_cycles``
      - 19.50
-     - Port cycles from the first byte of the burst's first section to the
-       last byte of its 64th, per beam
+     - Port cycles from the first beat of the burst's first section to the
+       last beat of its 64th, per section
    * - ``read_cycles_per_prb``
      - 1.000
      - Cycles per response of the slowest slice over the burst
@@ -308,14 +315,12 @@ The workload run prints these figures.
      - 9563.5, 10737.9
      - Bounds of the burst, for the power window
 
-The specification asks for a 64-TRX beam of 9-bit weights in 19 cycles.
-Extension 1 for such a beam is 148 bytes, but every beam is its own section,
-and the 8-byte section header comes on top, so a beam needs 156 bytes, or
-19.5 beats of the 64-bit fronthaul. The port cannot carry a beam in fewer
-cycles, and the design takes every beat, so 19.5 is the true figure. All 64
-beams are read back correctly in every slice and counted in
-``WEIGHT_LOADS`` and ``WEIGHT_WORDS``, so the design keeps up with the port.
-It cannot be measured at a higher rate from outside.
+The specification asks for a 64-TRX beam of 9-bit weights in 19 cycles, which
+is extension 1 alone: 148 bytes, 19 beats of the 64-bit fronthaul at either
+4-byte alignment. With the 8-byte section header a beam needs 156 bytes, so
+sections follow every 19.5 cycles. Every beam of the burst is read back
+correctly in every slice and counted in ``WEIGHT_LOADS`` and
+``WEIGHT_WORDS``, else neither figure is printed and the run fails.
 
 The writer case of ``test=slots`` puts ``DESC_DEPTH`` (19) full-band
 sections on one symbol, 2,603 schedule words. The symbol's slot opens 137

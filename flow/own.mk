@@ -61,9 +61,17 @@ own-bad:
 	! $(OWN_BAD_RUN) scripts/own/flat_timing.py --signoff $(OWN_BAD)/no_signoff_run --work $(OWN_BAD)/flat \
 		> $(OWN_BAD)/flat_timing.out
 	grep -q 'cannot run: no top netlist' $(OWN_BAD)/flat_timing.out
+	$(OWN_BAD_RUN) scripts/own/spef_stitch.py --top tests/own/flat_top.spef --slice tests/own/flat_slice.spef \
+		--output $(OWN_BAD)/flat_stitch/good.spef > $(OWN_BAD)/flat_stitch_good.out
+	! $(OWN_BAD_RUN) scripts/own/flat_timing.py --signoff $(OWN_BAD)/no_signoff_run --top-spef tests/own/flat_top.spef \
+		--slice-spef tests/own/flat_slice_no_port.spef --modes func --work $(OWN_BAD)/flat_stitch > $(OWN_BAD)/flat_stitch.out
+	grep -q 'without a port net in tests/own/flat_slice_no_port.spef: 1, first u_slice_0:ring_out' $(OWN_BAD)/flat_stitch.out
 	! $(OWN_BAD_RUN) scripts/own/targets.py --slice-figures tests/own/targets_bad_slice.figures \
-		--top-figures tests/own/targets_bad_top.figures --signoff tests/own/ir_bad \
+		--top-figures tests/own/targets_bad_top.figures --slice-stat tests/own/targets_bad_slice_stat.txt \
+		--top-stat tests/own/targets_bad_top_stat.txt --signoff tests/own/ir_bad \
 		--flat-reports $(OWN_BAD)/flat/func --work $(OWN_BAD)/targets > $(OWN_BAD)/targets.out
-	for key in utilization channel_width slvt_share placed_instances port_clock_skew ir_drop; do \
+	for key in utilization channel_width slvt_share synthesis_cells port_clock_skew ir_drop; do \
 		grep -q "^MISS $$key:" $(OWN_BAD)/targets.out || { echo "own-bad: $$key passed a bad input"; exit 1; }; done
+	grep -q '^MISS synthesis_cells: 219,957 cells at synthesis .* 14.0% over 193,000' $(OWN_BAD)/targets.out
+	grep -q '^MISS synthesis_cells: 3 placed instances of cpd_top are of no kind' $(OWN_BAD)/targets.out
 	@echo "own-bad: every check missed its bad input"

@@ -176,6 +176,41 @@ module cpd_tb;
   longint response_count [0:7];
   longint response_base [0:7];
 
+  // beam load, from the fronthaul port as the design samples it
+  localparam int WATCH_HEADER = 0;
+  localparam int WATCH_SECTION = 1;
+  localparam int WATCH_EXT_TYPE = 2;
+  localparam int WATCH_EXT_LEN = 3;
+  localparam int WATCH_EXT_BODY = 4;
+  localparam int WATCH_SKIP = 5;
+  int watch_state;
+  int watch_offset;
+  int watch_header_bytes;
+  int watch_section_bytes;
+  int watch_sections_left;
+  int watch_field;
+  int watch_ext_left;
+  logic [6:0] watch_ext_type;
+  logic watch_ext_more;
+  logic watch_ef;
+  logic [14:0] watch_beam;
+  logic watch_has_ext1;
+  longint watch_section_first;
+  longint watch_ext_first;
+  longint watch_ext1_first;
+  longint watch_ext1_last;
+  longint ext1_section_first [$];
+  longint ext1_section_last [$];
+  longint ext1_first [$];
+  longint ext1_last [$];
+  int ext1_beam [$];
+  longint weight_cycle [0:1][0:63];
+  logic read_back [0:7][0:1][0:63];
+  logic burst_beam [0:63];
+  logic burst_measured;
+  int beam_load_cycles;
+  real beam_interval_cycles;
+
   // ring host; the core side issues, the ring side takes and completes
   int ring_issued;
   int ring_taken;
@@ -354,6 +389,19 @@ module cpd_tb;
     for (int k = 0; k < 7; k++) begin
       ring_got[k] = '0;
     end
+    watch_reset();
+    burst_measured = 1'b0;
+    beam_load_cycles = 0;
+    beam_interval_cycles = 0.0;
+    for (int b = 0; b < 64; b++) begin
+      burst_beam[b] = 1'b0;
+      for (int t = 0; t < 2; t++) begin
+        weight_cycle[t][b] = -1;
+        for (int s = 0; s < 8; s++) begin
+          read_back[s][t][b] = 1'b0;
+        end
+      end
+    end
 
     // inputs
     rst_n = 1'b0;
@@ -491,6 +539,8 @@ module cpd_tb;
                      !== (bf_rsp_entry[32*s +: 32] === 32'h0 ? 256'h0 : pipe_weight[3][s])) begin
           fail($sformatf("slice %0d weights of entry %h differ: %h", s, bf_rsp_entry[32*s +: 32],
                          bf_rsp_weight[256*s +: 256]));
+        end else if (bf_rsp_entry[32*s + 31] === 1'b1) begin
+          read_back[s][bf_rsp_entry[32*s + 30]][bf_rsp_entry[32*s + 24 +: 6]] = 1'b1;
         end
       end
       if (outputs_seen && !expect_valid) begin
@@ -587,6 +637,7 @@ module cpd_tb;
           weight[a[8]][a[5:0]][a[18:16]][127:0] = b;
         end
         weight_known[a[8]][a[5:0]] = 1'b1;
+        weight_cycle[a[8]][a[5:0]] = cycle;
       end
       OP_RING: begin
         if (ring_issued != ring_completed) begin
@@ -663,13 +714,214 @@ module cpd_tb;
     endcase
   endtask
 
+  // beam load at the fronthaul port
+  task automatic watch_reset();
+    watch_state = WATCH_HEADER;
+    watch_offset = 0;
+    watch_header_bytes = 16;
+    watch_section_bytes = 8;
+    watch_sections_left = 0;
+    watch_field = 0;
+    watch_ext_left = 0;
+    watch_ext_type = '0;
+    watch_ext_more = 1'b0;
+    watch_ef = 1'b0;
+    watch_beam = '0;
+    watch_has_ext1 = 1'b0;
+    watch_section_first = 0;
+    watch_ext_first = 0;
+    watch_ext1_first = 0;
+    watch_ext1_last = 0;
+  endtask
+
+  task automatic watch_section_end(input longint at);
+    if (watch_has_ext1) begin
+      ext1_section_first.push_back(watch_section_first);
+      ext1_section_last.push_back(at);
+      ext1_first.push_back(watch_ext1_first);
+      ext1_last.push_back(watch_ext1_last);
+      ext1_beam.push_back(int'(watch_beam));
+    end
+    watch_sections_left = watch_sections_left - 1;
+    watch_field = 0;
+    watch_has_ext1 = 1'b0;
+    watch_state = (watch_sections_left > 0) ? WATCH_SECTION : WATCH_SKIP;
+  endtask
+
+  task automatic watch_byte(input logic [7:0] value, input longint at);
+    case (watch_state)
+      WATCH_HEADER: begin
+        if (watch_offset == 1 && value != 8'd2) begin
+          watch_state = WATCH_SKIP;
+        end else if (watch_offset == 12) begin
+          watch_sections_left = int'(value);
+        end else if (watch_offset == 13) begin
+          if (value == 8'd3) begin
+            watch_header_bytes = 20;
+            watch_section_bytes = 12;
+          end else if (value != 8'd1) begin
+            watch_state = WATCH_SKIP;
+          end
+        end
+        if (watch_state == WATCH_HEADER && watch_offset == watch_header_bytes - 1) begin
+          watch_field = 0;
+          watch_state = (watch_sections_left > 0) ? WATCH_SECTION : WATCH_SKIP;
+        end
+      end
+      WATCH_SECTION: begin
+        if (watch_field == 0) begin
+          watch_section_first = at;
+        end
+        if (watch_field == 6) begin
+          watch_ef = value[7];
+          watch_beam[14:8] = value[6:0];
+        end
+        if (watch_field == 7) begin
+          watch_beam[7:0] = value;
+        end
+        watch_field = watch_field + 1;
+        if (watch_field == watch_section_bytes) begin
+          if (watch_ef) begin
+            watch_state = WATCH_EXT_TYPE;
+          end else begin
+            watch_section_end(at);
+          end
+        end
+      end
+      WATCH_EXT_TYPE: begin
+        watch_ext_first = at;
+        watch_ext_more = value[7];
+        watch_ext_type = value[6:0];
+        watch_state = WATCH_EXT_LEN;
+      end
+      WATCH_EXT_LEN: begin
+        // extLen counts 4-byte words, with the type and length bytes
+        watch_ext_left = 4 * int'(value) - 2;
+        watch_state = (value == 8'd0) ? WATCH_SKIP : WATCH_EXT_BODY;
+      end
+      WATCH_EXT_BODY: begin
+        watch_ext_left = watch_ext_left - 1;
+        if (watch_ext_left == 0) begin
+          if (watch_ext_type == 7'd1) begin
+            watch_has_ext1 = 1'b1;
+            watch_ext1_first = watch_ext_first;
+            watch_ext1_last = at;
+          end
+          if (watch_ext_more) begin
+            watch_state = WATCH_EXT_TYPE;
+          end else begin
+            watch_section_end(at);
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+    watch_offset = watch_offset + 1;
+  endtask
+
+  // Beats that the design takes, from the third edge with rst_n high. The beat of drive cycle c is
+  // sampled at the edge where cycle is already c + 1.
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || core_high < 2) begin
+      watch_reset();
+    end else if (fh_tvalid === 1'b1) begin
+      for (int k = 0; k < 8; k++) begin
+        if (fh_tkeep[k] === 1'b1) begin
+          watch_byte(fh_tdata[8*k +: 8], cycle - 1);
+        end
+      end
+      if (fh_tlast === 1'b1) begin
+        watch_reset();
+      end
+    end
+  end
+
+  // the sections of the burst are those between marks 0 and 1
+  task automatic measure_burst(input int beams);
+    int count;
+    longint first;
+    longint last;
+    count = 0;
+    first = 0;
+    last = 0;
+    beam_load_cycles = 0;
+    for (int k = 0; k < ext1_first.size(); k++) begin
+      if (ext1_section_first[k] >= mark_cycle[0] && ext1_section_last[k] <= mark_cycle[1]) begin
+        if (count == 0 || ext1_section_first[k] < first) begin
+          first = ext1_section_first[k];
+        end
+        if (ext1_section_last[k] > last) begin
+          last = ext1_section_last[k];
+        end
+        if (int'(ext1_last[k] - ext1_first[k] + 1) > beam_load_cycles) begin
+          beam_load_cycles = int'(ext1_last[k] - ext1_first[k] + 1);
+        end
+        if (ext1_beam[k] < 64) begin
+          burst_beam[ext1_beam[k]] = 1'b1;
+        end else begin
+          fail($sformatf("burst section names beam %0d", ext1_beam[k]));
+        end
+        count = count + 1;
+      end
+    end
+    if (count != beams) begin
+      fail($sformatf("the burst carries %0d sections with extension 1, %0d expected", count, beams));
+      return;
+    end
+    beam_interval_cycles = real'(last - first + 1) / real'(count);
+    burst_measured = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      for (int t = 0; t < 2; t++) begin
+        for (int b = 0; b < 64; b++) begin
+          read_back[s][t][b] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // The beam figures stand only if every beam of the burst came back correct from its table in
+  // every slice after the burst. Its table is the one whose expected weights the burst changed.
+  task automatic report_beams();
+    int table_index;
+    logic [7:0] missing;
+    if (!burst_measured) begin
+      return;
+    end
+    for (int b = 0; b < 64; b++) begin
+      if (burst_beam[b]) begin
+        table_index = -1;
+        for (int t = 0; t < 2; t++) begin
+          if (weight_cycle[t][b] >= mark_cycle[0]) begin
+            table_index = (table_index < 0) ? t : 2;
+          end
+        end
+        if (table_index < 0 || table_index > 1) begin
+          fail($sformatf("beam %0d of the burst has weights loaded into %s table", b,
+                         table_index < 0 ? "no" : "more than one"));
+        end else begin
+          missing = '0;
+          for (int s = 0; s < 8; s++) begin
+            missing[s] = !read_back[s][table_index][b];
+          end
+          if (missing != 8'h00) begin
+            fail($sformatf("beam %0d of the burst is never read back from table %0d in slices %b (7 to 0)",
+                           b, table_index, missing));
+          end
+        end
+      end
+    end
+    if (errors == 0) begin
+      $display("FIGURE beam_load_cycles %0d", beam_load_cycles);
+      $display("FIGURE beam_interval_cycles %0.2f", beam_interval_cycles);
+    end
+  endtask
+
   task automatic report(input int beams);
-    real beam_cycles;
     real read_cycles;
     longint least;
     if (beams > 0) begin
-      beam_cycles = real'(mark_cycle[1] - mark_cycle[0] + 1) / real'(beams);
-      $display("FIGURE beam_load_cycles %0.2f", beam_cycles);
+      measure_burst(beams);
       $display("FIGURE burst_start_ns %0.3f", mark_time[0]);
       $display("FIGURE burst_end_ns %0.3f", mark_time[1] + period_ns);
     end
@@ -786,6 +1038,7 @@ module cpd_tb;
       if (latency_max > 0) begin
         $display("FIGURE read_latency_cycles %0d", latency_max);
       end
+      report_beams();
       $display("responses compared %0d, not compared %0d", compared, uncompared);
       if (errors == 0) begin
         $display("cycles %0d", cycle);

@@ -18,10 +18,10 @@ link_design cpd_top
 
 set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == cpd_slice" *] { get_full_name $cell }]]
 puts "RESULT slices [llength $slices]"
-foreach slice $slices {
-    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-}
-read_spef $::env(FLAT_TOP_SPEF)
+
+# One SPEF for both levels, in which each net that crosses a slice's edge is a single network. Read
+# per level, such a net keeps only one level's part and loses the other's wire.
+read_spef $::env(FLAT_SPEF)
 
 # With a built tree the constraints count port budgets from the propagated mean arrival
 if {$::env(FLAT_CLOCK_TREE) eq "1"} {
@@ -33,11 +33,11 @@ if {$::env(FLAT_CLOCK_TREE) eq "1"} {
 }
 
 # OpenSTA times a port load that is set after the parasitics wrongly until they are read again
-read_spef $::env(FLAT_TOP_SPEF)
+read_spef $::env(FLAT_SPEF)
 
-# Every driver with a load must have its parasitics. A net that crosses a slice's edge has two
-# networks, one from each level's parasitics, and counts as partial here. The tree's dummy loads
-# (clkload*) drive nothing and carry none.
+# Every driver with a load must have its parasitics, and every load must be in its driver's network,
+# including a net that crosses a slice's edge. The tree's dummy loads (clkload*) drive nothing and
+# carry none.
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set annotation [read [set stream [open $reports/annotation.rpt]]]
 close $stream

@@ -6,6 +6,7 @@ import concurrent.futures
 import os
 import pathlib
 import re
+import sys
 
 from common import ROOT, THREADS, CannotRun, main_guard, need, run, shown, verdict
 
@@ -14,17 +15,38 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 SLICES = 8
 
 
-def session(arguments, mode, corner, work):
-    """One mode at one corner; returns the figures that the session printed."""
+def stitched(arguments, corner, work):
+    """The flat SPEF at one corner: the top's nets with the slices' port nets joined at the slice pins."""
     level = pathlib.Path(arguments.signoff)
     spef = CORNERS[corner]
-    files = {
+    top = need(arguments.top_spef or level / "cpd_top" / "parasitics" / f"{spef}.spef", f"top parasitics at {corner}")
+    block = need(arguments.slice_spef or level / "cpd_slice" / "parasitics" / f"{spef}.spef", f"slice parasitics at {corner}")
+    flat = work / "spef" / f"{spef}.spef"
+    log = work / "spef" / f"{spef}.log"
+    try:
+        text = run([sys.executable, ROOT / "scripts" / "own" / "spef_stitch.py", "--top", top, "--slice", block,
+                    "--output", flat], log, arguments.seconds)
+    except CannotRun as error:
+        faults = re.findall(r"(?m)^spef_stitch: (.+)$", log.read_text()) if log.is_file() else []
+        raise CannotRun(f"parasitics at {corner} not joined: {faults[0]}" if faults else str(error))
+    found = re.search(r"(?m)^STITCHED instances (\d+)", text)
+    if not found:
+        raise CannotRun(f"parasitics at {corner}: no summary in {shown(log)}")
+    return flat, int(found.group(1))
+
+
+def netlists(arguments):
+    level = pathlib.Path(arguments.signoff)
+    return {
         "FLAT_TOP_V": need(arguments.top_netlist or level / "cpd_top" / "layout" / "final.v", "top netlist"),
         "FLAT_SLICE_V": need(arguments.slice_netlist or level / "cpd_slice" / "layout" / "final.v", "slice netlist"),
-        "FLAT_TOP_SPEF": need(arguments.top_spef or level / "cpd_top" / "parasitics" / f"{spef}.spef", f"top parasitics at {corner}"),
-        "FLAT_SLICE_SPEF": need(arguments.slice_spef or level / "cpd_slice" / "parasitics" / f"{spef}.spef", f"slice parasitics at {corner}"),
-        "FLAT_SDC": need(ROOT / "constraints" / f"cpd_top.{mode}.sdc", f"{mode} constraints"),
     }
+
+
+def session(arguments, mode, corner, netlist_files, flat, work):
+    """One mode at one corner; returns the figures that the session printed."""
+    files = dict(netlist_files, FLAT_SPEF=need(flat, f"flat parasitics at {corner}"),
+                 FLAT_SDC=need(ROOT / "constraints" / f"cpd_top.{mode}.sdc", f"{mode} constraints"))
     reports = work / mode / corner
     environment = {name: str(path) for name, path in files.items()}
     environment.update(FLAT_CORNER=corner, FLAT_REPORTS=str(reports), FLAT_CLOCK_TREE="0" if arguments.ideal else "1",
@@ -36,30 +58,21 @@ def session(arguments, mode, corner, work):
     for name in ("slices", "unannotated", "partial", "setup_wns", "setup_tns", "hold_wns", "hold_tns", "done"):
         if name not in figures:
             raise CannotRun(f"{mode} at {corner}: no {name} in {shown(reports / 'sta.log')}")
-    figures["inside"] = partial_within_level(reports / "annotation.rpt")
+    figures["first_partial"] = first_partial(reports / "annotation.rpt")
     if re.search(r"(?m)^Error", log):
         raise CannotRun(f"{mode} at {corner}: sta reported an error, see {shown(reports / 'sta.log')}")
-    return figures, files
+    return figures
 
 
-def level(pin):
-    head = pin.split("/", 1)[0]
-    return head if head.startswith("u_slice_") and "/" in pin else "cpd_top"
-
-
-def partial_within_level(report):
-    """Drivers whose missing parasitics lie in their own level: a net that crosses a slice's edge is
-    carried by two networks, and the part of the other level shows as missing."""
-    inside, driver = [], None
-    for line in need(report, "annotation report").read_text().splitlines():
-        if line.startswith("  ") and driver is not None:
-            if level(line.strip()) == level(driver) and driver not in inside:
-                inside.append(driver)
-        elif line.startswith(" ") and not line.startswith("  "):
-            driver = line.strip()
-        elif not line.startswith("Found"):
-            driver = None
-    return inside
+def first_partial(report):
+    """The first partially annotated driver and its first load without parasitics, as listed by sta."""
+    lines = need(report, "annotation report").read_text().splitlines()
+    for number, line in enumerate(lines):
+        if line.startswith("Found") and "partially unannotated" in line:
+            listed = lines[number + 1:number + 3]
+            if listed:
+                return " load ".join(entry.strip() for entry in listed)
+    return None
 
 
 def judge(mode, corner, figures):
@@ -69,9 +82,9 @@ def judge(mode, corner, figures):
         misses.append(f"{label}: {figures['slices']} slice instances linked, {SLICES} expected")
     if figures["unannotated"] != "0":
         misses.append(f"{label}: {figures['unannotated']} drivers without parasitics")
-    if figures["inside"]:
-        misses.append(f"{label}: {len(figures['inside'])} drivers miss parasitics inside their own level "
-                      f"(first {figures['inside'][0]})")
+    if figures["partial"] != "0":
+        misses.append(f"{label}: {figures['partial']} drivers miss parasitics on part of their loads "
+                      f"(first {figures['first_partial']})")
     for side in ("setup", "hold"):
         worst, total = figures[f"{side}_wns"], figures[f"{side}_tns"]
         try:
@@ -98,18 +111,33 @@ def main():
     arguments = parser.parse_args()
     work = pathlib.Path(arguments.work)
     misses, parts = [], []
-    jobs = {}
+    try:
+        netlist_files = netlists(arguments)
+    except CannotRun as error:
+        misses.append(f"cannot run: {error}")
+        netlist_files = None
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, THREADS)) as pool:
-        for mode in arguments.modes:
-            for corner in CORNERS:
-                per_corner = argparse.Namespace(**vars(arguments))
-                for name in ("top_spef", "slice_spef"):
-                    if getattr(arguments, name):
-                        setattr(per_corner, name, getattr(arguments, name).replace("CORNER", CORNERS[corner]))
-                jobs[(mode, corner)] = pool.submit(session, per_corner, mode, corner, work)
+        joins = {}
+        for corner in CORNERS:
+            per_corner = argparse.Namespace(**vars(arguments))
+            for name in ("top_spef", "slice_spef"):
+                if getattr(arguments, name):
+                    setattr(per_corner, name, getattr(arguments, name).replace("CORNER", CORNERS[corner]))
+            joins[corner] = pool.submit(stitched, per_corner, corner, work)
+        flat = {}
+        for corner, job in joins.items():
+            try:
+                flat[corner], instances = job.result()
+            except CannotRun as error:
+                misses.append(f"cannot run: {error}")
+                continue
+            if instances != SLICES:
+                misses.append(f"parasitics at {corner} joined for {instances} slice instances, {SLICES} expected")
+        jobs = {(mode, corner): pool.submit(session, arguments, mode, corner, netlist_files, flat[corner], work)
+                for mode in arguments.modes for corner in CORNERS if corner in flat and netlist_files}
     for (mode, corner), job in jobs.items():
         try:
-            figures, files = job.result()
+            figures = job.result()
         except CannotRun as error:
             misses.append(f"cannot run: {error}")
             continue
@@ -118,7 +146,7 @@ def main():
                      if all(re.fullmatch(r"-?[\d.e+-]+", figures[name]) for name in ("setup_wns", "hold_wns"))
                      else f"{mode} at {corner}: unreadable slack")
     if parts and not misses:
-        parts.append(f"from {shown(files['FLAT_TOP_V'])} and {shown(files['FLAT_SLICE_V'])}")
+        parts.append(f"from {shown(netlist_files['FLAT_TOP_V'])} and {shown(netlist_files['FLAT_SLICE_V'])}")
     return verdict(KEY, misses, "; ".join(parts))
 
 

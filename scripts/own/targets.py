@@ -5,6 +5,7 @@ import argparse
 import csv
 import pathlib
 import re
+import sys
 
 from common import ROOT, CannotRun, main_guard, need, run, shown, verdict
 
@@ -13,13 +14,29 @@ UTILIZATION_PCT = 54.0
 UTILIZATION_WINDOW = 2.0
 CHANNEL_UM = 10.0
 SLVT_PCT = 28.0
-INSTANCES = 193000
-INSTANCES_TOLERANCE = 0.10
+CELLS = 193000
+CELLS_TOLERANCE = 0.10
 TREE_SINKS = 64
 IR_PCT = 3.0
 IR_POWER_SCALE = 1.25
 SUPPLY_V = 0.7
-CHECKS = ["utilization", "channel_width", "slvt_share", "placed_instances", "port_clock_skew", "ir_drop"]
+CHECKS = ["utilization", "channel_width", "slvt_share", "synthesis_cells", "port_clock_skew", "ir_drop"]
+
+# Kinds of placed instances. A cell that synthesis wrote keeps its name through every stage, since scan
+# swaps only the flop's master. Any other is told apart by the name that its stage gave it, a tie by its master.
+ADDED = [
+    ("port", r"(input|output)\d+|scan_in_buffer_\d+|scan_in_\d+_port_buffer\d*|scan_en_port_buffer\d*"),
+    ("clock", r"clkbuf_.+|clkload\d+|delaybuf_\d+_.+|balance_\d+_.+|.+_clk_buffer"),
+    ("repair", r"(rebuffer|split|clone|wire|load_slew)\d+|slice_output_buffer_\d+"),
+    ("hold", r"hold\d+"),
+    ("other", r"scan_en_(leaf|trunk)_\d+"),
+]
+TIE = r"TIE(HI|LO)x\d+_ASAP7_75t_\w+"
+KINDS = ["synthesis", "port", "clock", "repair", "hold", "ties", "other"]
+KIND_NAMES = {"synthesis": "synthesis cells", "port": "port buffers", "clock": "clock tree", "repair": "repair buffers",
+              "hold": "hold buffers", "ties": "ties", "other": "other", "slices": "slice instances", "taps": "taps",
+              "fill": "fill"}
+SHOWN_UNCLASSIFIED = 10
 
 
 def newest(level, given):
@@ -35,14 +52,25 @@ def newest(level, given):
     return stages[-1]
 
 
-def measure(database, work, saved=None):
-    """FIGURE lines of targets.tcl on the database, or as saved in a file."""
+def measure(database, netlist, work, saved=None):
+    """FIGURE lines of targets.tcl and of the census on the database, or as saved in a file. The lines of a
+    database are kept in work/LEVEL.figures, which --slice-figures and --top-figures read back."""
+    census_error = None
     if saved:
         log = need(saved, "saved figures").read_text()
     else:
+        level = database.parent.name
         log = run(["openroad", "-no_init", "-threads", "1", "-exit", ROOT / "scripts" / "own" / "targets.tcl"],
-                  work / f"targets_{database.parent.name}.log", 900, env_extra={"TARGET_DB": str(database)})
-    figures = {"slice": [], "clock_port_sinks": {}, "clock_port_missing": []}
+                  work / f"targets_{level}.log", 900, env_extra={"TARGET_DB": str(database)})
+        try:
+            need(netlist, f"synthesized netlist of {level}")
+            log += run(["openroad", "-python", "-no_init", "-threads", "1", "-exit", pathlib.Path(__file__).resolve(),
+                        "--census", database, netlist], work / f"census_{level}.log", 900)
+        except CannotRun as error:
+            census_error = str(error)
+        lines = [line for line in log.splitlines() if line.startswith("FIGURE ")]
+        (work / f"{level}.figures").write_text("".join(line + "\n" for line in lines))
+    figures = {"slice": [], "clock_port_sinks": {}, "clock_port_missing": [], "kinds": {}, "unclassified": []}
     done = False
     for line in log.splitlines():
         if not line.startswith("FIGURE "):
@@ -50,12 +78,18 @@ def measure(database, work, saved=None):
         words = line.split()[1:]
         if words == ["done"]:
             done = True
+        elif words == ["kinds_done"]:
+            figures["kinds_done"] = True
         elif words[0] == "slice" and len(words) == 6:
             figures["slice"].append((words[1], *map(float, words[2:])))
         elif words[0] == "clock_port_sinks" and len(words) == 3:
             figures["clock_port_sinks"][words[1]] = int(words[2])
         elif words[0] == "clock_port_missing" and len(words) == 2:
             figures["clock_port_missing"].append(words[1])
+        elif words[0] == "kind" and len(words) == 3 and words[2].isdigit():
+            figures["kinds"][words[1]] = int(words[2])
+        elif words[0] == "unclassified" and len(words) == 3:
+            figures["unclassified"].append(f"{words[1]} ({words[2]})")
         elif words[0] == "design" and len(words) == 2:
             figures["design"] = words[1]
         elif len(words) == 2 and re.fullmatch(r"-?\d+(\.\d+)?", words[1]):
@@ -65,7 +99,62 @@ def measure(database, work, saved=None):
     wanted = ["design", "instances", "taps", "macros", "logic_cells", "vt_SL", "vt_other", "core_area_um2", "used_area_um2"]
     if not done or any(name not in figures for name in wanted):
         raise CannotRun(f"the figures of {shown(saved or database)} are incomplete")
+    if census_error:
+        figures["census_error"] = census_error
+    elif not figures.get("kinds_done") or "netlist_cells" not in figures:
+        figures["census_error"] = f"no placed instances by kind in the figures of {shown(saved or database)}"
     return figures
+
+
+def netlist_cells(netlist):
+    """Instance names of a flat netlist from synthesis, escaped names without their backslash."""
+    text = pathlib.Path(netlist).read_text()
+    if len(re.findall(r"(?m)^module\b", text)) != 1:
+        raise CannotRun(f"{shown(netlist)} is not a netlist of one module")
+    names = re.findall(r"(?m)^\s*[A-Za-z_][\w$]*\s+\\?(\S+?)\s*\(\s*$", text)
+    if not names:
+        raise CannotRun(f"no cell in {shown(netlist)}")
+    return names
+
+
+def census(database, netlist):
+    """Placed instances of one level by kind, as FIGURE lines. Runs inside openroad -python, the only place
+    where the odb module exists."""
+    import odb
+
+    synthesized = set(netlist_cells(netlist))
+    patterns = [(kind, re.compile(pattern)) for kind, pattern in ADDED]
+    tie = re.compile(TIE)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(database))
+    counts = dict.fromkeys(KINDS + ["slices", "taps", "fill"], 0)
+    unclassified = []
+    for inst in db.getChip().getBlock().getInsts():
+        master = inst.getMaster()
+        name = inst.getName().replace("\\", "")
+        if master.getType() == "CORE_SPACER":
+            kinds = ["fill"]
+        elif master.getType() == "CORE_WELLTAP":
+            kinds = ["taps"]
+        elif master.getName() == "cpd_slice":
+            kinds = ["slices"]
+        elif name in synthesized:
+            kinds = ["synthesis"]
+        else:
+            kinds = [kind for kind, pattern in patterns if pattern.fullmatch(name)]
+            if tie.fullmatch(master.getName()):
+                kinds.append("ties")
+        if len(kinds) == 1:
+            counts[kinds[0]] += 1
+        else:
+            unclassified.append((name, master.getName()))
+    print(f"FIGURE netlist_cells {len(synthesized)}")
+    for kind, count in counts.items():
+        print(f"FIGURE kind {kind} {count}")
+    for name, master in unclassified[:SHOWN_UNCLASSIFIED]:
+        print(f"FIGURE unclassified {name} {master}")
+    print(f"FIGURE kind unclassified {len(unclassified)}")
+    print("FIGURE kinds_done")
 
 
 def utilization(slice_figures, where):
@@ -111,22 +200,78 @@ def slvt(levels, where):
     return ("; ".join(misses) + f" ({where})" if misses else None), text
 
 
-def instances(slice_figures, top_figures, where):
-    """Logic cells and macros of the top and of eight slices. Taps, fill and decap follow the outline alone,
-    and the estimate of 193,000 counts logic, so they are reported beside the count but not in it."""
-    def count(figures):
-        return int(figures["logic_cells"] + figures["macros"])
+def synthesis_stat(path, design):
+    """Cells of one level in the statistics that synthesis wrote, and the slice instances among them."""
+    text = need(path, f"synthesis statistics of {design}").read_text()
+    section = re.search(rf"(?ms)^=== {design} ===$(.*?)(?=^=== |\Z)", text)
+    cells = re.findall(r"(?m)^\s*(\d+)\s+\S+\s+cells$", section.group(1)) if section else []
+    if len(cells) != 1:
+        raise CannotRun(f"{shown(path)} has no cell count of {design}")
+    slices = re.findall(r"(?m)^\s*(\d+)\s+\S+\s+cpd_slice$", section.group(1))
+    return int(cells[0]), sum(map(int, slices))
 
-    total = count(top_figures) + SLICES * count(slice_figures)
-    taps = int(top_figures["taps"] + SLICES * slice_figures["taps"])
-    low, high = INSTANCES * (1 - INSTANCES_TOLERANCE), INSTANCES * (1 + INSTANCES_TOLERANCE)
-    text = (f"{total:,} placed instances ({count(top_figures):,} in cpd_top and {SLICES} x {count(slice_figures):,} "
-            f"in cpd_slice, macros included), {taps:,} taps besides ({where})")
-    if total > high:
-        return f"{text}, {100 * (total / INSTANCES - 1):.1f}% over {INSTANCES:,}, tolerance {100 * INSTANCES_TOLERANCE:g}%", text
-    if total < low:
-        return f"{text}, {100 * (1 - total / INSTANCES):.1f}% under {INSTANCES:,}, tolerance {100 * INSTANCES_TOLERANCE:g}%", text
-    return None, text
+
+def kind_table(levels, where):
+    """Placed instances of each level by kind, and of the whole design with the slice counted eight times."""
+    rows = KINDS + ["slices", "taps", "fill"]
+    lines = [f"Placed instances by kind ({where})",
+             f"  {'kind':<18}{'cpd_slice':>12}{'cpd_top':>12}{'top + 8 slices':>16}"]
+    for row in rows[:len(KINDS)] + ["placed"] + rows[len(KINDS):]:
+        if row == "placed":
+            counts = [sum(figures["kinds"][kind] for kind in KINDS) for _, figures, _ in levels]
+        else:
+            counts = [figures["kinds"][row] for _, figures, _ in levels]
+        whole = sum(count * copies for count, (_, _, copies) in zip(counts, levels))
+        label = "placed, all kinds" if row == "placed" else KIND_NAMES[row]
+        lines.append(f"  {label:<18}" + "".join(f"{count:>12,}" for count in counts) + f"{whole:>16,}")
+    return lines
+
+
+def synthesis_cells(arguments, levels, where, failure):
+    """Cells at synthesis of the top and eight slices against the estimate. The placed instances of each level
+    are only reported, by kind, but an instance of no kind, or counts that do not add up, fail the check."""
+    misses, table = [], []
+    top_cells, top_slices = synthesis_stat(arguments.top_stat, "cpd_top")
+    slice_cells, _ = synthesis_stat(arguments.slice_stat, "cpd_slice")
+    if top_slices != SLICES:
+        raise CannotRun(f"{shown(arguments.top_stat)} counts {top_slices} instances of cpd_slice, {SLICES} expected")
+    own = top_cells - top_slices
+    total = own + SLICES * slice_cells
+    off = total / CELLS - 1
+    text = (f"{total:,} cells at synthesis ({own:,} in cpd_top and {SLICES} x {slice_cells:,} in cpd_slice, macros "
+            f"included; {shown(arguments.top_stat)} and {shown(arguments.slice_stat)}), "
+            f"{100 * abs(off):.1f}% {'over' if off > 0 else 'under'} {CELLS:,}")
+    if abs(off) > CELLS_TOLERANCE:
+        misses.append(f"{text}, tolerance {100 * CELLS_TOLERANCE:g}%")
+
+    if levels is None:
+        return misses + [f"cannot run the placed count by kind: {failure}"], text, table
+    counted = {"cpd_top": top_cells, "cpd_slice": slice_cells}
+    whole = True
+    for name, figures, _ in levels:
+        if "census_error" in figures:
+            misses.append(f"cannot run the placed count by kind of {name}: {figures['census_error']}")
+            whole = False
+            continue
+        kinds = figures["kinds"]
+        if any(kind not in kinds for kind in KINDS + ["slices", "taps", "fill", "unclassified"]):
+            misses.append(f"cannot run: the placed count by kind of {name} lacks a kind")
+            whole = False
+            continue
+        if int(figures["netlist_cells"]) != counted[name]:
+            misses.append(f"cannot run: the synthesis statistics count {counted[name]:,} cells of {name} and its "
+                          f"netlist {int(figures['netlist_cells']):,}, so they come from different runs")
+        if kinds["unclassified"]:
+            misses.append(f"{kinds['unclassified']:,} placed instances of {name} are of no kind or of two, such as "
+                          f"{', '.join(figures['unclassified'])}")
+            whole = False
+        placed = sum(kinds[kind] for kind in KINDS + ["taps", "unclassified"])
+        if placed != int(figures["instances"]):
+            misses.append(f"cannot run: the kinds of {name} add up to {placed:,} instances with taps, "
+                          f"the database holds {int(figures['instances']):,}")
+    if whole:
+        table = kind_table(levels, where)
+    return misses, text, table
 
 
 def clock_tree(levels):
@@ -218,52 +363,69 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice-db")
     parser.add_argument("--top-db")
+    parser.add_argument("--slice-netlist", default=str(ROOT / "build" / "cpd_slice" / "1_synth.v"))
+    parser.add_argument("--top-netlist", default=str(ROOT / "build" / "cpd_top" / "1_synth.v"))
+    parser.add_argument("--slice-stat", default=str(ROOT / "build" / "cpd_slice" / "synth_stat.txt"))
+    parser.add_argument("--top-stat", default=str(ROOT / "build" / "cpd_top" / "synth_stat.txt"))
     parser.add_argument("--signoff", default=str(ROOT / "build" / "signoff"), help="sign-off runs, one folder a level")
     parser.add_argument("--flat-reports", default=str(ROOT / "build" / "own" / "flat"))
-    parser.add_argument("--slice-figures", help="FIGURE lines saved from targets.tcl, in place of measuring the slice")
-    parser.add_argument("--top-figures", help="FIGURE lines saved from targets.tcl, in place of measuring the top")
+    parser.add_argument("--slice-figures", help="FIGURE lines saved from a run, in place of measuring the slice")
+    parser.add_argument("--top-figures", help="FIGURE lines saved from a run, in place of measuring the top")
     parser.add_argument("--work", default=str(ROOT / "build" / "own" / "targets"))
     parser.add_argument("--only", nargs="*", help="keys to check; all by default")
     arguments = parser.parse_args()
     work = pathlib.Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
     status = 0
+    report = []
 
-    levels = None
+    levels, failure = None, None
     try:
         slice_db = pathlib.Path(arguments.slice_figures) if arguments.slice_figures else newest("cpd_slice", arguments.slice_db)
         top_db = pathlib.Path(arguments.top_figures) if arguments.top_figures else newest("cpd_top", arguments.top_db)
-        slice_figures = measure(slice_db, work, arguments.slice_figures)
-        top_figures = measure(top_db, work, arguments.top_figures)
+        slice_figures = measure(slice_db, arguments.slice_netlist, work, arguments.slice_figures)
+        top_figures = measure(top_db, arguments.top_netlist, work, arguments.top_figures)
         if slice_figures["design"] != "cpd_slice" or top_figures["design"] != "cpd_top":
             raise CannotRun(f"{shown(slice_db)} and {shown(top_db)} hold {slice_figures['design']} and {top_figures['design']}")
         levels = [("cpd_slice", slice_figures, SLICES), ("cpd_top", top_figures, 1)]
         slice_where, top_where = f"run on {shown(slice_db)}", f"run on {shown(top_db)}"
     except CannotRun as error:
-        failure = f"cannot run: {error}"
+        failure = str(error)
 
     for key in CHECKS:
         if arguments.only and key not in arguments.only:
             continue
+        table = []
         try:
             if key == "ir_drop":
                 miss, text = ir_drop(arguments)
+            elif key == "synthesis_cells":
+                where = f"{slice_where} and {shown(top_db)}" if levels else ""
+                miss, text, table = synthesis_cells(arguments, levels, where, failure)
             elif levels is None:
-                raise CannotRun(failure[len("cannot run: "):])
+                raise CannotRun(failure)
             elif key == "utilization":
                 miss, text = utilization(slice_figures, slice_where)
             elif key == "channel_width":
                 miss, text = channels(top_figures, top_where)
             elif key == "slvt_share":
                 miss, text = slvt(levels, f"{slice_where} and {shown(top_db)}")
-            elif key == "placed_instances":
-                miss, text = instances(slice_figures, top_figures, f"{slice_where} and {shown(top_db)}")
             else:
                 miss, text = port_skew(arguments, levels)
         except CannotRun as error:
             miss, text = f"cannot run: {error}", ""
-        status |= verdict(key, [miss] if miss else [], text)
+        misses = miss if isinstance(miss, list) else [miss] if miss else []
+        status |= verdict(key, misses, text)
+        report += [f"MISS {key}: {entry}" for entry in dict.fromkeys(misses)] or [f"PASS {key}: {text}"]
+        for line in table:
+            print(line)
+        report += table
+    (work / "targets.rpt").write_text("".join(line + "\n" for line in report))
     return status
 
 
 if __name__ == "__main__":
-    main_guard(main, CHECKS)
+    if sys.argv[1:2] == ["--census"]:
+        census(*sys.argv[2:4])
+    else:
+        main_guard(main, CHECKS)

@@ -99,18 +99,20 @@ def run_workload():
     sc.mark(3)
     sc.emit(OP_REPORT, 64)
 
-    sc.step("weights of beams 24 to 63 claimed without extension 1")
-    sc.walk(14 * (base + 1))
-    credits_back(sc)
-    second = [Section(section_id=0x300 + beam, beam=beam, start_prb=4 * (beam - 24), num_prb=4,
-                      re_mask=0xF0F, num_symbol=1) for beam in range(24, 48)]
-    sc.send(message(14 * (base + 1) + 3, second))
-    sc.walk(14 * (base + 1) + 2)
-    credits_back(sc)
-    third = [Section(section_id=0x400 + beam, beam=beam, start_prb=4 * (beam - 48), num_prb=4,
-                     re_mask=0x0F0, num_symbol=1) for beam in range(48, 64)]
-    sc.send(message(14 * (base + 1) + 5, third))
-    sc.walk(14 * (base + 1) + 6)
+    # The burst's sections past DESC_DEPTH found no entry, so their beams are claimed here, one
+    # message of at most DESC_DEPTH sections every other symbol, and every beam is read back.
+    sc.step("weights of the beams without an entry claimed without extension 1")
+    symbol = 14 * (base + 1)
+    sc.walk(symbol)
+    firsts = range(sc.depth, 64, sc.depth)
+    for index, first in enumerate(firsts):
+        credits_back(sc)
+        claims = [Section(section_id=0x300 + 0x100 * index + beam, beam=beam, start_prb=4 * (beam - first),
+                          num_prb=4, re_mask=(0xF0F, 0x0F0)[index % 2], num_symbol=1)
+                  for beam in range(first, min(first + sc.depth, 64))]
+        sc.send(message(symbol + 3 + 2 * index, claims))
+        sc.walk(symbol + 2 + 2 * index)
+    sc.walk(symbol + 2 + 2 * len(firsts))
     sc.advance(300)
 
     sc.step("counters")
