@@ -1,116 +1,255 @@
-"""Picture and table of the cpd_top bump and strap map, from what scripts/bump_map.tcl wrote.
+"""Bump and strap map of cpd_top, queried from the top's final database: picture and document.
 
-Usage: bump_map.py BUMP_DIR PICTURE TABLE
+Usage: openroad -python scripts/bump_map.py FINAL_ODB BUMP_DIR SOURCES PICTURE DOCUMENT
 """
+import collections
 import csv
 import math
 import os
 import re
 import sys
 
-import klayout.db as db
-import klayout.lay as lay
+import odb
 
-NET_COLOURS = {"VDD": (0xd03030, 0xf0c8c8), "VSS": (0x3050d0, 0xc8d0f0)}
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common"))
+from layout_image import write_png  # noqa: E402
 
+NETS = ("VDD", "VSS")
+COLOURS = {"VDD": ((208, 48, 48), (240, 200, 200), (250, 228, 228)),
+           "VSS": ((48, 80, 208), (200, 208, 240), (228, 232, 250))}
+PIXELS_PER_UM = 2
+
+
+def fail(text):
+    raise SystemExit(f"bump_map.py: {text}")
+
+
+def um(value, dbu):
+    return value / dbu
+
+
+# Database queries
+
+def supply_wires(block, net_name, layer_name):
+    wires = []
+    for swire in block.findNet(net_name).getSWires():
+        for box in swire.getWires():
+            if not box.isVia() and box.getTechLayer().getName() == layer_name:
+                wires.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return wires
+
+
+def straps(wires, vertical, dbu, gap_um=1.0):
+    """Wires of one net and layer grouped into straps: side by side within gap_um of each other."""
+    across = sorted({(w[0], w[2]) if vertical else (w[1], w[3]) for w in wires})
+    groups = []
+    for low, high in across:
+        if groups and low - groups[-1][-1][1] <= gap_um * dbu:
+            groups[-1].append((low, high))
+        else:
+            groups.append([(low, high)])
+    result = []
+    for group in groups:
+        widths = sorted({high - low for low, high in group})
+        pitches = sorted({b[0] - a[0] for a, b in zip(group, group[1:])})
+        along = [w for w in wires if ((w[0], w[2]) if vertical else (w[1], w[3])) in group]
+        start = min(w[1] if vertical else w[0] for w in along)
+        end = max(w[3] if vertical else w[2] for w in along)
+        result.append({
+            "centre": (group[0][0] + group[-1][1]) / 2 / dbu,
+            "wires": len(group),
+            "widths": [um(value, dbu) for value in widths],
+            "wire_pitches": [um(value, dbu) for value in pitches],
+            "overall": um(group[-1][1] - group[0][0], dbu),
+            "extent": (um(start, dbu), um(end, dbu)),
+        })
+    return result
+
+
+def via_layers(box):
+    via = box.getBlockVia() or box.getTechVia()
+    return via, f"{via.getBottomLayer().getName()}-{via.getTopLayer().getName()}"
+
+
+def cut_array(via):
+    if hasattr(via, "hasParams") and via.hasParams():
+        params = via.getViaParams()
+        return params.getNumCutRows(), params.getNumCutCols()
+    cuts = [box for box in via.getBoxes() if box.getTechLayer().getType() == "CUT"]
+    return 1, len(cuts)
+
+
+def upper_vias(block, dbu):
+    counts = collections.Counter()
+    for net_name in NETS:
+        for swire in block.findNet(net_name).getSWires():
+            for box in swire.getWires():
+                if not box.isVia():
+                    continue
+                via, layers = via_layers(box)
+                if layers not in ("M6-M7", "M7-M8", "M8-M9"):
+                    continue
+                rows, columns = cut_array(via)
+                size = (round(um(box.getDX(), dbu), 3), round(um(box.getDY(), dbu), 3))
+                counts[(layers, net_name, rows, columns, size)] += 1
+    return counts
+
+
+def slice_pins(master):
+    """The slice's M6 supply straps across its whole width, in its own coordinates: (net, rect)."""
+    pins = []
+    for mterm in master.getMTerms():
+        if mterm.getName() not in NETS:
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer().getName() == "M6" and box.getDX() == master.getWidth():
+                    pins.append((mterm.getName(), odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return pins
+
+
+def slice_landings(block, slices, pins, dbu):
+    """The top's M6 to M7 vias over each slice, each checked to lie on an M6 pin of its own net."""
+    vias = []
+    for net_name in NETS:
+        for swire in block.findNet(net_name).getSWires():
+            for box in swire.getWires():
+                if box.isVia() and via_layers(box)[1] == "M6-M7":
+                    vias.append((net_name, box))
+    result = []
+    for inst in slices:
+        origin_x, origin_y = inst.getOrigin()
+        outline = inst.getBBox()
+        transform = inst.getTransform()
+        placed = []
+        for net_name, rect in pins:
+            corners = [odb.Point(rect.xMin(), rect.yMin()), odb.Point(rect.xMax(), rect.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            xs = sorted(corner.getX() for corner in corners)
+            ys = sorted(corner.getY() for corner in corners)
+            placed.append((net_name, odb.Rect(xs[0], ys[0], xs[1], ys[1])))
+        pattern = []
+        reached = {net: set() for net in NETS}
+        for net_name, box in vias:
+            if not (outline.xMin() <= box.xMin() and box.xMax() <= outline.xMax()
+                    and outline.yMin() <= box.yMin() and box.yMax() <= outline.yMax()):
+                continue
+            landed = [rect for name, rect in placed if name == net_name
+                      and rect.xMin() <= box.xMin() and box.xMax() <= rect.xMax()
+                      and rect.yMin() <= box.yMin() and box.yMax() <= rect.yMax()]
+            if not landed:
+                fail(f"an M6 to M7 via of {net_name} at ({um(box.xMin(), dbu):.3f}, {um(box.yMin(), dbu):.3f}) "
+                     f"over {inst.getName()} is on no M6 pin of {net_name}")
+            reached[net_name].add(landed[0].yMin())
+            rows, columns = cut_array(via_layers(box)[0])
+            pattern.append((net_name, box.xMin() - origin_x, box.yMin() - origin_y,
+                            box.getDX(), box.getDY(), rows, columns))
+        result.append({
+            "name": inst.getName(),
+            "origin": (um(origin_x, dbu), um(origin_y, dbu)),
+            "orient": inst.getOrient(),
+            "vias": collections.Counter(entry[0] for entry in pattern),
+            "cuts": sum(entry[5] * entry[6] for entry in pattern),
+            "slivers": collections.Counter(entry[0] for entry in pattern if entry[3] < 0.1 * dbu),
+            "reached": {net: len(reached[net]) for net in NETS},
+            "straps": {net: sum(1 for name, _ in pins if name == net) for net in NETS},
+            "pattern": sorted(pattern),
+        })
+    return result
+
+
+# Flow files
 
 def read_plan(path):
     plan = {}
     with open(path) as text:
         for line in text:
-            scalar = re.match(r"set (\w+) (\S+)$", line.strip())
-            listed = re.match(r"set (\w+)\((\w+)\) \{(.*)\}$", line.strip())
-            if listed:
-                plan.setdefault(listed.group(1), {})[listed.group(2)] = [float(v) for v in listed.group(3).split()]
-            elif scalar:
-                plan[scalar.group(1)] = float(scalar.group(2))
-    for name in ("bump_pitch", "pad_size", "rail_wires", "rail_wire_width", "rail_wire_pitch",
-                 "m7_wires", "m7_wire_width", "m7_wire_pitch", "m7_pitch", "m7_offset",
-                 "bump_columns", "bump_rows"):
+            found = re.match(r"set (\w+) (\S+)$", line.strip())
+            if found:
+                plan[found.group(1)] = float(found.group(2))
+    for name in ("bump_pitch", "pad_size"):
         if name not in plan:
-            raise SystemExit(f"bump_map.py: {path} has no {name}")
+            fail(f"{path} has no {name}")
     return plan
 
 
-def read_rows(path):
+def read_sources(path):
+    points = {net: [] for net in NETS}
+    net_name = None
     with open(path) as text:
-        return list(csv.DictReader(text))
+        for line in text:
+            header = re.match(r"sources\.(\w+) = \[", line.strip())
+            if header:
+                net_name = header.group(1)
+                continue
+            point = re.match(r'\["(\w+)", ([0-9.]+), ([0-9.]+)\]', line.strip())
+            if point:
+                if net_name not in points or point.group(1) != "M9":
+                    fail(f"{path}: a source point outside sources.VDD and sources.VSS or off M9: {line.strip()}")
+                points[net_name].append((float(point.group(2)), float(point.group(3))))
+    for net_name in NETS:
+        if not points[net_name]:
+            fail(f"{path} has no source points of {net_name}")
+    return points
 
 
-def octagon(x, y, size):
+# Picture
+
+def octagon_rows(x, y, size):
     half = size / 2
     cut = half * math.tan(math.pi / 8)
-    points = [(cut, half), (half, cut), (half, -cut), (cut, -half),
-              (-cut, -half), (-half, -cut), (-half, cut), (-cut, half)]
-    return db.DPolygon([db.DPoint(x + px, y + py) for px, py in points])
+    for step in range(int(size * PIXELS_PER_UM) + 1):
+        dy = -half + step / PIXELS_PER_UM
+        reach = half - max(0.0, abs(dy) - cut)
+        yield y + dy, x - reach, x + reach
 
 
-def draw(plan, bumps, outline, picture_path, width=1200):
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("bump_map")
-    styles = []
+def draw(path, die, slices, top_strip, layers, bumps, pad_size):
+    width = int(die[0] * PIXELS_PER_UM) + 1
+    height = int(die[1] * PIXELS_PER_UM) + 1
+    pixels = [[(255, 255, 255)] * width for _ in range(height)]
 
-    def layer(name, fill, frame, dither):
-        index = layout.layer(db.LayerInfo(len(styles), 0, name))
-        styles.append((len(styles), name, fill, frame, dither))
-        return index
+    def paint(x0, y0, x1, y1, colour):
+        c0 = max(0, int(x0 * PIXELS_PER_UM))
+        c1 = min(width - 1, int(math.ceil(x1 * PIXELS_PER_UM)) - 1)
+        r0 = max(0, height - int(math.ceil(y1 * PIXELS_PER_UM)))
+        r1 = min(height - 1, height - 1 - int(y0 * PIXELS_PER_UM))
+        for row in range(r0, r1 + 1):
+            pixels[row][c0:c1 + 1] = [colour] * max(0, c1 - c0 + 1)
 
-    die = next(row for row in outline if row["name"] == "die")
-    die_width, die_height = float(die["x1"]), float(die["y1"])
-    outlines = layer("outline", 0xffffff, 0x404040, 1)
-    strip = layer("top strip", 0xf0f0e0, 0xf0f0e0, 0)
-    slice_areas = layer("slices", 0xe8e8e8, 0xe8e8e8, 0)
-    for row in outline:
-        box = db.DBox(float(row["x0"]), float(row["y0"]), float(row["x1"]), float(row["y1"]))
-        if row["name"] == "die":
-            top.shapes(outlines).insert(box)
-        elif row["name"] == "top_strip":
-            top.shapes(strip).insert(box)
-        else:
-            top.shapes(slice_areas).insert(box)
+    def frame(x0, y0, x1, y1, colour):
+        line = 1 / PIXELS_PER_UM
+        paint(x0, y0, x1, y0 + line, colour)
+        paint(x0, y1 - line, x1, y1, colour)
+        paint(x0, y0, x0 + line, y1, colour)
+        paint(x1 - line, y0, x1, y1, colour)
 
-    wires = int(plan["rail_wires"])
-    for net, (_, light) in NET_COLOURS.items():
-        rails = layer(f"M8 M9 {net}", light, light, 0)
-        for x in plan["bump_columns"][net]:
-            for wire in range(wires):
-                centre = x + (wire - (wires - 1) / 2) * plan["rail_wire_pitch"]
-                half = plan["rail_wire_width"] / 2
-                top.shapes(rails).insert(db.DBox(centre - half, 0, centre + half, die_height))
-        for y in plan["bump_rows"][net]:
-            for wire in range(wires):
-                centre = y + (wire - (wires - 1) / 2) * plan["rail_wire_pitch"]
-                half = plan["rail_wire_width"] / 2
-                top.shapes(rails).insert(db.DBox(0, centre - half, die_width, centre + half))
-    slice_edges = layer("slice outlines", 0xffffff, 0x303030, 1)
-    for row in outline:
-        if row["name"].startswith("u_slice"):
-            box = db.DBox(float(row["x0"]), float(row["y0"]), float(row["x1"]), float(row["y1"]))
-            top.shapes(slice_edges).insert(box)
-    for net, (strong, _) in NET_COLOURS.items():
-        pads = layer(f"bumps {net}", strong, strong, 0)
-        for bump in bumps:
-            if bump["net"] == net:
-                top.shapes(pads).insert(octagon(float(bump["x"]), float(bump["y"]), plan["pad_size"]))
+    paint(0, top_strip, die[0], die[1], (240, 240, 224))
+    for box in slices:
+        paint(*box, (232, 232, 232))
+    for net_name in NETS:
+        for strap in layers[("M7", net_name)]:
+            low = strap["centre"] - strap["overall"] / 2
+            paint(low, strap["extent"][0], low + strap["overall"], strap["extent"][1], COLOURS[net_name][2])
+    for layer, vertical in (("M8", False), ("M9", True)):
+        for net_name in NETS:
+            for strap in layers[(layer, net_name)]:
+                low = strap["centre"] - strap["overall"] / 2
+                if vertical:
+                    paint(low, strap["extent"][0], low + strap["overall"], strap["extent"][1], COLOURS[net_name][1])
+                else:
+                    paint(strap["extent"][0], low, strap["extent"][1], low + strap["overall"], COLOURS[net_name][1])
+    for box in slices:
+        frame(*box, (48, 48, 48))
+    frame(0, 0, die[0], die[1], (64, 64, 64))
+    for net_name, x, y in bumps:
+        for row_y, x0, x1 in octagon_rows(x, y, pad_size):
+            paint(x0, row_y, x1, row_y + 1 / PIXELS_PER_UM, COLOURS[net_name][0])
+    write_png(path, pixels, width, height)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    index = view.show_layout(layout, False)
-    view.active_cellview_index = index
-    view.clear_layers()
-    for number, name, fill, frame, dither in styles:
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/0@1"
-        node.fill_color = fill
-        node.frame_color = frame
-        node.dither_pattern = dither
-        view.insert_layer(view.end_layers(), node)
-    view.max_hier()
-    view.zoom_fit()
-    view.save_image(picture_path, width, int(width * die_height / die_width) + 20)
 
+# Document
 
 def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
@@ -120,44 +259,62 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def write_table(plan, bumps, outline, picture, table_path):
-    die = next(row for row in outline if row["name"] == "die")
-    count = {net: sum(1 for bump in bumps if bump["net"] == net) for net in NET_COLOURS}
-    wires = int(plan["rail_wires"])
-    rail_overall = (wires - 1) * plan["rail_wire_pitch"] + plan["rail_wire_width"]
-    m7_overall = (plan["m7_wires"] - 1) * plan["m7_wire_pitch"] + plan["m7_wire_width"]
-    first = {net: next(bump for bump in bumps if bump["net"] == net) for net in NET_COLOURS}
+def numbers(values):
+    return ", ".join(f"{value:g}" for value in values)
 
-    summary = [
-        ["Die", f"{float(die['x1']):.3f} x {float(die['y1']):.3f} um"],
-        ["Bump pitch of each rail", f"{plan['bump_pitch']:g} um in x and y"],
-        ["Pad", f"{plan['pad_size']:g} um octagon"],
-    ]
-    for net in NET_COLOURS:
-        columns = len(plan["bump_columns"][net])
-        rows = len(plan["bump_rows"][net])
-        summary.append([f"{net} bumps", f"{count[net]} ({columns} columns x {rows} rows), "
-                        f"first at ({float(first[net]['x']):.3f}, {float(first[net]['y']):.3f}) um"])
-    summary += [
-        ["M9 rail under each bump column", f"{wires} wires of {plan['rail_wire_width']:g} um on "
-         f"{plan['rail_wire_pitch']:g} um, {rail_overall:g} um overall"],
-        ["M8 rail along each bump row", f"{wires} wires of {plan['rail_wire_width']:g} um on "
-         f"{plan['rail_wire_pitch']:g} um, {rail_overall:g} um overall"],
-        ["M7 strap pair", f"VDD and VSS side by side, each {int(plan['m7_wires'])} wires of "
-         f"{plan['m7_wire_width']:g} um ({m7_overall:g} um), a pair every {plan['m7_pitch']:g} um "
-         f"from x = {plan['m7_offset']:g} um"],
-        ["Source points", f"{wires * 3} a bump: 3 points 5 um apart on each M9 wire under the pad"],
-    ]
 
-    columns = []
-    for net in NET_COLOURS:
-        columns += [(x, net) for x in plan["bump_columns"][net]]
-    rows = []
-    for net in NET_COLOURS:
-        rows += [(y, net) for y in plan["bump_rows"][net]]
+def one(values, what):
+    if len(values) != 1:
+        fail(f"{what} is not uniform: {numbers(values)}")
+    return values[0]
+
+
+def strap_row(layer, net_name, found):
+    wires = one(sorted({strap["wires"] for strap in found}), f"the wire count of the {layer} {net_name} straps")
+    width = one(sorted({w for strap in found for w in strap["widths"]}), f"the wire width on {layer} {net_name}")
+    wire_pitch = sorted({round(p, 3) for strap in found for p in strap["wire_pitches"]})
+    overall = one(sorted({round(strap["overall"], 3) for strap in found}), f"the {layer} {net_name} strap width")
+    pitch = sorted({round(b["centre"] - a["centre"], 3) for a, b in zip(found, found[1:])})
+    return [layer, net_name, str(len(found)), f"{wires} x {width:g}", numbers(wire_pitch), f"{overall:g}",
+            numbers(pitch), f"{found[0]['centre']:.3f}"]
+
+
+def write_document(path, picture, database, die, core, layers, lone, vias, pin_rows, landings, bumps, offsets,
+                   plan, sources):
+    counts = collections.Counter(net for net, _, _ in bumps)
+    rows_of = {net: sorted({y for name, _, y in bumps if name == net}) for net in NETS}
+    columns_of = {net: sorted({x for name, x, _ in bumps if name == net}) for net in NETS}
+    points = {net: len(sources[net]) for net in NETS}
+
+    summary = [["Die", f"{die[0]:.3f} x {die[1]:.3f} um"],
+               ["Bump pitch of each rail", f"{plan['bump_pitch']:g} um in x and y"],
+               ["Bump pad", f"{plan['pad_size']:g} um octagon"]]
+    for net_name in NETS:
+        summary.append([f"{net_name} bumps", f"{counts[net_name]} ({len(columns_of[net_name])} columns x "
+                        f"{len(rows_of[net_name])} rows), first at ({columns_of[net_name][0]:.3f}, "
+                        f"{rows_of[net_name][0]:.3f}) um, {points[net_name]} source points"])
+
+    strap_rows = [strap_row(layer, net_name, layers[(layer, net_name)])
+                  for layer in ("M7", "M8", "M9") for net_name in NETS]
+    via_rows = [[layers_name, net_name, f"{rows} x {columns}", f"{size[0]:g} x {size[1]:g}", f"{count:,}"]
+                for (layers_name, net_name, rows, columns, size), count in sorted(vias.items())]
+    instance_rows = []
+    for entry in landings:
+        same = "yes" if entry["pattern"] == landings[0]["pattern"] else "no"
+        instance_rows.append([f"``{entry['name']}``", f"({entry['origin'][0]:.3f}, {entry['origin'][1]:.3f})",
+                              entry["orient"], f"{entry['vias']['VDD']:,}", f"{entry['vias']['VSS']:,}",
+                              f"{entry['reached']['VDD']} of {entry['straps']['VDD']}",
+                              f"{entry['reached']['VSS']} of {entry['straps']['VSS']}",
+                              f"{entry['cuts']:,}", same])
+    first = landings[0]
+    bump_lines = []
+    for net_name, x, y in sorted(bumps, key=lambda b: (b[2], b[1])):
+        column = columns_of[net_name].index(x)
+        row = rows_of[net_name].index(y)
+        bump_lines.append(f"   {net_name}, {column}, {row}, {x:.3f}, {y:.3f}")
 
     text = [
-        ".. Generated by scripts/bump_map.py from the cpd_top floorplan (make top-bump-map-doc). Do not edit.",
+        f".. Generated by scripts/bump_map.py from {database} (make top-bump-map-doc). Do not edit.",
         "",
         "Bump and strap map of cpd_top",
         "=============================",
@@ -165,47 +322,203 @@ def write_table(plan, bumps, outline, picture, table_path):
         "Each supply rail is fed from its own bump array. The VSS array sits half a pitch off the",
         "VDD array in x and in y, so bump columns and bump rows alternate between the two rails.",
         "Under each bump column an M9 rail of its net runs the height of the die, and along each",
-        "bump row an M8 rail runs its width. They meet every bump of their net. The M7 strap pairs",
-        "carry the supply from M8 down to the top's own rows and to the M6 supply pins of the eight",
-        "slices, and their pitch is a ninth of the slice pitch, so every slice meets them at the",
-        "same offsets. For IR analysis each bump feeds the grid only at points on the M9 wires",
-        "under its pad.",
+        "bump row an M8 rail runs its width, so each bump sits over the crossing of two rails of its",
+        "own net. The M7 strap pairs take the supply from M8 down to the top's own rows and to the",
+        "M6 supply pins of the eight slices. Their pitch is a ninth of the slice pitch, so every",
+        "slice meets them at the same offsets. For IR analysis each bump feeds the grid only at",
+        "points on the M9 wires under its pad (``power.sources`` of the top's sign-off).",
+        "",
+        "The bump array is the flow's own (``scripts/bump_map.tcl`` on the floorplan). Everything",
+        f"else below is queried from the routed database {database}, and the script",
+        "stops unless every bump lies on one M9 and one M8 rail of its net, every such rail has its",
+        "bumps, every source point lies on an M9 wire of its net under a bump, every via over a",
+        "slice lands on a supply pin of its net, and all eight slices meet the straps alike.",
+        "",
+    ] + [
+        f"For {count} bumps the M9 rail is centred {dx:.3f} um east and the M8 rail {dy:.3f} um north "
+        "of the pad's centre." for (dx, dy), count in sorted(offsets.items())
+    ] + [
+        "pdngen counts strap offsets from the core, whose south-west corner lies at "
+        f"({core[0]:.3f}, {core[1]:.3f}) um.",
         "",
         f".. image:: {os.path.basename(picture)}",
         "   :width: 100%",
         "",
-        "VDD is red and VSS blue. The eight slices are outlined in grey, and the top strip is shaded.",
+        "VDD is red and VSS blue: bumps in full colour, M8 and M9 rails lighter, M7 strap pairs",
+        "lightest. The eight slices are outlined, and the top strip is shaded.",
         "",
         table(["Item", "Value"], summary),
         "",
-        "Bump columns and M9 rails",
-        "-------------------------",
+        "Straps",
+        "------",
         "",
-        table(["Column", "x (um)", "Net"],
-              [[str(index), f"{x:.3f}", net] for index, (x, net) in enumerate(sorted(columns))]),
+        "Sizes are in um. M7 runs north to south, M8 east to west and M9 north to south. A strap",
+        "is a group of wires of one net side by side, and its pitch is the distance to the next",
+        "strap of the same net.",
         "",
-        "Bump rows and M8 rails",
-        "----------------------",
-        "",
-        table(["Row", "y (um)", "Net"],
-              [[str(index), f"{y:.3f}", net] for index, (y, net) in enumerate(sorted(rows))]),
+        table(["Layer", "Net", "Straps", "Wires x width", "Wire pitch", "Overall", "Strap pitch", "First centre"],
+              strap_rows),
         "",
     ]
-    with open(table_path, "w") as out:
+    if lone:
+        text += [
+            "Besides these, " + " and ".join(
+                f"a single M7 wire of {net_name} at x = {x0:.3f} to {x1:.3f} um (y = {y0:.3f} to {y1:.3f} um)"
+                for net_name, x0, x1, y0, y1 in lone) + " stand at the west edge, where pdngen starts the",
+            "pattern one pitch early and keeps the one wire that fits.",
+            "",
+        ]
+    text += [
+        "Vias between the upper layers",
+        "-----------------------------",
+        "",
+        "Sizes are in um. The M6 to M7 vias include those that land on the slices' M6 pins.",
+        "",
+        table(["Layers", "Net", "Cuts", "Size", "Vias"], via_rows),
+        "",
+        "Slice supply pins",
+        "-----------------",
+        "",
+        "The slice abstract gives each rail its M6 straps as pins, across the whole slice width.",
+        "Positions are in the slice's own coordinates.",
+        "",
+        table(["Net", "Layer", "Straps", "Width (um)", "Pitch (um)", "First at y (um)", "Last at y (um)"], pin_rows),
+        "",
+        "Slice instances and the top's straps",
+        "------------------------------------",
+        "",
+        "Each M6 to M7 via over a slice is checked to lie on an M6 pin of its own net, and its",
+        f"offset from the slice origin is compared with ``{first['name']}``. Vias and cuts count both",
+        "rails.",
+        "",
+        table(["Instance", "Origin (um)", "Orientation", "VDD vias", "VSS vias", "VDD straps reached",
+               "VSS straps reached", "Cuts", f"Same as ``{first['name']}``"], instance_rows),
+        "",
+    ]
+    for net_name, count in sorted(first["slivers"].items()):
+        text += [
+            f"Of the {net_name} vias, {count} in each slice are slivers under 0.1 um wide at the slice's",
+            "edge, where a wire of the next strap overhangs the outline.",
+            "",
+        ]
+    text += [
+        "Bumps",
+        "-----",
+        "",
+        "Columns and rows count within each rail, from the south-west. Coordinates are the pad",
+        "centres in um.",
+        "",
+        ".. csv-table::",
+        "   :header: Rail, Column, Row, x, y",
+        "",
+    ] + bump_lines + [""]
+    with open(path, "w") as out:
         out.write("\n".join(text))
 
 
-def main(bump_dir, picture, table_path):
+def main(database, bump_dir, sources_path, picture, document):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    if block is None or block.getName() != "cpd_top":
+        fail(f"{database} holds no cpd_top")
+    dbu = block.getDbUnitsPerMicron()
+    die_box = block.getDieArea()
+    die = (um(die_box.dx(), dbu), um(die_box.dy(), dbu))
+
+    slices = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "cpd_slice"),
+                    key=lambda inst: inst.getBBox().xMin())
+    if len(slices) != 8:
+        fail(f"{len(slices)} cpd_slice instances in {database}, 8 expected")
+    slice_boxes = [tuple(um(value, dbu) for value in (inst.getBBox().xMin(), inst.getBBox().yMin(),
+                                                      inst.getBBox().xMax(), inst.getBBox().yMax()))
+                   for inst in slices]
+    top_strip = max(box[3] for box in slice_boxes)
+
+    # Straps
+    layers = {}
+    lone = []
+    for layer, vertical in (("M7", True), ("M8", False), ("M9", True)):
+        for net_name in NETS:
+            found = straps(supply_wires(block, net_name, layer), vertical, dbu)
+            if not found:
+                fail(f"no {layer} straps of {net_name} in {database}")
+            if layer == "M7":
+                usual = collections.Counter(strap["wires"] for strap in found).most_common(1)[0][0]
+                for strap in found:
+                    if strap["wires"] != usual:
+                        half = strap["overall"] / 2
+                        lone.append((net_name, strap["centre"] - half, strap["centre"] + half, *strap["extent"]))
+                found = [strap for strap in found if strap["wires"] == usual]
+            layers[(layer, net_name)] = found
+
+    # The flow's bump array, each bump checked against the rails of its net in the database
     plan = read_plan(os.path.join(bump_dir, "strap_plan.tcl"))
-    bumps = read_rows(os.path.join(bump_dir, "bumps.csv"))
-    outline = read_rows(os.path.join(bump_dir, "outline.csv"))
-    if not bumps or not any(row["name"] == "die" for row in outline):
-        raise SystemExit(f"bump_map.py: no bumps or no die outline in {bump_dir}")
-    draw(plan, bumps, outline, picture)
-    write_table(plan, bumps, outline, picture, table_path)
+    with open(os.path.join(bump_dir, "bumps.csv")) as text:
+        bumps = [(row["net"], float(row["x"]), float(row["y"])) for row in csv.DictReader(text)]
+    if not bumps or {net for net, _, _ in bumps} != set(NETS):
+        fail(f"{bump_dir}/bumps.csv gives no bumps of VDD and VSS")
+    offsets = collections.Counter()
+    for net_name, x, y in bumps:
+        rails = []
+        for layer, across in (("M9", x), ("M8", y)):
+            near = [strap for strap in layers[(layer, net_name)] if abs(strap["centre"] - across) <= strap["overall"] / 2]
+            if len(near) != 1:
+                fail(f"the {net_name} bump at ({x:.3f}, {y:.3f}) is on {len(near)} {layer} rails of {net_name}")
+            rails.append(round(near[0]["centre"] - across, 3))
+        offsets[tuple(rails)] += 1
+    for layer, index in (("M9", 1), ("M8", 2)):
+        for net_name in NETS:
+            if len(layers[(layer, net_name)]) != len({bump[index] for bump in bumps if bump[0] == net_name}):
+                fail(f"{len(layers[(layer, net_name)])} {layer} rails of {net_name} for "
+                     f"{len({bump[index] for bump in bumps if bump[0] == net_name})} bump lines")
+    sources = read_sources(sources_path)
+    half_pad = plan["pad_size"] / 2
+    for net_name in NETS:
+        m9 = supply_wires(block, net_name, "M9")
+        per_bump = collections.Counter()
+        for x, y in sources[net_name]:
+            point = (round(x * dbu), round(y * dbu))
+            if not any(w[0] <= point[0] <= w[2] and w[1] <= point[1] <= w[3] for w in m9):
+                fail(f"source point ({x:.3f}, {y:.3f}) of {net_name} is on no M9 wire of {net_name}")
+            under = [b for b in bumps if b[0] == net_name and abs(b[1] - x) <= half_pad and abs(b[2] - y) <= half_pad]
+            if len(under) != 1:
+                fail(f"source point ({x:.3f}, {y:.3f}) of {net_name} lies under {len(under)} bumps of {net_name}")
+            per_bump[under[0]] += 1
+        if len(per_bump) != sum(1 for b in bumps if b[0] == net_name) or len(set(per_bump.values())) != 1:
+            fail(f"the source points of {net_name} do not give every bump of {net_name} the same count")
+
+    # Slice pins and the vias that land on them
+    pin_shapes = slice_pins(slices[0].getMaster())
+    pin_rows = []
+    for net_name in NETS:
+        full = sorted((rect.yMin(), rect.yMax()) for name, rect in pin_shapes if name == net_name)
+        if not full:
+            fail(f"the slice has no M6 pin of {net_name} across its width")
+        width = one(sorted({um(high - low, dbu) for low, high in full}), f"the slice's M6 {net_name} pin width")
+        pitch = sorted({round(um(b[0] - a[0], dbu), 3) for a, b in zip(full, full[1:])})
+        pin_rows.append([net_name, "M6", str(len(full)), f"{width:g}", numbers(pitch),
+                         f"{um(full[0][0], dbu):.3f}", f"{um(full[-1][0], dbu):.3f}"])
+    landings = slice_landings(block, slices, pin_shapes, dbu)
+    for entry in landings:
+        if entry["pattern"] != landings[0]["pattern"]:
+            fail(f"{entry['name']} meets the top's straps differently from {landings[0]['name']} "
+                 f"({sum(entry['vias'].values())} against {sum(landings[0]['vias'].values())} M6 to M7 vias)")
+        for net_name in NETS:
+            if entry["reached"][net_name] != entry["straps"][net_name]:
+                fail(f"{entry['straps'][net_name] - entry['reached'][net_name]} M6 pins of {net_name} "
+                     f"in {entry['name']} get no via from M7")
+
+    vias = upper_vias(block, dbu)
+    draw(picture, die, slice_boxes, top_strip, layers, bumps, plan["pad_size"])
+    core = (um(block.getCoreArea().xMin(), dbu), um(block.getCoreArea().yMin(), dbu))
+    write_document(document, picture, database, die, core, layers, lone, vias, pin_rows, landings,
+                   bumps, offsets, plan, sources)
+    print(f"bump_map.py: {len(bumps)} bumps, {sum(len(v) for v in layers.values())} upper straps, "
+          f"{len(landings)} slices alike with {sum(landings[0]['vias'].values())} M6 to M7 vias each")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        raise SystemExit(__doc__)
+    if len(sys.argv) != 6:
+        fail(__doc__.strip())
     main(*sys.argv[1:])
