@@ -82,7 +82,7 @@ slice-place-repair: $(SLICE_BUILD)/3_2_place_repair.odb
 slice-place: $(SLICE_BUILD)/3_3_place_dp.odb
 
 SLICE_COMMON := flow/common/kit.tcl flow/common/pins.tcl flow/common/macros.tcl flow/common/report.tcl \
-                flow/slice/geometry.tcl constraints/cpd_slice.func.sdc
+                flow/slice/geometry.tcl flow/slice/wire_rc.tcl constraints/cpd_slice.func.sdc
 
 $(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/1_synth.v flow/slice/floorplan.tcl $(SLICE_COMMON)
 	$(call SLICE_STAGE,floorplan,2_1_floorplan)
@@ -96,7 +96,8 @@ $(SLICE_BUILD)/2_3_scan.odb: $(SLICE_BUILD)/2_2_pdn.odb flow/slice/scan.tcl $(SL
 $(SLICE_BUILD)/3_1_place_gp.odb: $(SLICE_BUILD)/2_3_scan.odb flow/slice/place_gp.tcl $(SLICE_COMMON)
 	$(call SLICE_STAGE,place_gp,3_1_place_gp)
 
-$(SLICE_BUILD)/3_2_place_repair.odb: $(SLICE_BUILD)/3_1_place_gp.odb flow/slice/place_repair.tcl $(SLICE_COMMON)
+$(SLICE_BUILD)/3_2_place_repair.odb: $(SLICE_BUILD)/3_1_place_gp.odb flow/slice/place_repair.tcl \
+		flow/common/scan_enable.tcl $(SLICE_COMMON)
 	$(call SLICE_STAGE,place_repair,3_2_place_repair)
 
 $(SLICE_BUILD)/3_3_place_dp.odb: $(SLICE_BUILD)/3_2_place_repair.odb flow/slice/place_dp.tcl $(SLICE_COMMON)
@@ -176,6 +177,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	exit $$status
 
@@ -195,3 +197,4 @@ include flow/top/top.mk
 include flow/own.mk
 include flow/slice/stages.mk
 include flow/top/stages.mk
+include flow/handoff/handoff.mk

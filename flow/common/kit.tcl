@@ -81,8 +81,17 @@ proc load_stage {design odb} {
     read_db $odb
     read_strict_sdc constraints/$design.func.sdc
     free_scan_enable
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source_wire_rc $design
     set_dont_use $::kit_dont_use
+}
+
+# Wire parasitics for estimates: the platform's, and where a level has its own fit to a routed
+# extraction, that fit on top
+proc source_wire_rc {design} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {$design eq "cpd_slice"} {
+        source flow/slice/wire_rc.tcl
+    }
 }
 
 proc save_stage {name} {

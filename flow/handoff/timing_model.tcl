@@ -33,7 +33,7 @@ proc load_parasitics {} {
         read_spef $::env(SLICE_SPEF)
     } else {
         puts "note: the slice is not routed yet, so its wires are estimated from placement"
-        source $::env(PLATFORM_DIR)/setRC.tcl
+        source_wire_rc cpd_slice
         estimate_parasitics -placement
     }
 }
@@ -55,20 +55,98 @@ set_clock_latency -source 0 [all_clocks]
 set model $views/cpd_slice_$corner.lib
 write_timing_model -library_name cpd_slice_$corner -cell_name cpd_slice $model
 
+# Insertion delay from each clock pin to the registers' mean arrival, for the top's tree
+set insertion [open $views/cpd_slice_$corner.insertion w]
+foreach clock {clk ring_clk} {
+    puts $insertion [format "%s %.2f" $clock [mean_clock_arrival $clock]]
+}
+close $insertion
+
+proc read_lines {path} {
+    set stream [open $path]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    return $lines
+}
+
+proc write_lines {path lines} {
+    set stream [open $path w]
+    puts -nonewline $stream [join $lines "\n"]
+    close $stream
+}
+
+# Early clock-to-output in the fast view
+# write_timing_model gives one clock-to-output arc a pin, from the late path. The top checks hold with the
+# fast view, so there each arc is moved to the pin's early arrival, or the top would read the slice's outputs
+# up to 70 ps later than they can come. The fast view serves hold, and setup at FF keeps a wide margin.
+proc port_arrival {port side transition} {
+    set best ""
+    set paths [[lindex [[sta::get_port_pin [get_ports $port]] vertices] 0] path_iterator $transition $side]
+    while {[$paths has_next]} {
+        set time [[$paths next] arrival]
+        if {$best eq "" || ($side eq "min" ? $time < $best : $time > $best)} {
+            set best $time
+        }
+    }
+    $paths finish
+    return $best
+}
+
+if {$corner eq "fast"} {
+    sta::worst_slack_cmd min
+    set shift [dict create]
+    foreach port [get_ports -quiet * -filter "direction == output"] {
+        set name [get_full_name $port]
+        foreach transition {rise fall} {
+            set early [port_arrival $name min $transition]
+            set late [port_arrival $name max $transition]
+            if {$early ne "" && $late ne ""} {
+                dict set shift $name $transition [sta::time_sta_ui [expr {$early - $late}]]
+            }
+        }
+    }
+    set pin ""
+    set kind ""
+    set table ""
+    set moved 0
+    set result {}
+    foreach line [read_lines $model] {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+            set kind ""
+            set table ""
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> kind]} {
+            set table ""
+        } elseif {$kind eq "rising_edge" && [regexp {^\s*cell_(rise|fall)\(} $line -> transition]} {
+            set table $transition
+        } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+            if {[dict exists $shift $pin $table]} {
+                set delta [dict get $shift $pin $table]
+                set values [join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $delta}]}] ", "]
+                set line $head$values$tail
+                incr moved
+            }
+            set table ""
+        }
+        lappend result $line
+    }
+    if {$moved == 0} {
+        error "no clock-to-output arc of the fast model was moved to its early arrival"
+    }
+    write_lines $model $result
+    puts "note: $moved clock-to-output tables of the fast model moved to the early arrival"
+}
+
 # Before the slice has a clock tree, write_timing_model still gives its clock pins a
 # clock tree path (the bare clock net, about 0.8 ns at the slow corner) that the
 # clock-to-output arcs do not contain. The top subtracts it from them under an ideal
 # clock, which made bf_rsp_valid leave the slice 546 ps before the clock edge. Such a
 # model keeps no clock tree path.
 if {!$clock_tree_built} {
-    set model_in [open $model]
-    set lines [split [read $model_in] "\n"]
-    close $model_in
     set kept {}
     set group {}
     set depth 0
     set dropped 0
-    foreach line $lines {
+    foreach line [read_lines $model] {
         if {$depth == 0 && [regexp {^\s*timing\(\) \{\s*$} $line]} {
             set group [list $line]
             set depth 1
@@ -92,8 +170,6 @@ if {!$clock_tree_built} {
     if {$dropped == 0} {
         error "the model of $corner has no clock tree path to take out"
     }
-    set model_out [open $model w]
-    puts -nonewline $model_out [join $kept "\n"]
-    close $model_out
+    write_lines $model $kept
     puts "note: $dropped clock tree paths taken out of the $corner model"
 }

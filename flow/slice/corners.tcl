@@ -25,7 +25,7 @@ proc read_corner_libs {} {
 proc load_corner_stage {design odb clock_tree_built} {
     read_corner_libs
     read_db $odb
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source_wire_rc $design
     set ::clock_tree_built $clock_tree_built
     if {$clock_tree_built} {
         set_wire_rc -clock -layer M5

@@ -32,9 +32,13 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L B
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -repair_clock_nets -apply_ndr none
 
-# SRAM clock pins onto the register tree
-# Each SRAM gets a leaf buffer of its own at its clock pin, driven from the same net as the nearest leaf
-# that clocks ungated flops, so it sees the flops' latency.
+# SRAM clock pins onto the register tree, early
+# The SRAMs need 50 ps of hold on every input at every corner. Clocked with the flops, that took a hold buffer
+# on each of a weight table's 256 write data pins, and the buffers jammed the pin face. Each SRAM is clocked
+# about 60 ps ahead of the flops at FF instead, from a branch higher up the tree above its nearest ungated
+# leaf. Every SRAM is on the same offset, so the schedule-to-weight-table address path keeps its cycle, and
+# the flop-to-SRAM paths lose the offset from their setup slack.
+set sram_offset 60e-12
 proc gated {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {[llength [$net getBTerms]]} { return 0 }
@@ -49,6 +53,23 @@ proc gated {net} {
     }
     return 1
 }
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Mean of early and late clk arrival at a pin at one corner, in seconds
+proc clk_arrival {pin corner} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    if {![dict exists $times clk $corner]} {
+        error "cts: no clk arrival at $pin at $corner"
+    }
+    dict get $times clk $corner
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf* [$inst getName]]} continue
@@ -65,7 +86,16 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
     error "cts: no ungated leaf for the SRAM clocks"
 }
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set flop_mean [dict create]
+foreach corner {slow fast} {
+    dict set flop_mean $corner [sta::time_ui_sta [mean_clock_arrival clk $corner]]
+}
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set buffer_delay 12e-12
 foreach inst $srams {
     set box [[$inst findITerm clk] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -80,18 +110,78 @@ foreach inst $srams {
             set best_distance $distance
         }
     }
+
+    # Up the tree from the leaf's input to the latest branch that is early enough, then further up while the
+    # wire from there eats the offset
+    set branches {}
+    set net $best
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            lappend branches [list $net 0.0]
+            break
+        }
+        lappend branches [list $net [clk_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] fast]]
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set target [expr {[dict get $flop_mean fast] - $sram_offset - $buffer_delay}]
+    set index 0
+    while {$index < [llength $branches] - 1 && [lindex $branches $index 1] > $target} {
+        incr index
+    }
+
     set name [string map {. _} [$inst getName]]
     set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$name]
     set clock_net [odb::dbNet_create $block clknet_sram_$name]
     $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $clock_net
     [$inst findITerm clk] connect $clock_net
     set offset [ord::microns_to_dbu [expr {[$inst getOrient] eq "MY" ? 3.0 : -4.0}]]
     $buffer setLocation [expr {$px + $offset}] $py
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked by its own leaf from %s, %.1f um from the nearest leaf" [$inst getName] \
-        [$best getName] [ord::dbu_to_microns $best_distance]]
+    while {1} {
+        set tap [lindex $branches $index 0]
+        [$buffer findITerm A] connect $tap
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set early [expr {[dict get $flop_mean fast] - [clk_arrival [$inst getName]/clk fast]}]
+        if {$early >= $sram_offset - 5e-12 || $index == [llength $branches] - 1} break
+        [$buffer findITerm A] disconnect
+        incr index
+    }
+    puts [format "cts: %s clocked from %s, %.1f ps ahead of the flops at fast" [$inst getName] [$tap getName] \
+        [expr {$early * 1e12}]]
+}
+
+# Offset reached
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach corner {slow fast} {
+    dict set flop_mean $corner [sta::time_ui_sta [mean_clock_arrival clk $corner]]
+}
+foreach inst $srams {
+    set line "cts: [$inst getName] clk"
+    foreach corner {slow fast} {
+        set early [expr {[dict get $flop_mean $corner] - [clk_arrival [$inst getName]/clk $corner]}]
+        append line [format ", %.1f ps ahead of the flops' mean at %s" [expr {$early * 1e12}] $corner]
+    }
+    puts $line
+}
+
+# Clock port buffers
+# The slice's own net from each clock pin to its first buffers ran 2.7 kohm and 24 fF, and the top's net
+# to the pin came on top, so the clock reached those buffers with about 300 ps of slew at SS. A strong
+# buffer beside each clock pin leaves the top one small load.
+set die [$block getDieArea]
+foreach clock {clk ring_clk} {
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {min(max($x, 1.0), [ord::dbu_to_microns [$die xMax]] - 1.0)}]
+    set y [expr {min(max($y, 1.0), [ord::dbu_to_microns [$die yMax]] - 1.0)}]
+    insert_buffer -net $clock -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name ${clock}_port_buffer \
+        -net_name ${clock}_buffered -location [list $x $y]
 }
 
 # Port budgets from the built tree

@@ -13,13 +13,13 @@ if {![grt::have_routes]} {
     error "detailed route: the database holds no global route"
 }
 
-# Routing runs at eight threads whatever the other stages use, so its result repeats. It stops after pass 6
-# (seven passes, counted from 0) and saves what it has, so that sign-off can count what is left. These took
-# the count from 15,109 to 1,665. Passes 12 to 15 took 8 to 14 minutes each, most of it in one worker, and
-# left 530.
+# Routing runs at eight threads whatever the other stages use, so its result repeats. It stops after pass 16
+# at the latest and saves what it has, so that sign-off can count what is left. With the SRAMs clocked early
+# and no hold buffers at their pins, seven passes took the count from 12,954 to 31, all beside the weight
+# tables' pin faces.
 set_thread_count 8
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
-    -droute_end_iter 6 -verbose 1
+    -droute_end_iter 16 -verbose 1
 
 # The kit's technology LEF has no antenna rules, so this reports nothing. It runs to show exactly that.
 check_antennas -report_file $reports/5_2_antennas.rpt

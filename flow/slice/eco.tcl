@@ -31,7 +31,7 @@ if {$step eq "extract"} {
         read_spef -corner $corner $stage/5_3_eco_input.spef
     }
     set ::clock_tree_built 1
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source_wire_rc cpd_slice
     read_strict_sdc constraints/cpd_slice.func.sdc
     free_scan_enable
     set_propagated_clock [all_clocks]
@@ -116,7 +116,7 @@ if {$step eq "extract"} {
     read_db $stage/5_3_eco_repair.odb
     set block [ord::get_db_block]
     set ::clock_tree_built 1
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source_wire_rc cpd_slice
     read_strict_sdc constraints/cpd_slice.func.sdc
     set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
 

@@ -15,8 +15,10 @@ set macro_gap 1.08
 set ring_pin_y 228.0
 
 # Supply straps: a VDD and VSS pair on M5 every 3 x 1.728 um and on M6 every 8.64 / 1.5 um, so every
-# slice instance shows the top the same pattern
-set m5_strap {width 0.12 spacing 0.072 pitch 5.184 offset 0.3}
+# slice instance shows the top the same pattern. The first M5 pair is 5.4 um in from the west edge: at
+# 0.3 um its via stacks blocked the M4 way out of the ring pins. Offsets that brought a pair closer to the
+# weight tables' pin face than 3.3 um left hundreds of router violations in front of it.
+set m5_strap {width 0.12 spacing 0.072 pitch 5.184 offset 5.484}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.76 offset 0.5}
 
 # Signal routing (M1 holds only the cells' own pins) and supply pins

@@ -1,6 +1,7 @@
 # cpd_slice repair at the slow corner, on the global placement
 source flow/common/kit.tcl
 source flow/slice/geometry.tcl
+source flow/common/scan_enable.tcl
 
 load_stage cpd_slice $::env(STAGE_DIR)/3_1_place_gp.odb
 set_routing_layers -signal M2-$max_signal_layer
@@ -8,6 +9,9 @@ set_routing_layers -signal M2-$max_signal_layer
 # Ties next to their loads
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+
+# Scan enable tree behind the port buffer of the floorplan
+build_scan_enable_tree
 
 # Slew, capacitance and fanout
 estimate_parasitics -placement

@@ -31,7 +31,7 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/slice/detail_route
 	$(call SLICE_STAGE,detail_route,5_2_route)
 
 # ECO in three sessions: extraction, repair, and routing again from a new global route
-$(SLICE_BUILD)/5_3_eco.odb: export ECO_ROUTE_PASSES = 6
+$(SLICE_BUILD)/5_3_eco.odb: export ECO_ROUTE_PASSES = 16
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/slice/eco.tcl flow/common/eco.tcl $(SLICE_BACKEND)
 	$(call SLICE_STAGE,eco,5_3_eco_extract,ECO_STEP=extract)
 	$(call SLICE_STAGE,eco,5_3_eco_repair,ECO_STEP=repair)

@@ -60,8 +60,14 @@ if {!$slice_tree_built} {
 # Clock wires are estimated on M5 rather than the platform's average, which is three times
 # as resistive and overbuilds the tree. The trees get no double spacing, which kept global
 # routing from converging in the top strip.
+# Leaves hold at most 16 registers within 20 um. With the builder's own limits, leaves at the
+# ingress fence also clocked registers 60 um east of it. The tree gets a buffer every 100 um of
+# its branches while it is built: the long branches along the strip had been buffered only by
+# the repair of long clock wires, after the tree was balanced, and the parser's registers behind
+# one such buffer came 100 ps after the mean.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -macro_clustering_size 1 -apply_ndr none \
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+    -distance_between_buffers 100 -repair_clock_nets -macro_clustering_size 1 -apply_ndr none \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
 
 foreach entry $slice_clock_pins {
@@ -87,6 +93,176 @@ foreach entry $slice_clock_pins {
 }
 repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Registers against the slices
+# The builder balances the registers against the slices' clock pins with the insertion delay that the view
+# gives, and its delay chain put the top's registers 185 ps after the slices' at SS. The chain is rebuilt
+# here on the routed slice's measured insertion at both corners. RVT buffers slow down about twice as much
+# from FF to SS, SLVT ones 1.65 times, so a mix of the two meets both corners.
+proc slice_insertion {clock corner} {
+    set file [open $::env(SLICE_FINAL_VIEWS)/cpd_slice_$corner.insertion]
+    set found ""
+    foreach line [split [read $file] "\n"] {
+        if {[lindex $line 0] eq $clock} {
+            set found [lindex $line 1]
+        }
+    }
+    close $file
+    if {$found eq ""} {
+        error "the slice's views give no insertion delay of $clock at $corner"
+    }
+    return [expr {$found * 1e-12}]
+}
+
+proc clock_arrival_at {pin clock corner} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    if {![dict exists $times $clock $corner]} {
+        error "no $clock arrival at $pin at $corner"
+    }
+    dict get $times $clock $corner
+}
+
+# Delay wanted ahead of the top's registers at each corner, in seconds
+proc balance_error {clock} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set result {}
+    foreach corner {slow fast} {
+        set slices {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend slices [clock_arrival_at [$inst getName]/$clock $clock $corner]
+            }
+        }
+        set slice_registers [expr {[tcl::mathop::+ {*}$slices] / [llength $slices] + [slice_insertion $clock $corner]}]
+        set registers [sta::time_ui_sta [mean_clock_arrival $clock $corner]]
+        dict set result $corner [expr {$slice_registers - $registers}]
+    }
+    return $result
+}
+
+proc register_root {clock} {
+    set root [[ord::get_db_block] findInst clkbuf_0_${clock}_regs]
+    if {$root eq "NULL"} {
+        error "no register tree root clkbuf_0_${clock}_regs"
+    }
+    return $root
+}
+
+# Bypass and remove one buffer of a clock path
+proc drop_buffer {inst} {
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# The builder's delay buffers between the clock port and the register tree
+proc drop_delay_chain {clock} {
+    set removed 0
+    set net [[[register_root $clock] findITerm A] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set net [[$inst findITerm A] getNet]
+        if {[string match delaybuf_* [$inst getName]]} {
+            drop_buffer $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+proc add_root_driver {clock master index} {
+    set root [register_root $clock]
+    lassign [$root getLocation] x y
+    insert_buffer -load_pins [list [$root getName]/A] -buffer_cell $master -buffer_name balance_${index}_$clock \
+        -net_name balancenet_${index}_$clock -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc ps_pair {times} {
+    format "%.1f ps at SS, %.1f ps at FF" [expr {[dict get $times slow] * 1e12}] [expr {[dict get $times fast] * 1e12}]
+}
+
+proc worst_of {times} {
+    expr {max(abs([dict get $times slow]), abs([dict get $times fast]))}
+}
+
+# Counts of each master, at least 0, whose predicted delay leaves the least error at the worse corner
+proc best_counts {wanted unit masters} {
+    set best ""
+    for {set first 0} {$first <= 40} {incr first} {
+        for {set second 0} {$second <= 40} {incr second} {
+            set error [dict create]
+            foreach corner {slow fast} {
+                dict set error $corner [expr {[dict get $wanted $corner] \
+                    - $first * [dict get $unit [lindex $masters 0] $corner] \
+                    - $second * [dict get $unit [lindex $masters 1] $corner]}]
+            }
+            if {$best eq "" || [worst_of $error] < [lindex $best 0]} {
+                set best [list [worst_of $error] $first $second]
+            }
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+# The chain only grows: a buffer taken out of it after the parasitics were estimated left them
+# inconsistent (EST-0104). Each round adds two thirds of what the prediction asks for and
+# measures again, so it comes up to the balance from below.
+proc balance_registers {clock} {
+    set removed [drop_delay_chain $clock]
+    set wanted [balance_error $clock]
+    puts "balance $clock: $removed delay buffers of the builder taken out, [ps_pair $wanted] wanted"
+    if {max([dict get $wanted slow], [dict get $wanted fast]) < 5e-12} {
+        return
+    }
+
+    # Each master's delay, measured in place
+    set masters {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_SL}
+    set unit [dict create]
+    set counts [dict create]
+    foreach master $masters {
+        add_root_driver $clock $master [incr ::balance_index]
+        dict set counts $master 1
+        set after [balance_error $clock]
+        foreach corner {slow fast} {
+            dict set unit $master $corner [expr {[dict get $wanted $corner] - [dict get $after $corner]}]
+        }
+        set wanted $after
+    }
+
+    for {set round 0} {$round < 8} {incr round} {
+        lassign [best_counts $wanted $unit $masters] first second
+        if {$first + $second == 0} {
+            break
+        }
+        if {$first + $second > 2} {
+            set first [expr {$first * 2 / 3}]
+            set second [expr {$second * 2 / 3}]
+        }
+        foreach master $masters count [list $first $second] {
+            for {set added 0} {$added < $count} {incr added} {
+                add_root_driver $clock $master [incr ::balance_index]
+            }
+            dict incr counts $master $count
+        }
+        set wanted [balance_error $clock]
+        puts "balance $clock: [dict get $counts [lindex $masters 0]] [lindex $masters 0] and\
+            [dict get $counts [lindex $masters 1]] [lindex $masters 1], slices' registers after the top's by\
+            [ps_pair $wanted]"
+    }
+}
+
+set ::balance_index 0
+foreach clock {clk ring_clk} {
+    balance_registers $clock
+}
 
 # Port delays count from the mean clock arrival once the tree is built
 set ::clock_tree_built 1

@@ -169,9 +169,9 @@ if {$step eq "extract"} {
     set block [ord::get_db_block]
     set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
 
-    # Pinned at four threads, so that a rerun routes alike
+    # Pinned at eight threads, so that a rerun routes alike
     set start [clock seconds]
-    set_thread_count 4
+    set_thread_count 8
     detailed_route -via_in_pin_bottom_layer M1 -droute_end_iter 24 \
         -output_drc $reports/5_3_eco.drc.rpt -save_guide_updates -verbose 1
     elapsed $start "detailed route"

@@ -183,7 +183,7 @@ foreach interval [strap_intervals $m6_strap $row_height $die_height] {
 set strip_span [expr {$strip_bottom + 1.0}]-[expr {$die_height - 1.0}]
 set_io_pin_constraint -pin_names [get_ports {fh_* pt_in_* ring_*}] -region left:$strip_span
 set_io_pin_constraint -pin_names [get_ports pt_out_*] -region right:$strip_span
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$excluded
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 # Fences in the top strip
 #
@@ -206,7 +206,8 @@ proc fence {name cells box} {
     puts "fence $name: [llength $cells] registers in [format {%.3f %.3f %.3f %.3f} {*}$box] um"
 }
 
-fence ingress [registers_after_ports fh_*] [list 0 $strip_bottom $ingress_width $strip_top]
+fence ingress [registers_after_ports fh_*] [list $pin_field $strip_bottom [expr {$pin_field + $ingress_width}] \
+    $strip_top]
 foreach name {pass_through_1 pass_through_2} x $pass_through_x {
     set x0 [expr {round(($x - $pass_through_width / 2) / $grid_x) * $grid_x}]
     set box [list $x0 $strip_bottom [expr {$x0 + $pass_through_width}] $strip_top]

@@ -27,8 +27,13 @@ set ingress_width [expr {4 * $grid_x}]
 set broadcast_width [expr {3 * $grid_x}]
 
 # Lower straps of the top's own rows, platform widths. The VSS strap is centred on the
-# offset and the VDD strap follows it.
-set m5_strap {width 0.12 spacing 0.072 pitch 4.704 offset 0.3}
+# offset and the VDD strap follows it. The first M5 pair stands half a pitch in from the
+# west edge: at 0.3 um its via stacks down to the rails blocked the M4 way out of the west
+# pins, and the router left shorts there.
+set m5_strap {width 0.12 spacing 0.072 pitch 4.704 offset 2.652}
+
+# Pin fields at the west and east ends of the top strip, kept free of cells
+set pin_field [expr {2 * $grid_x}]
 set m6_strap {width 0.288 spacing 0.096 pitch 8.64 offset 3.936}
 
 set max_signal_layer M7

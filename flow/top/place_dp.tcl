@@ -8,6 +8,24 @@ load_stage cpd_top $::env(STAGE_DIR)/3_2_place_repair.odb
 set_routing_layers -signal M2-$max_signal_layer
 set block [ord::get_db_block]
 
+# Pin fields
+# Port buffers and the ingress registers had piled up against the west pins, and the router could
+# not reach every pin there. The blockage comes after global placement, which counted it into the
+# ingress fence beside it and found no room there. The rows' end caps stay outside it.
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set strip_top [expr {[ord::dbu_to_microns [$die yMax]] - $row_height}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set strip_bottom [ord::dbu_to_microns [[$inst getBBox] yMax]]
+    }
+}
+set end_cap [ord::dbu_to_microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
+foreach {x0 x1} [list $end_cap $pin_field [expr {$die_width - $pin_field}] [expr {$die_width - $end_cap}]] {
+    odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $strip_bottom] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $strip_top]
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

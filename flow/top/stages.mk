@@ -2,7 +2,8 @@
 #
 # Build layout, beside top.mk's:
 #   build/cpd_top/4_1_stitch.odb       the top's four scan chains, scan_chains.txt beside it
-#   build/cpd_top/4_2_cts.odb          clock trees, repair at SS and FF, detailed placement
+#   build/cpd_top/4_2_cts.odb          clock trees, registers balanced against the routed slice, repair at
+#                                      SS and FF, detailed placement
 #   build/cpd_top/5_1_grt.odb          global route, antenna check, congestion map in reports/
 #   build/cpd_top/5_2_route.odb        detailed route
 #   build/cpd_top/5_3_eco_input.spef   extracted wires of the routed top, read by the ECO's repair
@@ -27,7 +28,9 @@ $(TOP_BUILD)/4_1_stitch.odb $(TOP_BUILD)/scan_chains.txt &: $(TOP_BUILD)/3_3_pla
 		$(TOP_COMMON)
 	$(call TOP_STAGE,flow/top/scan_stitch.tcl,4_1_stitch)
 
-$(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_stitch.odb flow/top/cts.tcl $(TOP_COMMON) $(TOP_CORNERS)
+# The registers are balanced against the routed slice's measured insertion delay.
+$(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_stitch.odb flow/top/cts.tcl $(TOP_COMMON) $(TOP_CORNERS) \
+		$(SLICE_FINAL_VIEWS)/cpd_slice_slow.insertion $(SLICE_FINAL_VIEWS)/cpd_slice_fast.insertion
 	$(call TOP_STAGE,flow/top/cts.tcl,4_2_cts)
 
 # Global route stops on overflow, so detailed route never starts on a congested guide.

@@ -1,8 +1,9 @@
 # cpd_top physical stages and the slice's views for the top, included by the Makefile
 #
 # Build layout, beside the Makefile's:
-#   build/cpd_slice/views_cts/      cpd_slice.lef, cpd_slice_{slow,fast,typical}.lib and the slice's
-#                                   placed instance count, from the slice's clock tree database
+#   build/cpd_slice/views_cts/      cpd_slice.lef, cpd_slice_{slow,fast,typical}.lib, the clocks' insertion
+#                                   delay at each corner and the slice's placed instance count, from the
+#                                   slice's clock tree database
 #   build/cpd_slice/views/          the same from the routed slice, for sign-off and the hand-off
 #   build/cpd_top/2_1_floorplan.odb    outline, slices, rows and taps, pins, fences
 #   build/cpd_top/bump_map/            bump array, strap plan and IR source points (scripts/bump_map.tcl)
@@ -40,7 +41,8 @@ $(1)/cpd_slice.lef $(1)/cpd_slice.instances &: $(2) flow/handoff/abstract.tcl fl
 	mkdir -p $(1)
 	SLICE_VIEWS=$(1) SLICE_DB=$(2) $$(OPENROAD) flow/handoff/abstract.tcl 2>&1 | tee $(1)/abstract.log
 
-$(1)/cpd_slice_%.lib: $(2) flow/handoff/timing_model.tcl flow/common/kit.tcl constraints/cpd_slice.func.sdc
+$(1)/cpd_slice_%.lib $(1)/cpd_slice_%.insertion: $(2) flow/handoff/timing_model.tcl flow/common/kit.tcl flow/slice/wire_rc.tcl \
+		constraints/cpd_slice.func.sdc
 	mkdir -p $(1)
 	SLICE_VIEWS=$(1) CORNER=$$* SLICE_DB=$(2) SLICE_SPEF=$(3) CLOCK_TREE_BUILT=$(4) \
 		$$(OPENROAD) flow/handoff/timing_model.tcl 2>&1 | tee $(1)/timing_model_$$*.log
@@ -85,16 +87,41 @@ $(TOP_BUILD)/2_3_scan.odb: $(TOP_BUILD)/2_2_pdn.odb flow/top/scan.tcl $(TOP_COMM
 $(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/2_3_scan.odb flow/top/place_gp.tcl $(TOP_COMMON)
 	$(call TOP_STAGE,flow/top/place_gp.tcl,3_1_place_gp)
 
-$(TOP_BUILD)/3_2_place_repair.odb: $(TOP_BUILD)/3_1_place_gp.odb flow/top/place_repair.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_2_place_repair.odb: $(TOP_BUILD)/3_1_place_gp.odb flow/top/place_repair.tcl flow/common/scan_enable.tcl \
+		$(TOP_COMMON)
 	$(call TOP_STAGE,flow/top/place_repair.tcl,3_2_place_repair)
 
 $(TOP_BUILD)/3_3_place_dp.odb: $(TOP_BUILD)/3_2_place_repair.odb flow/top/place_dp.tcl $(TOP_COMMON) \
 		$(SLICE_VIEWS)/cpd_slice.instances
 	$(call TOP_STAGE,flow/top/place_dp.tcl,3_3_place_dp)
 
-# The bump map's picture and table are committed: regenerate them after a change of the floorplan.
-top-bump-map-doc: $(BUMP_MAP) scripts/bump_map.py
-	$(PYTHON_KLAYOUT) scripts/bump_map.py $(TOP_BUILD)/bump_map doc/bump_map.png doc/bump_map.rst
+# The bump map's picture and document are committed. They are queried from the final database, so
+# regenerate them after every run that writes it. This rule and the next read the databases and
+# results as they stand and rebuild nothing.
+top-bump-map-doc: signoff/cpd_top.sources.toml scripts/bump_map.py flow/common/layout_image.py
+	openroad -python -threads $(NUM_CORES) scripts/bump_map.py $(TOP_BUILD)/final.odb $(TOP_BUILD)/bump_map \
+		signoff/cpd_top.sources.toml doc/bump_map.png doc/bump_map.rst
+
+# Drop maps and tables of doc/ir_drop.rst and doc/power_grid.rst. The top is solved again from its
+# bump pads with each slice's current fed in at the slice's own M5 to M6 vias, on the power and IR
+# results of the last sign-off run of each level.
+TOP_IR_RUN ?= build/own/top_ir
+.PHONY: top-ir-maps
+top-ir-maps: signoff/cpd_top.sources.toml scripts/ir/top_ir.tcl scripts/ir/drop_map.py scripts/ir/grid_summary.py \
+		flow/common/layout_image.py
+	mkdir -p $(TOP_IR_RUN)
+	for net in VDD VSS; do \
+		for step in probe solve; do \
+			IR_STEP=$$step NET=$$net TOP_DB=$(TOP_BUILD)/final.odb SOURCES=signoff/cpd_top.sources.toml \
+				TOP_POWER=$(SIGNOFF_OUT)/cpd_top/power/instances.tsv \
+				SLICE_CURRENT=$(SIGNOFF_OUT)/cpd_slice/ir/$$net.current.csv OUT=$(TOP_IR_RUN) \
+				$(OPENROAD) scripts/ir/top_ir.tcl > $(TOP_IR_RUN)/$${net}_$$step.log 2>&1; \
+		done; \
+	done
+	openroad -python -threads $(NUM_CORES) scripts/ir/drop_map.py $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.odb \
+		$(SIGNOFF_OUT) $(TOP_IR_RUN) signoff/cpd_top.sources.toml doc/ir_drop
+	openroad -python -threads $(NUM_CORES) scripts/ir/grid_summary.py $(SLICE_BUILD)/final.odb
+	openroad -python -threads $(NUM_CORES) scripts/ir/grid_summary.py $(TOP_BUILD)/final.odb
 
 # Small layout picture of a top stage for a run record: make top-image IMAGE=runs/NAME.png
 .PHONY: top-image
