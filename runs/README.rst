@@ -227,6 +227,46 @@ taps and SRAMs, with the utilization of the core in brackets.
      - 0
      - 1 (router)
      - not reported
+   * - Flat timing with both levels' parasitics stitched, same databases (`top_clock_balance.rst`_)
+     - own flat timing in sta
+     - -133.1 (flat)
+     - -3,451 (flat)
+     - -20.1 SS, -31.3 FF (flat)
+     - not run
+     - not run
+     - not reported
+   * - Slice trial, SRAMs clocked early, from the stitched database (`slice_sram_clock.rst`_)
+     - detailed route, 7 passes
+     - +9.4 (clock tree, placement wires)
+     - 0
+     - +8.2 FF (clock tree)
+     - 0
+     - 31 (router)
+     - 9,579 (52%)
+   * - Slice, M5 straps at offset 4.224 um, stopped (`slice_sram_clock.rst`_)
+     - detailed route, 9 passes
+     - -5.6 (global route)
+     - not reported
+     - -19.0 FF (global route)
+     - 0
+     - 352 (router)
+     - not reported
+   * - Slice, this pass (`slice_sram_clock.rst`_)
+     - sign-off, physical checks
+     - -11.4 (sign-off)
+     - -52.9 (sign-off)
+     - passes (sign-off)
+     - 0
+     - 1 (router), deck clean on 40 windows
+     - 9,598 (52%)
+   * - Top, this pass, to global route (`top_pin_field.rst`_)
+     - global route
+     - -109.8 (scan_en paths only, flow)
+     - -7,567 (flow)
+     - -56.7 FF (global route)
+     - 0
+     - not run
+     - not reported
 
 .. _slice_synthesis.rst: slice_synthesis.rst
 .. _eco_pass.rst: eco_pass.rst
@@ -240,3 +280,6 @@ taps and SRAMs, with the utilization of the core in brackets.
 .. _trial_netlist.rst: trial_netlist.rst
 .. _slice_backend.rst: slice_backend.rst
 .. _top_backend.rst: top_backend.rst
+.. _top_clock_balance.rst: top_clock_balance.rst
+.. _slice_sram_clock.rst: slice_sram_clock.rst
+.. _top_pin_field.rst: top_pin_field.rst
