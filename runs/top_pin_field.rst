@@ -60,3 +60,32 @@ and times it at 10 ns in ``shift``. The hold misses are the slices' inputs (``sc
 for free; the top's ECO stage repairs hold at both corners on the routed wires. Global route took
 19 minutes, against 4 in the routing pass, in 25 extra rounds to clear overflow in the strip
 between the first pass-through stage and the centre (x 230 to 340 um).
+
+The ECO stage's repair
+----------------------
+
+The ECO stage then read the routed top's extracted wires with the routed slice's views of this pass
+(``5_3_eco_repair.summary``). Its detailed route was still running when the pass was recorded, so
+the figures after repair rest on placement estimates for the 318 nets that it changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed, before repair
+     - After repair (estimate)
+   * - Setup at SS
+     - -21.9 ps, 1 endpoint
+     - +12.9 ps
+   * - Hold at FF
+     - -25.4 ps, 106 endpoints
+     - +5.0 ps
+   * - Output hold at FF
+     - +21.1 ps (-11.8 ps in the previous pass's sign-off)
+     - +21.1 ps
+   * - Slew misses at SS
+     - 39
+     - 1
+   * - Cells added / resized
+     -
+     - 264 (206 hold buffers) / 42
