@@ -339,15 +339,21 @@ with parasitics estimated from placement (see `What was run`_).
 What was run
 ------------
 
-No level has been through sign-off on a routed layout yet, so there is no
-final netlist, SPEF or IR table. We ran each script on what the flow has
-built so far, writing the rows to a scratch list unless said otherwise.
-The netlists and parasitics of a stage were written from its database in
-a scratch OpenROAD session (``write_verilog`` and ``estimate_parasitics
--placement -spef_file``), and the chain lists are those of the stitch
-stages.
-Figures from parasitics that OpenROAD estimated from placement are
-estimates and say so.
+The scripts ran first on what the flow had built before routing, in the
+table below. Netlists and parasitics of a stage were written from its
+database in a scratch OpenROAD session (``write_verilog`` and
+``estimate_parasitics -placement -spef_file``), and the chain lists are
+those of the stitch stages. Figures from parasitics that OpenROAD
+estimated from placement are estimates and say so.
+
+On the routed databases of the ECO pass (the top's routing pass and the
+slice after its ECO stage, with sign-off's netlists and SPEF), the scan
+flush of all 36 chains passed, the targets script gave the figures in
+``signoff/pending`` and the README, and flat timing with both levels'
+parasitics stitched at the slice pins read setup -133.1 ps at SS and hold
+-20.1 ps at SS and -31.3 ps at FF in ``func`` (run records "ECO pass" and
+"Clock structure across the levels"). None of the scripts has run on the
+databases rebuilt after that, whose top has no final layout yet.
 
 .. list-table::
    :header-rows: 1
@@ -416,18 +422,13 @@ estimates and say so.
 What was not run
 ----------------
 
-* ``own-fourstate-netlist`` has not run on sign-off's final netlists,
-  which do not exist yet. The same script did run on netlists written
-  from ``4_2_cts.odb`` (see above).
-* ``own-scan-shift`` and ``own-flat-timing`` have not run on sign-off's
-  final netlists and extracted SPEF, which do not exist yet. Their rows
-  in ``signoff/pending`` say "cannot run" until then.
-* Port clock skew has only been measured on estimated parasitics after
-  the clock tree stage. The real figure needs flat timing on the final
-  layout.
-* IR drop has never been judged on real data. The column names of the
-  voltage table (``Instance``, ``Voltage``) are those that sign-off itself
-  reads from OpenROAD's output, and the bad input was written to match
-  them. The check has only been seen to fail.
+* ``own-fourstate-netlist`` has not run on sign-off's final netlists.
+  The same script did run on netlists written from ``4_2_cts.odb`` (see
+  above).
+* No own check has run on the databases rebuilt after the ECO pass.
+* The IR check reads sign-off's drop of each level, in which each slice
+  is one node a rail at the top. Solving the slices as wires
+  (doc/ir_drop.rst) reads up to 2.44% on VSS at 1.25 times peak, against
+  the check's 1.36%; the check does not read that solve yet.
 * The flat timing of the scan shift mode runs both corners, but the
   skew check reads func only, since port budgets bind in func.
