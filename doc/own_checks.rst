@@ -428,7 +428,7 @@ What was not run
 * No own check has run on the databases rebuilt after the ECO pass.
 * The IR check reads sign-off's drop of each level, in which each slice
   is one node a rail at the top. Solving the slices as wires
-  (doc/ir_drop.rst) reads up to 2.44% on VSS at 1.25 times peak, against
+  (*Static IR drop*) reads up to 2.44% on VSS at 1.25 times peak, against
   the check's 1.36%; the check does not read that solve yet.
 * The flat timing of the scan shift mode runs both corners, but the
   skew check reads func only, since port budgets bind in func.
