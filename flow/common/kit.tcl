@@ -71,9 +71,15 @@ set ::kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # Sign-off holds scan_en by case analysis in each mode. The flow leaves it free, so that repair buffers
 # its net like any other and the shift paths get timed. It arrives with the clock edge, which leaves its
 # buffer tree most of a cycle, since no mode of sign-off times it.
+# The crossings' bound from clk to ring_clk ignores clock latency, so under it the enable's way into the
+# ring's registers counted from the mean clk arrival and had one cycle for the whole tree: -313 ps at the
+# top's clock-tree stage once its tree reached 600 ps. That crossing is left out here.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+    if {[llength [get_clocks -quiet ring_clk]]} {
+        set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+    }
 }
 
 proc load_stage {design odb} {

@@ -96,9 +96,13 @@ if {$step eq "extract"} {
     # Repair at both corners
     # Buffers stay, because removing one merges two nets' global routes, which the kept guides do not
     # support. Hold gets 8 ps of margin, since flat timing reads hold inside a block a few ps worse.
+    # The changed nets are estimated from their placement, and the previous pass's repair read +5.1 ps
+    # there where sign-off read -11.4 ps on the rerouted slice (u_desc_buffer.selected_kind[1] to
+    # u_sched_writer.rbg_en): setup gets 25 ps of margin. Its slew misses (0.340 ns at output234/Y
+    # against 0.32) came from the same estimates: slew gets 20% of margin and capacitance 10%.
     set start [clock seconds]
-    repair_design
-    repair_timing -setup -setup_margin 5 -skip_buffer_removal
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin 25 -skip_buffer_removal
     repair_timing -hold -hold_margin 8
     elapsed $start repair
     report_changes $summary eco $block $record
@@ -142,6 +146,33 @@ if {$step eq "extract"} {
     elapsed $start "detailed route"
     set markers [count_markers $reports/5_3_eco_drc.rpt]
     puts "detailed route: $markers violations left"
+
+    # Nets of the last markers are routed again on their guides, everything else kept. The previous pass
+    # ended with one short between two nets at u_wt_1's pin face after 17 passes.
+    set drc_file $reports/5_3_eco_drc.rpt
+    for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+        set drc_in [open $drc_file]
+        set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} [read $drc_in]] {set name}]]
+        close $drc_in
+        set destroyed 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        if {$destroyed == 0} {
+            puts "cleanup round $round: the markers name no signal net with wires"
+            break
+        }
+        set start [clock seconds]
+        set drc_file $reports/5_3_eco_drc_cleanup$round.rpt
+        detailed_route -output_drc $drc_file -droute_end_iter 8 -verbose 1
+        elapsed $start "cleanup round $round"
+        set markers [count_markers $drc_file]
+        puts "cleanup round $round: wires of $destroyed marker nets redone, $markers violations left"
+    }
     set summary [open $reports/5_3_eco_route.summary w]
     puts $summary "router_violations $markers"
     close $summary

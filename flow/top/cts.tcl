@@ -31,28 +31,16 @@ set block [ord::get_db_block]
 
 # Clock trees
 #
-# The slices' clock pins are sinks whose insertion delay comes from the slice's view, so
-# the tree builder clocks each slice early by that much and its input registers land near
-# the drop stage above it. A view written before the slice has a clock tree gives no
-# insertion delay, and its clk pin carries the slice's whole unbuffered clock net (871 fF
-# at SS). The builder read that as 2.2 ns of latency on the slices' own tree and answered
-# with 128 delay buffers ahead of every register. With such a view the slices' clock pins
-# leave the trees, and each is hung afterwards behind a BUFx24 of its own on the net after
-# the tree's first buffer. The slices then still come 100 to 250 ps after their drop stages.
-set view_in [open $::env(SLICE_VIEWS)/cpd_slice_slow.lib]
-set slice_tree_built [regexp {max_clock_tree_path} [read $view_in]]
-close $view_in
-set slice_clock_pins {}
-if {!$slice_tree_built} {
-    puts "note: the slice view has no clock tree, so the slices are hung on the trees afterwards"
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
+# The slices' clock pins leave the builder's trees and get a tree of their own afterwards
+# (clock_balance.tcl). As the builder's sinks, with the insertion of the views that the top is
+# placed with, they were reached over unequal wires, and a view written before the slice has a
+# clock tree made the builder answer its unbuffered clock net with 128 delay buffers ahead of
+# every register.
+source flow/top/clock_balance.tcl
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
         foreach pin {clk ring_clk} {
-            set iterm [$inst findITerm $pin]
-            lappend slice_clock_pins [list $inst $pin [$iterm getNet]]
-            $iterm disconnect
+            [$inst findITerm $pin] disconnect
         }
     }
 }
@@ -70,83 +58,26 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 16 -sink_clus
     -distance_between_buffers 100 -repair_clock_nets -macro_clustering_size 1 -apply_ndr none \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
 
-foreach entry $slice_clock_pins {
-    lassign $entry inst pin port_net
-    set tap ""
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set tap [[output_net [$iterm getInst]] getName]
-        }
-    }
-    if {$tap eq ""} {
-        error "no clock tree net to hang [$inst getName]/$pin on"
-    }
-    set iterm [$inst findITerm $pin]
-    $iterm connect [$block findNet $tap]
-    set box [$iterm getBBox]
-    set name [$inst getName]_${pin}
-    insert_buffer -load_pins [list [$inst getName]/$pin] -buffer_cell BUFx24_ASAP7_75t_SL \
-        -buffer_name ${name}_buffer -net_name $name -location [list \
-        [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]]
-    puts "[$inst getName]/$pin hangs on $tap"
+foreach clock {clk ring_clk} {
+    clock_balance::slice_tree $clock
 }
+global_connect
 repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Registers against the slices
-# The builder balances the registers against the slices' clock pins with the insertion delay that the view
-# gives, and its delay chain put the top's registers 185 ps after the slices' at SS. The chain is rebuilt
-# here on the routed slice's measured insertion at both corners. RVT buffers slow down about twice as much
-# from FF to SS, SLVT ones 1.65 times, so a mix of the two meets both corners.
-proc slice_insertion {clock corner} {
-    set file [open $::env(SLICE_FINAL_VIEWS)/cpd_slice_$corner.insertion]
-    set found ""
-    foreach line [split [read $file] "\n"] {
-        if {[lindex $line 0] eq $clock} {
-            set found [lindex $line 1]
-        }
-    }
-    close $file
-    if {$found eq ""} {
-        error "the slice's views give no insertion delay of $clock at $corner"
-    }
-    return [expr {$found * 1e-12}]
-}
-
-proc clock_arrival_at {pin clock corner} {
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-    if {![dict exists $times $clock $corner]} {
-        error "no $clock arrival at $pin at $corner"
-    }
-    dict get $times $clock $corner
-}
-
-# Delay wanted ahead of the top's registers at each corner, in seconds
-proc balance_error {clock} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set result {}
-    foreach corner {slow fast} {
-        set slices {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] isBlock]} {
-                lappend slices [clock_arrival_at [$inst getName]/$clock $clock $corner]
-            }
-        }
-        set slice_registers [expr {[tcl::mathop::+ {*}$slices] / [llength $slices] + [slice_insertion $clock $corner]}]
-        set registers [sta::time_ui_sta [mean_clock_arrival $clock $corner]]
-        dict set result $corner [expr {$slice_registers - $registers}]
-    }
-    return $result
-}
-
+# The builder balances the registers against the slices' clock pins with the insertion delay of the views
+# that the top is placed with, and its delay chain put the top's registers 185 ps after the slices' at SS.
+# That chain is taken out, and each clock's tree is then balanced by measurement against the routed
+# slice's insertion at both corners (clock_balance.tcl).
 proc register_root {clock} {
-    set root [[ord::get_db_block] findInst clkbuf_0_${clock}_regs]
-    if {$root eq "NULL"} {
-        error "no register tree root clkbuf_0_${clock}_regs"
+    foreach name [list clkbuf_0_${clock}_regs clkbuf_0_${clock}] {
+        set root [[ord::get_db_block] findInst $name]
+        if {$root ne "NULL"} {
+            return $root
+        }
     }
-    return $root
+    error "no register tree root clkbuf_0_${clock}_regs or clkbuf_0_${clock}"
 }
 
 # Bypass and remove one buffer of a clock path
@@ -163,7 +94,8 @@ proc drop_buffer {inst} {
     odb::dbNet_destroy $output
 }
 
-# The builder's delay buffers between the clock port and the register tree
+# The builder's delay buffers between the clock port and the register tree. They go before the
+# parasitics are first estimated: taken out after that, they left them inconsistent (EST-0104).
 proc drop_delay_chain {clock} {
     set removed 0
     set net [[[register_root $clock] findITerm A] getNet]
@@ -178,90 +110,11 @@ proc drop_delay_chain {clock} {
     return $removed
 }
 
-proc add_root_driver {clock master index} {
-    set root [register_root $clock]
-    lassign [$root getLocation] x y
-    insert_buffer -load_pins [list [$root getName]/A] -buffer_cell $master -buffer_name balance_${index}_$clock \
-        -net_name balancenet_${index}_$clock -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
-proc ps_pair {times} {
-    format "%.1f ps at SS, %.1f ps at FF" [expr {[dict get $times slow] * 1e12}] [expr {[dict get $times fast] * 1e12}]
-}
-
-proc worst_of {times} {
-    expr {max(abs([dict get $times slow]), abs([dict get $times fast]))}
-}
-
-# Counts of each master, at least 0, whose predicted delay leaves the least error at the worse corner
-proc best_counts {wanted unit masters} {
-    set best ""
-    for {set first 0} {$first <= 40} {incr first} {
-        for {set second 0} {$second <= 40} {incr second} {
-            set error [dict create]
-            foreach corner {slow fast} {
-                dict set error $corner [expr {[dict get $wanted $corner] \
-                    - $first * [dict get $unit [lindex $masters 0] $corner] \
-                    - $second * [dict get $unit [lindex $masters 1] $corner]}]
-            }
-            if {$best eq "" || [worst_of $error] < [lindex $best 0]} {
-                set best [list [worst_of $error] $first $second]
-            }
-        }
-    }
-    return [lrange $best 1 2]
-}
-
-# The chain only grows: a buffer taken out of it after the parasitics were estimated left them
-# inconsistent (EST-0104). Each round adds two thirds of what the prediction asks for and
-# measures again, so it comes up to the balance from below.
-proc balance_registers {clock} {
-    set removed [drop_delay_chain $clock]
-    set wanted [balance_error $clock]
-    puts "balance $clock: $removed delay buffers of the builder taken out, [ps_pair $wanted] wanted"
-    if {max([dict get $wanted slow], [dict get $wanted fast]) < 5e-12} {
-        return
-    }
-
-    # Each master's delay, measured in place
-    set masters {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_SL}
-    set unit [dict create]
-    set counts [dict create]
-    foreach master $masters {
-        add_root_driver $clock $master [incr ::balance_index]
-        dict set counts $master 1
-        set after [balance_error $clock]
-        foreach corner {slow fast} {
-            dict set unit $master $corner [expr {[dict get $wanted $corner] - [dict get $after $corner]}]
-        }
-        set wanted $after
-    }
-
-    for {set round 0} {$round < 8} {incr round} {
-        lassign [best_counts $wanted $unit $masters] first second
-        if {$first + $second == 0} {
-            break
-        }
-        if {$first + $second > 2} {
-            set first [expr {$first * 2 / 3}]
-            set second [expr {$second * 2 / 3}]
-        }
-        foreach master $masters count [list $first $second] {
-            for {set added 0} {$added < $count} {incr added} {
-                add_root_driver $clock $master [incr ::balance_index]
-            }
-            dict incr counts $master $count
-        }
-        set wanted [balance_error $clock]
-        puts "balance $clock: [dict get $counts [lindex $masters 0]] [lindex $masters 0] and\
-            [dict get $counts [lindex $masters 1]] [lindex $masters 1], slices' registers after the top's by\
-            [ps_pair $wanted]"
-    }
-}
-
-set ::balance_index 0
 foreach clock {clk ring_clk} {
-    balance_registers $clock
+    puts "balance $clock: [drop_delay_chain $clock] delay buffers of the builder taken out"
+}
+foreach clock {clk ring_clk} {
+    clock_balance::balance $clock
 }
 
 # Port delays count from the mean clock arrival once the tree is built

@@ -29,7 +29,7 @@ $(TOP_BUILD)/4_1_stitch.odb $(TOP_BUILD)/scan_chains.txt &: $(TOP_BUILD)/3_3_pla
 	$(call TOP_STAGE,flow/top/scan_stitch.tcl,4_1_stitch)
 
 # The registers are balanced against the routed slice's measured insertion delay.
-$(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_stitch.odb flow/top/cts.tcl $(TOP_COMMON) $(TOP_CORNERS) \
+$(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_stitch.odb flow/top/cts.tcl flow/top/clock_balance.tcl $(TOP_COMMON) $(TOP_CORNERS) \
 		$(SLICE_FINAL_VIEWS)/cpd_slice_slow.insertion $(SLICE_FINAL_VIEWS)/cpd_slice_fast.insertion
 	$(call TOP_STAGE,flow/top/cts.tcl,4_2_cts)
 
