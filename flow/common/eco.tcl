@@ -175,3 +175,36 @@ proc count_markers {drc_file} {
     close $drc_in
     return $markers
 }
+
+# Signal nets with wires whose global-route guides come within margin um of a marker of the router's
+# report. Rerouting only the two nets of a short at a macro's pin face left it or moved it next door; with
+# their neighbours the router has room to take other tracks.
+proc marker_window_nets {block drc_file margin} {
+    set drc_in [open $drc_file]
+    set text [read $drc_in]
+    close $drc_in
+    set windows {}
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        lappend windows [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+            [expr {$y1 + $margin}]] {ord::microns_to_dbu $value}]
+    }
+    if {[llength $windows] != [count_markers $drc_file]} {
+        error "$drc_file: [count_markers $drc_file] markers but [llength $windows] boxes read"
+    }
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            foreach window $windows {
+                lassign $window x0 y0 x1 y1
+                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                    dict set names [$net getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $names]
+}

@@ -147,31 +147,22 @@ if {$step eq "extract"} {
     set markers [count_markers $reports/5_3_eco_drc.rpt]
     puts "detailed route: $markers violations left"
 
-    # Nets of the last markers are routed again on their guides, everything else kept. The previous pass
-    # ended with one short between two nets at u_wt_1's pin face after 17 passes.
+    # The nets near the last markers are routed again on their guides, everything else kept: every net whose
+    # guides come within 1.5 um of a marker. The previous pass ended with one short at u_wt_1's pin face
+    # after 17 passes; rerouting only the short's two nets, twice, left 2 and then 3 shorts at that face,
+    # and with the 184 nets around them it routed clean.
     set drc_file $reports/5_3_eco_drc.rpt
     for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-        set drc_in [open $drc_file]
-        set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} [read $drc_in]] {set name}]]
-        close $drc_in
-        set destroyed 0
+        set names [marker_window_nets $block $drc_file 1.5]
         foreach name $names {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr destroyed
-            }
-        }
-        if {$destroyed == 0} {
-            puts "cleanup round $round: the markers name no signal net with wires"
-            break
+            odb::dbWire_destroy [[$block findNet $name] getWire]
         }
         set start [clock seconds]
         set drc_file $reports/5_3_eco_drc_cleanup$round.rpt
         detailed_route -output_drc $drc_file -droute_end_iter 8 -verbose 1
         elapsed $start "cleanup round $round"
         set markers [count_markers $drc_file]
-        puts "cleanup round $round: wires of $destroyed marker nets redone, $markers violations left"
+        puts "cleanup round $round: wires of [llength $names] nets near the markers redone, $markers violations left"
     }
     set summary [open $reports/5_3_eco_route.summary w]
     puts $summary "router_violations $markers"

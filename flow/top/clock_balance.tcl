@@ -18,6 +18,9 @@ namespace eval clock_balance {
     # Lags below these are left alone, in seconds
     variable tolerance 3e-12
     variable index 0
+    # Parasitics that each measurement estimates anew: placement in the clock-tree stage, none where
+    # extracted or routed ones are loaded
+    variable parasitics placement
 }
 
 proc clock_balance::insertion {clock corner} {
@@ -226,7 +229,10 @@ proc clock_balance::measure {clock {mode below}} {
     array unset ::clock_balance::sink
     array unset ::clock_balance::leaf
     array unset ::clock_balance::sums
-    estimate_parasitics -placement
+    variable parasitics
+    if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+    }
     sta::worst_slack_cmd max
     variable split
     set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
@@ -524,4 +530,14 @@ proc clock_balance::slice_tree {clock} {
     }
     set count [llength [lmap inst [$block getInsts] {expr {[string match clkslice_${clock}_* [$inst getName]] ? 1 : [continue]}}]]
     puts "slice tree of $clock: [llength $pins] pins, $count buffers, root at [format %.1f $x] um"
+}
+
+# In a session that did not build the slices' tree: its root, where the register tree branches off
+proc clock_balance::find_split {clock} {
+    variable split
+    set root [[ord::get_db_block] findInst clkslice_${clock}_]
+    if {$root eq "NULL"} {
+        error "no root clkslice_${clock}_ of the slices' $clock tree"
+    }
+    set split($clock) [[$root findITerm A] getNet]
 }

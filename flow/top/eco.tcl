@@ -89,6 +89,23 @@ if {$step eq "extract"} {
     # stop repair_design (RSZ-0074).
     est::set_parasitics_src placement
 
+    # Clock balance on the routed wires. At global route the slices' registers had spread from 630 to 709 ps
+    # at SS, where the clock-tree stage's estimate had them within 2 ps: the router took the tree's spans on
+    # different layers. The clock-tree stage's balancing runs again on the extracted wires, against the
+    # routed slice's insertion, and adds delay buffers only.
+    source flow/top/clock_balance.tcl
+    set clock_balance::parasitics none
+    set previous [instance_record $block]
+    set start [clock seconds]
+    foreach clock {clk ring_clk} {
+        clock_balance::find_split $clock
+        clock_balance::balance $clock
+    }
+    elapsed $start "clock balance"
+    report_changes $summary clock_balance $block $previous
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal
+    report_changes $summary balance_and_setup_repair $block $previous
+
     # Slew. The resizer cannot size a slice's output driver, and it leaves the long nets
     # from slice outputs over the limit, so each net that the extracted wires put over it
     # gets a buffer at the slice pin first.

@@ -53,8 +53,8 @@ $(TOP_BUILD)/5_3_eco_input.spef: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flo
 
 $(TOP_BUILD)/5_3_eco_repair.odb: export ECO_STEP = repair
 $(TOP_BUILD)/5_3_eco_repair.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco_input.spef flow/top/eco.tcl \
-		flow/common/eco.tcl flow/top/corners.tcl \
-		$(TOP_COMMON) $(SLICE_FINAL_VIEW_FILES)
+		flow/common/eco.tcl flow/top/corners.tcl flow/top/clock_balance.tcl \
+		$(TOP_COMMON) $(SLICE_FINAL_VIEW_FILES) $(SLICE_FINAL_VIEWS)/cpd_slice_slow.insertion $(SLICE_FINAL_VIEWS)/cpd_slice_fast.insertion
 	$(call TOP_STAGE,flow/top/eco.tcl,5_3_eco_repair)
 
 $(TOP_BUILD)/5_3_eco.odb: export ECO_STEP = route
