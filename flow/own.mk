@@ -70,8 +70,17 @@ own-bad:
 		--top-figures tests/own/targets_bad_top.figures --slice-stat tests/own/targets_bad_slice_stat.txt \
 		--top-stat tests/own/targets_bad_top_stat.txt --signoff tests/own/ir_bad \
 		--flat-reports $(OWN_BAD)/flat/func --work $(OWN_BAD)/targets > $(OWN_BAD)/targets.out
-	for key in utilization channel_width slvt_share synthesis_cells port_clock_skew ir_drop; do \
+	for key in utilization channel_width slvt_share synthesis_cells port_clock_skew level_clock_balance ir_drop; do \
 		grep -q "^MISS $$key:" $(OWN_BAD)/targets.out || { echo "own-bad: $$key passed a bad input"; exit 1; }; done
 	grep -q '^MISS synthesis_cells: 219,957 cells at synthesis .* 14.0% over 193,000' $(OWN_BAD)/targets.out
 	grep -q '^MISS synthesis_cells: 3 placed instances of cpd_top are of no kind' $(OWN_BAD)/targets.out
+	for level in slice top; do sed 's/^FIGURE clock_port_sinks \(\S*\) .*/FIGURE clock_port_sinks \1 1/' \
+		tests/own/targets_bad_$$level.figures > $(OWN_BAD)/targets_tree_$$level.figures; done
+	python3 tests/own/flat_unbalanced.py $(OWN_BAD)/flat_unbalanced
+	! $(OWN_BAD_RUN) scripts/own/targets.py --only port_clock_skew level_clock_balance \
+		--slice-figures $(OWN_BAD)/targets_tree_slice.figures --top-figures $(OWN_BAD)/targets_tree_top.figures \
+		--flat-reports $(OWN_BAD)/flat_unbalanced --work $(OWN_BAD)/targets_tree > $(OWN_BAD)/targets_tree.out
+	grep -q '^MISS port_clock_skew: clk at slow: .* 1 of 10 port registers over 47 ps' $(OWN_BAD)/targets_tree.out
+	grep -q '^MISS level_clock_balance: clk at slow: .* 50.0 ps from cpd_top to u_slice_5, over 15 ps' \
+		$(OWN_BAD)/targets_tree.out
 	@echo "own-bad: every check missed its bad input"

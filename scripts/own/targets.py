@@ -20,13 +20,15 @@ TREE_SINKS = 64
 IR_PCT = 3.0
 IR_POWER_SCALE = 1.25
 SUPPLY_V = 0.7
-CHECKS = ["utilization", "channel_width", "slvt_share", "synthesis_cells", "port_clock_skew", "ir_drop"]
+LEVEL_BALANCE_PS = 15.0
+CHECKS = ["utilization", "channel_width", "slvt_share", "synthesis_cells", "port_clock_skew", "level_clock_balance",
+          "ir_drop"]
 
 # Kinds of placed instances. A cell that synthesis wrote keeps its name through every stage, since scan
 # swaps only the flop's master. Any other is told apart by the name that its stage gave it, a tie by its master.
 ADDED = [
     ("port", r"(input|output)\d+|scan_in_buffer_\d+|scan_in_\d+_port_buffer\d*|scan_en_port_buffer\d*"),
-    ("clock", r"clkbuf_.+|clkload\d+|delaybuf_\d+_.+|balance_\d+_.+|.+_clk_buffer"),
+    ("clock", r"clkbuf_.+|clkload\d+|delaybuf_\d+_.+|balance_\d+_.+|.+_clk_buffer|clkdelay_\d+_.+|clkslice_.+"),
     ("repair", r"(rebuffer|split|clone|wire|load_slew)\d+|slice_output_buffer_\d+"),
     ("hold", r"hold\d+"),
     ("other", r"scan_en_(leaf|trunk)_\d+"),
@@ -292,11 +294,7 @@ def port_skew(arguments, levels):
     if flat:
         return f"no clock tree yet ({'; '.join(flat)})", ""
     misses, parts = [], []
-    for corner in ("slow", "fast"):
-        table = pathlib.Path(arguments.flat_reports) / corner / "arrivals.tsv"
-        rows = [line.split("\t") for line in need(table, f"clock arrivals of flat timing at {corner}").read_text().splitlines()]
-        if not rows or any(len(row) != 4 for row in rows):
-            raise CannotRun(f"{shown(table)} is not a table of clock, pin, arrival and port flag")
+    for corner, (table, rows) in arrival_tables(arguments).items():
         periods = {"clk": 941.0, "ring_clk": 10000.0}
         for clock in sorted({row[0] for row in rows}):
             if clock not in periods:
@@ -313,6 +311,47 @@ def port_skew(arguments, levels):
             parts.append(text)
             if over:
                 misses.append(f"{text}, {over} of {len(at_ports)} port registers over {bar:.0f} ps")
+    return ("; ".join(misses) if misses else None), "; ".join(parts)
+
+
+def arrival_tables(arguments):
+    """Rows of clock, pin, arrival and port flag that flat timing wrote at each corner."""
+    tables = {}
+    for corner in ("slow", "fast"):
+        table = pathlib.Path(arguments.flat_reports) / corner / "arrivals.tsv"
+        rows = [line.split("\t") for line in need(table, f"clock arrivals of flat timing at {corner}").read_text().splitlines()]
+        if not rows or any(len(row) != 4 for row in rows):
+            raise CannotRun(f"{shown(table)} is not a table of clock, pin, arrival and port flag")
+        tables[corner] = (table, rows)
+    return tables
+
+
+def level_balance(arguments, levels):
+    """Mean clock arrival of the top's registers and of each slice instance's registers, from flat timing: the
+    closure's bar of 15 ps between the earliest and the latest of them, at each corner and for each clock."""
+    flat = clock_tree(levels)
+    if flat:
+        return f"no clock tree yet ({'; '.join(flat)})", ""
+    misses, parts = [], []
+    for corner, (table, rows) in arrival_tables(arguments).items():
+        for clock in sorted({row[0] for row in rows}):
+            groups = {}
+            for row in rows:
+                if row[0] == clock:
+                    owner = row[1].split("/")[0] if row[1].startswith("u_slice_") else "cpd_top"
+                    groups.setdefault(owner, []).append(float(row[2]))
+            if "cpd_top" not in groups or len(groups) != SLICES + 1:
+                raise CannotRun(f"{shown(table)} has registers of {clock} in {len(groups)} groups, not the top's and "
+                                f"{SLICES} slices'")
+            means = {owner: sum(values) / len(values) for owner, values in groups.items()}
+            early = min(means, key=means.get)
+            late = max(means, key=means.get)
+            spread = means[late] - means[early]
+            text = (f"{clock} at {corner}: top {means['cpd_top']:.1f} ps, slices {min(v for k, v in means.items() if k != 'cpd_top'):.1f}"
+                    f" to {max(v for k, v in means.items() if k != 'cpd_top'):.1f} ps, {spread:.1f} ps from {early} to {late}")
+            parts.append(text)
+            if spread > LEVEL_BALANCE_PS:
+                misses.append(f"{text}, over {LEVEL_BALANCE_PS:.0f} ps")
     return ("; ".join(misses) if misses else None), "; ".join(parts)
 
 
@@ -410,6 +449,8 @@ def main():
                 miss, text = channels(top_figures, top_where)
             elif key == "slvt_share":
                 miss, text = slvt(levels, f"{slice_where} and {shown(top_db)}")
+            elif key == "level_clock_balance":
+                miss, text = level_balance(arguments, levels)
             else:
                 miss, text = port_skew(arguments, levels)
         except CannotRun as error:
