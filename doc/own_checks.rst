@@ -50,6 +50,11 @@ runs them:
      - Clock arrival at the port registers of both levels, flat, against
        the mean arrival (insertion) of their clock
      - 5% of the period or 30 ps, whichever is larger
+   * - ``level_clock_balance``
+     - ``own-targets``
+     - Mean clock arrival of the top's registers and of each slice
+       instance's registers, flat, for each clock and corner
+     - 15 ps from the earliest to the latest of the nine means
    * - ``ir_drop``
      - ``own-targets``
      - Static drop per rail in the top's cells and in each slice instance
@@ -272,6 +277,11 @@ which is how the bad inputs are given.
   is the one that sign-off uses for each level on its own, 5% of the
   period or 30 ps, whichever is larger (47 ps on ``clk``, 500 ps on
   ``ring_clk``).
+* The level clock balance reads the same tables and needs a built tree
+  too. A register belongs to the slice instance whose name starts its
+  pin's name (``u_slice_N/``), any other to the top. The bar of 15 ps is
+  the closure's for the clock structure across the levels: the top's
+  registers and every slice instance's, on the mean, at SS and at FF.
 * IR drop reads sign-off's ``ir/NET.voltage.csv`` of the top's run and of
   the slice's run. For each rail the drop at the top's cells, and the drop
   at each slice instance's pins plus the slice's own worst drop, are
@@ -328,8 +338,15 @@ fault:
        clock tree), ``tests/own/targets_bad_*_stat.txt`` (25,395 slice
        cells, the first synthesis at a depth of 24) and
        ``tests/own/ir_bad`` (3.37% on VDD at ``u_slice_3``)
-     - each of the six keys misses, ``synthesis_cells`` with 219,957 cells
-       (14.0% over) and with the three instances of no kind
+     - each of the seven keys misses, ``synthesis_cells`` with 219,957
+       cells (14.0% over) and with the three instances of no kind
+   * - ``port_clock_skew``, ``level_clock_balance``
+     - The same figures with a clock tree, and clock arrival tables that
+       ``tests/own/flat_unbalanced.py`` writes: ``u_slice_5``'s registers
+       30 ps after the other slices' and one port register of the top 80 ps
+       before the rest
+     - 1 of 10 port registers over 47 ps; 50.0 ps from the top to
+       ``u_slice_5``, over 15 ps
 
 The unbroken scratch netlist passes. Beyond ``own-bad`` we saw the scan
 check fail on the placed slice with one SI opened in chain 2 of 4

@@ -783,13 +783,30 @@ row and track grid.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the north edge. The top's tree drives the top's registers
-and the eight slices' clock pins, and is balanced to the insertion delay
-that the slice's timing view reports, so that the drop registers above a
-slice and the slice's input registers see nearly the same clock. Inside
-the slice the SRAM clock pins hang on the register tree, not on a tree of
-their own, for the cycle-2 path above and to keep hold repair at the SRAM
-inputs small. ``ring_clk`` has a small separate tree along the ring.
+``clk`` enters on the north edge at the middle of the die and ``ring_clk``
+on the west edge. Each clock has two trees at the top:
+
+- The slices' tree: a binary tree along the strip, from a root at the
+  middle of the eight slices' clock pins to one buffer beside each pin, with
+  a repeater every 90 um at most. The slices sit on one pitch, so every pin
+  gets the same wire and the same buffers. ``ring_clk`` comes to its root by
+  a trunk from the west edge.
+- The register tree of the top's own registers, which the tree builder
+  builds in leaves of at most 16 registers within 20 um. It branches off at
+  the root of the slices' tree, so that both carry wire from the port.
+
+Delay buffers then balance both by measurement at SS and FF: a slice's
+registers count at its clock pin's arrival plus the routed slice's mean
+insertion delay from its timing views, each branch point's early children
+get buffers at their input, and the two trees are aligned on the means of
+their registers. RVT and SLVT buffers slow down by different factors from
+FF to SS, so the delay mixes the two. The clock-tree stage measures on
+placement wires, and the top's ECO stage measures again on the extracted
+wires and adds what routing changed. Inside the slice the SRAM clock pins
+hang on a higher branch of the register tree, 50 to 70 ps ahead of the
+flops, which keeps hold buffers off the SRAMs' pin faces
+(run records "Slice: SRAMs clocked ahead of the flops, and the weight tables'
+pin face" and "Top: clock trees balanced by measurement").
 
 Layers, power grid and IR drop
 ------------------------------

@@ -21,6 +21,8 @@ namespace eval clock_balance {
     # Parasitics that each measurement estimates anew: placement in the clock-tree stage, none where
     # extracted or routed ones are loaded
     variable parasitics placement
+    # Branches balanced below the point where the two trees part: all, or the slices' tree only
+    variable scope all
 }
 
 proc clock_balance::insertion {clock corner} {
@@ -216,6 +218,10 @@ proc clock_balance::lags {net clock {mode inner}} {
             lappend result [list $load $lag]
         }
         set inst [$load getInst]
+        if {$mode eq "below" && $::clock_balance::scope eq "slices"
+                && (![string match clkslice_* [$inst getName]] || [string match clkslice_*_branch* [$inst getName]])} {
+            continue
+        }
         if {$mode ne "root" && [is_node $inst] && !$::clock_balance::leaf($name)} {
             lappend result {*}[lags [[clock_output $inst] getNet] $clock]
         }
@@ -350,27 +356,22 @@ proc clock_balance::measure_units {clock lags} {
     set probes {}
     foreach master $masters entry [lrange $leaves 0 1] {
         lassign $entry iterm lag
-        lappend probes [list $master $iterm $lag]
+        set before {}
+        foreach corner $corners {
+            dict set before $corner [arrival [pin_name $iterm] $clock $corner]
+        }
+        lappend probes [list $master $iterm $before]
         add_buffer $iterm $master $clock
     }
     set lags [measure $clock]
-    set now {}
-    foreach entry $lags {
-        dict set now [pin_name [lindex $entry 0]] [lindex $entry 1]
-    }
+
+    # The probe's buffer now drives the pin: its delay is what the pin's arrival gained
     foreach probe $probes {
         lassign $probe master iterm before
-        # The probe's buffer now drives the pin, so the branch's lag is that of the buffer's input. Where the
-        # branch no longer lags, the buffer overshot, and the kit's nominal figures stand in.
-        set buffer_pin [pin_name [clock_input [[[$iterm getNet] getFirstOutput] getInst]]]
         foreach corner $corners {
-            set delay [dict get {slow 18e-12 fast 10e-12} $corner]
-            if {[dict exists $now $buffer_pin]} {
-                set delay [expr {[dict get $before $corner] - [dict get $now $buffer_pin $corner]}]
-            }
+            set delay [expr {[arrival [pin_name $iterm] $clock $corner] - [dict get $before $corner]}]
             if {$delay < 2e-12} {
-                error "a delay buffer ahead of [pin_name $iterm] took [format_lag $before] to\
-                    [format_lag [dict get $now $buffer_pin]]"
+                error "a delay buffer ahead of [pin_name $iterm] moved its arrival by [format %.1f [expr {$delay * 1e12}]] ps"
             }
             dict set unit $master $corner $delay
         }

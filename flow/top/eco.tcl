@@ -89,12 +89,16 @@ if {$step eq "extract"} {
     # stop repair_design (RSZ-0074).
     est::set_parasitics_src placement
 
-    # Clock balance on the routed wires. At global route the slices' registers had spread from 630 to 709 ps
-    # at SS, where the clock-tree stage's estimate had them within 2 ps: the router took the tree's spans on
-    # different layers. The clock-tree stage's balancing runs again on the extracted wires, against the
-    # routed slice's insertion, and adds delay buffers only.
+    # Clock balance on the routed wires. On the extracted wires the slices' registers spread from 614.5 to
+    # 666.5 ps at SS, where the clock-tree stage's estimate had them within 2 ps: the router took the slices'
+    # tree's spans on different layers. That tree is balanced again here, and then aligned with the register
+    # tree, against the routed slice's insertion, with delay buffers only. Balancing the register tree's
+    # branches too on these wires added 693 buffers over six rounds and raised every arrival by 245 ps
+    # without closing the lags.
     source flow/top/clock_balance.tcl
     set clock_balance::parasitics none
+    set clock_balance::scope slices
+    set clock_balance::index 100000
     set previous [instance_record $block]
     set start [clock seconds]
     foreach clock {clk ring_clk} {
