@@ -1,22 +1,23 @@
 name,figure,value
-cpd_slice,bench_beam_load_cycles,19.5
+cpd_slice,bench_beam_interval_cycles,19.5
+cpd_slice,bench_beam_load_cycles,19
 cpd_slice,bench_burst_end_ns,10737.9
 cpd_slice,bench_burst_start_ns,9563.48
 cpd_slice,bench_read_cycles_per_prb,1
 cpd_slice,bench_read_latency_cycles,4
-cpd_slice,cell_area_um2,3651.74
+cpd_slice,cell_area_um2,3625.2
 cpd_slice,core_area_um2,18352.6
 cpd_slice,die_area_um2,18393.7
 cpd_slice,excepted_endpoints,242
 cpd_slice,exceptions,18
-cpd_slice,hold_slack_ns,0.00735
-cpd_slice,max_delays_ns,3.54597
+cpd_slice,hold_slack_ns,0.001451
+cpd_slice,max_delays_ns,3.48435
 cpd_slice,period_ns,0.941
-cpd_slice,power_mw,43.9211
-cpd_slice,setup_slack_ns,-0.040698
+cpd_slice,power_mw,43.9675
+cpd_slice,setup_slack_ns,0.006633
 cpd_slice,synth_cells,21701
 cpd_slice,timed_endpoints,18030
-cpd_slice,wire_length_um,340539
+cpd_slice,wire_length_um,339218
 cpd_top,bench_beam_load_cycles,19.5
 cpd_top,bench_burst_end_ns,10737.9
 cpd_top,bench_burst_start_ns,9563.48
