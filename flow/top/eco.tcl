@@ -198,6 +198,21 @@ if {$step eq "extract"} {
     elapsed $start "detailed route"
     set markers [count_markers $reports/5_3_eco.drc.rpt]
     puts "detailed route: $markers violations left"
+
+    # Nets near the last markers are routed again on their guides, as in the slice's ECO
+    set drc_file $reports/5_3_eco.drc.rpt
+    for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+        set names [marker_window_nets $block $drc_file 1.5]
+        foreach name $names {
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+        set start [clock seconds]
+        set drc_file $reports/5_3_eco_cleanup$round.drc.rpt
+        detailed_route -via_in_pin_bottom_layer M1 -droute_end_iter 8 -output_drc $drc_file -verbose 1
+        elapsed $start "cleanup round $round"
+        set markers [count_markers $drc_file]
+        puts "cleanup round $round: wires of [llength $names] nets near the markers redone, $markers violations left"
+    }
     check_antennas
     save_stage 5_3_eco
 
