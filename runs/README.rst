@@ -268,6 +268,23 @@ taps and SRAMs, with the utilization of the core in brackets.
      - not run
      - not reported
 
+   * - Slice, ECO margins and the reroute near the last markers (`slice_eco_margins.rst`_)
+     - sign-off, every check: SIGNOFF PASS
+     - +6.6 (sign-off)
+     - 0
+     - +1.5 FF (sign-off)
+     - 0
+     - 0 (router), deck clean
+     - 9,617 (52%)
+   * - Top, clock trees balanced by measurement, routed (`top_clock_tree.rst`_)
+     - sign-off, partial (drc, clocks and nine more checks not finished)
+     - -31.1 (sign-off)
+     - -31.1 (sign-off)
+     - passes (sign-off)
+     - 0
+     - 0 (router), sign-off routing passes
+     - 152,161 at the clock tree (74%)
+
 .. _slice_synthesis.rst: slice_synthesis.rst
 .. _eco_pass.rst: eco_pass.rst
 .. _slice_routing.rst: slice_routing.rst
@@ -283,3 +300,5 @@ taps and SRAMs, with the utilization of the core in brackets.
 .. _top_clock_balance.rst: top_clock_balance.rst
 .. _slice_sram_clock.rst: slice_sram_clock.rst
 .. _top_pin_field.rst: top_pin_field.rst
+.. _slice_eco_margins.rst: slice_eco_margins.rst
+.. _top_clock_tree.rst: top_clock_tree.rst

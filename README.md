@@ -8,53 +8,52 @@ partition `cpd_slice` and 48 SRAMs.
 
 ![cpd_top placed: the eight slices along the south edge, the top strip to the north](runs/top_place_dp.png)
 
-The design is **not signed off**, and release 1.0 has not been cut. Both levels were taken to a routed database
-and a GDS at full size in the previous pass and judged by `signoff` in both modes. This pass changed the clock
-structure of both levels, the slice's SRAM clocks, wire estimates and pin faces, and the top's pin fields, and
-rebuilt both levels from their floorplans; the figures below name the run behind them, and runs from before this
-pass are marked so. The RTL is frozen (runs/rtl_freeze.rst). What failed is listed in signoff/pending with its
-figure.
+The slice `cpd_slice` is **signed off**: `signoff run signoff/cpd_slice.toml`, every check, gives
+`SIGNOFF PASS cpd_slice` on the slice of this pass (runs/slice_eco_margins.rst). The top `cpd_top` is **not signed
+off**, and release 1.0 has not been cut. This pass gave the top its own clock trees for the slices, balanced by
+measurement (runs/top_clock_tree.rst), and routed it with no router violation; its sign-off and flat timing of this
+pass are below, and every miss is listed in signoff/pending with its figure. The RTL is frozen (runs/rtl_freeze.rst).
 
 ## Targets and results
 
+"This pass" is the slice after its ECO stage and the top routed and filled on it. Both were built with the flow of
+this pass; where a stage ran with an earlier version of its script than the one committed, its run record says how
+(runs/slice_eco_margins.rst, runs/top_clock_tree.rst).
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice -11.4 ps (8 endpoints, descriptor buffer to schedule writer), -40.7 ps in the previous pass; top -52.4 ps (previous pass, fronthaul inputs) | slice sign-off of this pass; top sign-off of the previous pass |
-| Hold, both modes, SS and FF | no violation | slice passes; top -10.5 ps FF and output hold -11.8 ps FF (previous pass); this pass's top reads -56.7 ps FF at global route, before its ECO | slice sign-off of this pass; top sign-off of the previous pass; runs/top_pin_field.rst |
-| Flat timing across the levels (own check) | no violation | setup -133.1 ps SS, hold -20.1 ps SS and -31.3 ps FF with both levels' parasitics stitched at the slice pins, on the previous pass's databases; not yet run on this pass | own flat timing (runs/top_clock_balance.rst) |
-| Top registers against the slices' registers | within 15 ps at SS and FF | clk -2.0 ps SS, +8.9 ps FF; ring_clk -10.6 ps SS, +11.0 ps FF at the top's clock-tree stage, against the slice's clock-tree-stage insertion | runs/top_clock_balance.rst |
-| Port register clock skew | within 47 ps of the mean | slice passes; top 110 ps at SS (previous pass), port registers still spread over 105 to 151 ps at the clock-tree stage of this pass | slice sign-off of this pass; runs/top_pin_field.rst |
-| Scan shift, mode `shift` | 100 MHz | all 36 chains flush on the netlists of the previous pass | own scan shift script |
-| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | worst slice instance 1.89% VDD, 2.44% VSS with the slices solved as wires; top 0.95% VDD, 1.09% VSS at 386.9 mW (previous pass) | doc/ir_drop.rst; top and slice sign-off of the previous pass |
-| Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (1,050 VDD and 1,008 VSS M6-M7 vias each) | doc/bump_map.rst (previous pass) |
-| Slice utilization | 54% | 52.4% placed | floorplan check, this pass |
+| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice +6.6 ps; top -31.1 ps on 1 of 11,696 endpoints (`bf_sym_time[13]` to `u_window.strobe_time[13]`, one long span of 455 ps slew); `shift` passes | slice sign-off; top sign-off of this pass |
+| Hold, both modes, SS and FF | no violation | slice +1.5 ps at FF; top passes in both modes at every corner, output hold too (-10.5 and -11.8 ps in the previous pass) | slice sign-off; top sign-off of this pass |
+| Flat timing across the levels (own check) | no violation | setup -79.6 ps SS on `ring_rst_n` into the reset synchronizers of `u_slice_6` and `u_slice_7` (a net of 1 ns slew at the slice pins); hold -13.5 ps FF from the drop stage into `u_slice_2`'s inputs | own flat timing of this pass |
+| Top registers against every slice instance's registers (own check) | within 15 ps at SS and FF | clk 25.7 ps SS, 32.2 ps FF; ring_clk 27.9 ps SS, 33.7 ps FF, from the routed slices' tree (at the clock-tree stage: within 7 ps) | own targets `level_clock_balance`; runs/top_clock_tree.rst |
+| Port register clock skew | within 47 ps of the mean | slice 27.5 ps; top's own check not finished in this pass; flat over both levels 46 ps at SS and 47 ps at FF (passes) | slice and top sign-off; own targets `port_clock_skew` |
+| Scan shift, mode `shift` | 100 MHz | all 36 chains flush on the netlists of the previous pass; not run on this pass: a `make` of the top's GDS rebuilt the slice's early stages by mistake and overwrote the slice's chain list, and the check is not run against a list traced from the netlist it checks | own scan shift script |
+| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.39% at 44.0 mW; top's own check not finished in this pass (0.95% VDD, 1.09% VSS in the previous pass, grid unchanged) | doc/ir_drop.rst; slice and top sign-off |
+| Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (1,050 VDD and 1,008 VSS M6-M7 vias each) | doc/bump_map.rst (previous pass; grid unchanged) |
+| Slice utilization | 54% | 52.4% | slice sign-off |
 | Channel between slices | at most 10 um | 8.64 um | trial netlist |
-| SLVT share | at most 28% of cells | 4.7% in the slice at its clock-tree stage | slice clock-tree stage, this pass |
+| SLVT share | at most 28% of cells | 4.7% in the slice at its clock-tree stage (previous pass) | slice clock-tree stage |
 | Cells at synthesis | about 193,000 | 190,453 (16,797 top + 8 x 21,707), 1.3% under | own targets script |
-| Placed instances, by kind | reported | 231,434 in the previous pass, of them 11,429 hold buffers (doc/spec.rst gives the table by kind); the slice of this pass has 24,652 placed instances with 297 hold buffers, against 25,515 with 1,312 | own targets script; runs/slice_sram_clock.rst |
-| Detailed routing, router violations | none | slice 1 after its ECO stage (1,123 in the previous pass), 4 at its route stage; top 0 at its route stage in this pass (21 in the previous pass), not yet signed off | slice sign-off of this pass; top routing of this pass (runs/top_pin_field.rst) |
+| Placed instances, by kind | reported | slice 24,785 placed cells (sign-off); the table by kind of this pass was not written | slice sign-off; doc/spec.rst (previous pass) |
+| Detailed routing, router violations | none | slice 0 (sign-off routing and DRC pass); top 0 after its ECO route, and sign-off's routing check and LVS pass (25 markers and 9 shorts in the previous pass) | slice sign-off; top sign-off of this pass |
 | Beam load, 64 TRX of 9-bit weights | 19 cycles | 19 (extension 1 alone); 19.5 cycles a section with its header | bench, `test=workload` |
 | Read rate per slice | one PRB per cycle | 1.0 | bench, `test=workload` |
 | Read latency | at most 5 cycles | 4 | bench, `test=workload` |
 | Pass-through latency | 2 cycles | 2, checked in every cycle of every run | bench |
-| Testbench | every run passes | 11 of 11 runs pass | CI |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 28 of 30 and 16 of 20 (survivors listed in doc/verification.rst) | CI (top); slice mutant run |
+| Testbench | every run passes | 11 of 11 runs pass | CI; slice and top sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 28 of 30 and 16 of 20 (survivors listed in doc/verification.rst) | CI (top); slice sign-off |
 | Coverage (from RTL freeze) | 90% of lines and branches | top 100% of lines, 99.8% of branches; slice 100% of both | CI (top); slice sign-off |
 
-"Slice sign-off of this pass" is `signoff run signoff/cpd_slice.toml` with every check but the function checks
-(bench, coverage, mutants, gate-level simulation, equivalence, power and IR, which CI and the previous pass ran) on
-the slice rebuilt in this pass: 15 checks pass, DRC among them (on 40 of the die's 200 windows) and the clocks'
-slew; setup, one routing short (also an LVS short) and 4 slew pins over 0.32 ns are open. "Previous pass" figures
-come from the whole sign-off runs of runs/eco_pass.rst. The top of this pass reached detailed route with no router
-violation; its ECO stage, sign-off and flat timing on the new databases did not run in this pass.
+The top's sign-off of this pass ran as two partial runs of the same database: every check but drc and routing
+(`build/signoff/cpd_top`), and drc with routing (`build/signoff/cpd_top_phys`). A first run of the first set was killed by the kernel's out-of-memory killer while flat timing ran beside it. When this pass was recorded, clocks, power, ir, sdc, constrained, exceptions, levels, goals and drc had not finished; bench and gatesim passed in the killed run, and coverage, mutants and rtl were left out (CI runs coverage and mutants on the top). runs/top_clock_tree.rst lists each check.
 
 ## Exit criteria
 
 | Criterion | State | Run |
 |---|---|---|
-| Static IR drop at 1.25 x peak within 3% per rail in every slice instance and in the top | met on the previous pass's routed grid (worst 2.44%, VSS of `u_slice_7`) | doc/ir_drop.rst |
-| Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | not met | this table |
-| The same grid in all eight instances, meeting the top's straps at the bump pitch | met on the previous pass | doc/bump_map.rst, doc/power_grid.rst |
+| Static IR drop at 1.25 x peak within 3% per rail in every slice instance and in the top | met for the slices (0.39% in the slice's own run, 2.44% worst with the top's drop on the previous pass); the top's IR check of this pass did not finish | doc/ir_drop.rst; own targets `ir_drop` |
+| Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | not met: the slice closes in sign-off; the top and flat timing do not (table above) | slice and top sign-off, own flat timing of this pass |
+| The same grid in all eight instances, meeting the top's straps at the bump pitch | met (grid unchanged since the previous pass) | doc/bump_map.rst, doc/power_grid.rst |
 
 ## Tools
 
@@ -101,33 +100,29 @@ finding or a failing test. The RTL is unchanged in this pass.
 
 Closed: the specification (doc/spec.rst), the interface (doc/interface.rst), the design review table
 (doc/design_review.rst), the full RTL, the reference model and testbench (doc/verification.rst), constraints by
-mode, synthesis, scan chains, clock trees, routing, fill and GDS of both levels, the slice's mutant bars, coverage in
-CI, the beam-load figure as the specification counts it, the hand-off scripts (`make handoff`), and the supply
-documents (doc/bump_map.rst, doc/ir_drop.rst, doc/power_grid.rst).
+mode, synthesis, scan chains, clock trees, routing, fill and GDS of both levels, the slice's sign-off, the slice's
+mutant bars, coverage in CI, the beam-load figure as the specification counts it, the hand-off scripts
+(`make handoff`), and the supply documents (doc/bump_map.rst, doc/ir_drop.rst, doc/power_grid.rst).
 
 Changed in this pass, with its record:
 
-- The slice's SRAMs are clocked 50 to 70 ps ahead of its flops from a higher branch of the register tree, so no
-  hold buffer stands at an SRAM pin (runs/slice_sram_clock.rst). Its router left 4 violations at the route stage and 1 after the ECO
-  stage's route, against 1,665 and 1,123, and its sign-off now passes DRC and the clocks' slew, with setup at
-  -11.4 ps.
-- The slice has a strong buffer beside each clock pin, its views carry the mean insertion delay of each clock and,
-  in the fast view, the early clock-to-output arcs, and the top's clock-tree stage builds its delay chain on that
-  insertion by measurement (runs/top_clock_balance.rst). Flat timing stitches both levels' parasitics at the slice
-  pins, which showed it had read the slice pins' clock 100 ps early.
-- The slice's wire estimates are fitted to its routed extraction (runs/slice_rc_calibration.rst), which takes the
-  placement-stage error on its worst paths from 52 to 17 ps.
-- The top's west and east pin fields are free of cells and of the first M5 strap, and its register tree has
-  tighter leaves (runs/top_pin_field.rst). Both levels build `scan_en` as a planned buffer tree.
+- The slice's ECO stage repairs with 25 ps of setup margin and margins on slew and capacitance, and reroutes every
+  net within 1.5 um of the router's last markers. Its sign-off passes every check (runs/slice_eco_margins.rst).
+- The top's slices hang on a tree of their own along the strip, and both of the top's trees are balanced by
+  measurement against the routed slice's insertion, at the clock-tree stage and again on the extracted wires in
+  the ECO stage (runs/top_clock_tree.rst). The top's port registers now pass the flat port skew check.
+- The targets script checks the clock balance between the levels (`level_clock_balance`).
 
 Open, with every miss in signoff/pending:
 
-- The top of this pass was still in detailed route when the pass was recorded; its ECO, sign-off and flat timing
-  on the new databases are the next run.
-- The top's register tree spreads its port registers over 105 to 151 ps at SS, so the top's port skew (47 ps) is
-  not met. The builder still repairs long clock wires after it has balanced the tree.
-- The slice's hold into its inputs now has to come from the top, which its ECO stage repairs; the top's hold read
-  -56.7 ps at FF at global route.
+- The slices' clock tree at the top is balanced on placement wires, but the router takes its equal spans on
+  different layers, and the slices end 25 to 34 ps apart. That lag is of wire, which delay buffers cannot fill at
+  both corners. Next: the same layers for those nets, or shorter spans.
+- `ring_rst_n` reaches the slices' pins with 1 ns of slew (the slice views give those pins no slew limit, so the
+  repair does not see it), and flat timing misses by 79.6 ps there. One input net of the top (`bf_sym_time[13]` to
+  `u_window`) has a long span that the ECO's placement estimate misses (455 ps of slew, -30.7 ps in the flow).
+- Hold at FF into `u_slice_2`'s inputs reads 13.5 ps worse flat than the top's own figure, from the same clock lag.
+- The hand-off views (`make handoff`) and doc/integration.rst's figures were not rebuilt on this pass's databases.
 - Release 1.0 waits for a `make signoff` from a clean checkout that passes.
 
 The project's own checks (`make own`, doc/own_checks.rst) stand beside sign-off: the four-state simulation, the
