@@ -6,7 +6,7 @@ builds per-symbol schedules and ping-pong beam-weight tables in eight hardened s
 reads one PRB's entry and weights per slice in every cycle. The top level is `cpd_top`, with eight copies of the
 partition `cpd_slice` and 48 SRAMs.
 
-![cpd_top placed: the eight slices along the south edge, the top strip to the north](runs/top_place_dp.png)
+![cpd_top routed, after its ECO stage: the eight slices along the south edge, the top strip to the north](runs/top_clock_tree.png)
 
 The slice `cpd_slice` is **signed off**: `signoff run signoff/cpd_slice.toml`, every check, gives
 `SIGNOFF PASS cpd_slice` on the slice of this pass (runs/slice_eco_margins.rst). The top `cpd_top` is **not signed
