@@ -277,7 +277,7 @@ taps and SRAMs, with the utilization of the core in brackets.
      - 0 (router), deck clean
      - 9,617 (52%)
    * - Top, clock trees balanced by measurement, routed (`top_clock_tree.rst`_)
-     - sign-off, partial (drc, clocks and nine more checks not finished)
+     - sign-off, partial (drc, ir and four more checks not finished)
      - -31.1 (sign-off)
      - -31.1 (sign-off)
      - passes (sign-off)

@@ -212,10 +212,15 @@ gatesim, coverage, mutants and rtl, to finish within the pass.
      - no short (9 in the previous pass); fails only on the pending row, since removed
    * - routing
      - passes on its own (25 markers in the previous pass); fails only on the pending row, since removed
-   * - clocks, power, ir, sdc, constrained, exceptions, levels, goals, faults, record, drc
+   * - clocks
+     - port skew passes at every corner (110 ps in the previous pass); clock slew at TT misses:
+       118.75 ps at ``u_passthru.out_data[125]``, 19 of 4,939 clock pins over 60 ps (7 before)
+   * - power, sdc, constrained, exceptions
+     - pass
+   * - ir, levels, goals, faults, record, drc
      - not finished when the pass was recorded
 
-The ``lvs`` and ``routing`` rows and the hold rows left signoff/pending on these results.
+The ``lvs``, ``routing``, port skew and hold rows left signoff/pending on these results.
 
 .. image:: top_clock_tree.png
 

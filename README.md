@@ -26,7 +26,7 @@ this pass; where a stage ran with an earlier version of its script than the one 
 | Hold, both modes, SS and FF | no violation | slice +1.5 ps at FF; top passes in both modes at every corner, output hold too (-10.5 and -11.8 ps in the previous pass) | slice sign-off; top sign-off of this pass |
 | Flat timing across the levels (own check) | no violation | setup -79.6 ps SS on `ring_rst_n` into the reset synchronizers of `u_slice_6` and `u_slice_7` (a net of 1 ns slew at the slice pins); hold -13.5 ps FF from the drop stage into `u_slice_2`'s inputs | own flat timing of this pass |
 | Top registers against every slice instance's registers (own check) | within 15 ps at SS and FF | clk 25.7 ps SS, 32.2 ps FF; ring_clk 27.9 ps SS, 33.7 ps FF, from the routed slices' tree (at the clock-tree stage: within 7 ps) | own targets `level_clock_balance`; runs/top_clock_tree.rst |
-| Port register clock skew | within 47 ps of the mean | slice 27.5 ps; top's own check not finished in this pass; flat over both levels 46 ps at SS and 47 ps at FF (passes) | slice and top sign-off; own targets `port_clock_skew` |
+| Port register clock skew | within 47 ps of the mean | slice 27.5 ps; top passes (110 ps in the previous pass); flat over both levels 46 ps at SS and 47 ps at FF (passes) | slice and top sign-off; own targets `port_clock_skew` |
 | Scan shift, mode `shift` | 100 MHz | all 36 chains flush on the netlists of the previous pass; not run on this pass: a `make` of the top's GDS rebuilt the slice's early stages by mistake and overwrote the slice's chain list, and the check is not run against a list traced from the netlist it checks | own scan shift script |
 | Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.39% at 44.0 mW; top's own check not finished in this pass (0.95% VDD, 1.09% VSS in the previous pass, grid unchanged) | doc/ir_drop.rst; slice and top sign-off |
 | Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (1,050 VDD and 1,008 VSS M6-M7 vias each) | doc/bump_map.rst (previous pass; grid unchanged) |
@@ -45,7 +45,7 @@ this pass; where a stage ran with an earlier version of its script than the one 
 | Coverage (from RTL freeze) | 90% of lines and branches | top 100% of lines, 99.8% of branches; slice 100% of both | CI (top); slice sign-off |
 
 The top's sign-off of this pass ran as two partial runs of the same database: every check but drc and routing
-(`build/signoff/cpd_top`), and drc with routing (`build/signoff/cpd_top_phys`). A first run of the first set was killed by the kernel's out-of-memory killer while flat timing ran beside it. When this pass was recorded, clocks, power, ir, sdc, constrained, exceptions, levels, goals and drc had not finished; bench and gatesim passed in the killed run, and coverage, mutants and rtl were left out (CI runs coverage and mutants on the top). runs/top_clock_tree.rst lists each check.
+(`build/signoff/cpd_top`), and drc with routing (`build/signoff/cpd_top_phys`). A first run of the first set was killed by the kernel's out-of-memory killer while flat timing ran beside it. Of the checks that finished, the top misses setup (one endpoint), slew (one pin) and clock slew at TT (118.75 ps at `u_passthru.out_data[125]`, 19 pins over 60 ps); power, sdc, constrained, exceptions and port skew pass. When this pass was recorded, ir, levels, goals and drc had not finished; bench and gatesim passed in the killed run, and coverage, mutants and rtl were left out (CI runs coverage and mutants on the top). runs/top_clock_tree.rst lists each check.
 
 ## Exit criteria
 
