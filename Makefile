@@ -25,7 +25,9 @@ export PROJECT_DIR := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export VT_LIST := RVT LVT SLVT
-export NUM_CORES ?= 4
+# Every result in runs/ was made at 8 threads: the placer and the router repeat exactly only at the same
+# count, so it is pinned here.
+export NUM_CORES ?= 8
 
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 
@@ -168,24 +170,26 @@ ci-top:
 	$(MAKE) synth-top
 	$(MAKE) top-early
 
-# Sign-off from the committed files: each level to GDS, the slice's views for the top, sign-off of both levels
-# in every mode and corner, then the project's own checks. Every step runs, and the target fails at the end if
-# any of them failed. It takes hours, so it stays out of CI.
+# Sign-off from the committed files, with the release bars: each level to GDS, the slice's views for the top,
+# sign-off of both levels in every mode and corner, then the hand-off views and the project's own checks. The
+# slice's sign-off runs beside the top's stages, and the hand-off beside the own checks. Every step runs, and
+# the target fails at the end if any of them failed. It takes hours, so it stays out of CI.
 SIGNOFF_RUN_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 14
+SIGNOFF_FLAGS ?= --release --record
 .PHONY: signoff signoff-slice signoff-top
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-slice top-gds || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory own || status=1; \
+	$(MAKE) --no-print-directory -j 2 handoff own OWN_THREADS=6 || status=1; \
 	exit $$status
 
 signoff-slice: $(SLICE_BUILD)/final.gds
-	signoff run signoff/cpd_slice.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/cpd_slice
+	signoff run signoff/cpd_slice.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpd_slice
 
 signoff-top: $(TOP_BUILD)/final.gds slice-views-final
-	signoff run signoff/cpd_top.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/cpd_top
+	signoff run signoff/cpd_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpd_top
 
 .PHONY: clean-slice clean-top
 clean-slice:

@@ -188,13 +188,14 @@ if {$step eq "extract"} {
     # of their routed length, ahead of any repair. At one every 40 um, the 290 um from wire13790 to
     # wire13789 on the way from bf_sym_time to the window checker took 7 buffers, the path 62 ps more
     # than before, and setup missed by 15.4 ps at SS, which no later repair could take back.
-    # repair_design judges a wire by its own estimate: the extracted 148 um from wire13496 to wire13495, routed low, carried 455 ps of slew at SS (7.8 kohm),
-    # and repair_design left it alone; one buffer halfway still left 327 ps on a half. The buffers stand
-    # on the net's routed path, inserted from the driver toward the load: insert_buffer keeps the net on
-    # the load's side, so each buffer goes between the one before and the load. Placed on the straight
-    # line between the ends and inserted from the load back, three buffers on the net from wire13888 to
-    # wire13887, which runs up a channel between two slices and down the next, were legalized into both
-    # channels in the wrong order, and the chain's spans carried 450, 367 and 741 ps (-715 ps of setup).
+    # repair_design judges a wire by its own estimate: the extracted 148 um from wire13496 to wire13495,
+    # routed low, carried 455 ps of slew at SS (7.8 kohm), and repair_design left it alone; one buffer
+    # halfway still left 327 ps on a half. The buffers stand on the net's routed path, inserted from the
+    # driver toward the load: insert_buffer keeps the net on the load's side, so each buffer goes between the
+    # one before and the load. Placed on the straight line between the ends and inserted from the load back,
+    # three buffers on the net from wire13888 to wire13887, which runs up a channel between two slices and
+    # down the next, were legalized into both channels in the wrong order, and the chain's spans carried 450,
+    # 367 and 741 ps (-715 ps of setup).
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set violators [sta::redirect_string_end]
