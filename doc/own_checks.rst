@@ -28,6 +28,12 @@ runs them:
      - Setup and hold of the top with its eight slices, flat, in both modes
        at SS and FF
      - slack not negative
+   * - ``boundary_hold``
+     - ``own-boundary-hold``
+     - Hold slack at every data pin of every slice instance, in the top's
+       own view (sign-off's reading) and flat, at FF in func
+     - the top's view never more than 10 ps better than flat at a pin, and
+       the worst of each view within 10 ps of the other's
    * - ``utilization``
      - ``own-targets``
      - Cells, taps and macros over the slice's core
@@ -71,7 +77,7 @@ missing netlist, database, chain list, SPEF or IR table, a tool that
 exits with an error or runs past its time limit, or a line of output that
 the script does not understand. A crash of the script itself writes the
 same reason into the rows of every key it judges. ``make own`` runs all
-four targets and fails if any of them missed.
+five targets and fails if any of them missed.
 
 Four-state simulation
 ---------------------
@@ -221,6 +227,35 @@ stitch takes 35 s and 0.8 GB for each corner, and the flat SPEF is 0.74 GB.
 Most of the added time is the second read of the flat SPEF (124 s against
 11 s for the top's alone).
 
+Boundary hold
+-------------
+
+Sign-off times the top with the slice's fast view, in which each slice pin
+carries one hold value (an input) or one clock-to-output arc (an output)
+for all the paths behind it. ``scripts/own/boundary_hold.py`` asks, at every
+data pin of every slice instance (clocks and supplies left out), for the
+worst hold slack of the paths through the pin in two OpenSTA sessions at
+FF in func:
+
+* the top's view: sign-off's final netlist and parasitics of the top, the
+  slice's fast view from ``build/cpd_slice/views``, as sign-off reads them;
+* flat: both final netlists and the stitched SPEF of flat timing. A slice
+  pin is hierarchical there and has no slack of its own, so the script takes
+  the worst slack of the loads of the pin's net inside the slice (an input)
+  or of its driver there (an output); every path through the pin passes
+  them, and no other path does.
+
+Both sessions read the committed SDC of the top with the clock tree taken as
+built. The check misses where a pin reads hold more than 10 ps better in the
+top's view than flat, since the top would then pass a hold miss, and where
+the worst hold over all slice pins differs by more than 10 ps between the
+views. A pin that reads worse in the top's view costs margin, not safety:
+the count of pins more than 10 ps worse and the range of differences are
+printed as figures, and ``build/own/boundary/differences.tsv`` lists every
+pin. It misses on fewer than eight slices linked, on a slice pin without a
+leaf pin behind it, on a pin that has a hold path in one view only, and on
+a table row it cannot read.
+
 Targets
 -------
 
@@ -347,6 +382,13 @@ fault:
        before the rest
      - 1 of 10 port registers over 47 ps; 50.0 ps from the top to
        ``u_slice_5``, over 15 ps
+
+   * - ``boundary_hold``
+     - ``tests/own/boundary_bad_top.tsv`` against
+       ``tests/own/boundary_flat.tsv``: one pin reads 15.5 ps better in the
+       top's view than flat
+     - 1 of 2 slice pins read more than 10 ps better in the top's view, and
+       the worst hold of the two views 45.5 and 30.0 ps
 
 The unbroken scratch netlist passes. Beyond ``own-bad`` we saw the scan
 check fail on the placed slice with one SI opened in chain 2 of 4

@@ -10,13 +10,13 @@ SIGNOFF_OUT ?= build/signoff
 OWN_TOP_NETLIST ?= $(SIGNOFF_OUT)/cpd_top/layout/final.v
 OWN_SLICE_NETLIST ?= $(SIGNOFF_OUT)/cpd_slice/layout/final.v
 
-.PHONY: own own-fourstate own-fourstate-netlist own-scan-shift own-flat-timing own-targets own-bad
+.PHONY: own own-fourstate own-fourstate-netlist own-scan-shift own-flat-timing own-boundary-hold own-targets own-bad
 
 # Every check runs, and the target fails at the end if any of them missed
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 own:
 	status=0; \
-	for target in own-fourstate own-scan-shift own-flat-timing own-targets; do \
+	for target in own-fourstate own-scan-shift own-flat-timing own-boundary-hold own-targets; do \
 		$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -36,6 +36,12 @@ own-scan-shift:
 
 own-flat-timing:
 	$(OWN_RUN) scripts/own/flat_timing.py --signoff $(SIGNOFF_OUT) --work $(OWN_BUILD)/flat
+
+# The top's hold view of the slices' pins against flat timing, at FF in func, on flat timing's stitched
+# parasitics
+own-boundary-hold:
+	$(OWN_RUN) scripts/own/boundary_hold.py --signoff $(SIGNOFF_OUT) --flat-spef $(OWN_BUILD)/flat/spef/FF.spef \
+		--work $(OWN_BUILD)/boundary
 
 # Port-register skew reads the clock arrivals that flat timing wrote
 own-targets:
@@ -83,4 +89,9 @@ own-bad:
 	grep -q '^MISS port_clock_skew: clk at slow: .* 1 of 10 port registers over 47 ps' $(OWN_BAD)/targets_tree.out
 	grep -q '^MISS level_clock_balance: clk at slow: .* 50.0 ps from cpd_top to u_slice_5, over 15 ps' \
 		$(OWN_BAD)/targets_tree.out
+	! $(OWN_BAD_RUN) scripts/own/boundary_hold.py --top-table tests/own/boundary_bad_top.tsv \
+		--flat-table tests/own/boundary_flat.tsv --work $(OWN_BAD)/boundary > $(OWN_BAD)/boundary.out
+	grep -q '^MISS boundary_hold: 1 of 2 slice pins read hold more than 10 ps better in the top.s view than flat, worst u_slice_0/a: top 45.5 ps, flat 30.0 ps' \
+		$(OWN_BAD)/boundary.out
+	grep -q '^MISS boundary_hold: worst hold over the slice pins 45.5 ps in the top.s view, 30.0 ps flat' $(OWN_BAD)/boundary.out
 	@echo "own-bad: every check missed its bad input"
