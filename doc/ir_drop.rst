@@ -15,8 +15,9 @@ linear in the currents, so the drop at 1.25 times peak is 1.25 times the drop at
 run of ours at 1.25 times confirms it (below).
 
 The drop table and the two maps below come from ``make top-ir-maps`` on the final databases of
-run record "Both levels rebuilt from the committed flow" (the top after the third round of its ECO,
-the slice after its clock slew stage) and that run's sign-off of each level. The other tables of
+run E in run record "Top: the slice's views with derated setup and hold ..." (the top after the
+third round of its ECO; the slice of run record "Both levels rebuilt from the committed flow",
+after its clock slew stage) and that run's sign-off of each level. The other tables of
 this document (power, shares, the run at 1.25 times) were not written again in that run and still
 name the earlier top routing pass and slice ECO stage; the grid is the same in both.
 
@@ -146,10 +147,10 @@ macro ``u_sched_3``, and at (55.7, 156.3) um for VSS, at the clock buffer of ``u
      - At 1.25 x peak
    * - VDD
      - ``cpd_top`` cells, worst at ``clkbuf_5_12__f_clk`` (281.9, 252.7)
-     - 5.63
-     - 5.41
+     - 5.68
+     - 5.46
      - 
-     - 5.63
+     - 5.68
      - 0.81%
      - 1.01%
    * - VDD
@@ -218,12 +219,12 @@ macro ``u_sched_3``, and at (55.7, 156.3) um for VSS, at the clock buffer of ``u
      - 1.56%
    * - VSS
      - ``cpd_top`` cells, worst at ``clkbuf_5_12__f_clk`` (281.9, 252.4)
-     - 6.44
-     - 6.25
+     - 6.49
+     - 6.30
      - 
-     - 6.44
-     - 0.92%
-     - 1.15%
+     - 6.49
+     - 0.93%
+     - 1.16%
    * - VSS
      - ``u_slice_0``
      - 4.08

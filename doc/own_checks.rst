@@ -17,7 +17,12 @@ runs them:
    * - ``fourstate``
      - ``own-fourstate``
      - No control output of ``cpd_top`` is X or Z once reset has acted
-       (Icarus, RTL or netlists)
+       (Icarus, RTL)
+     - none unknown
+   * - ``fourstate_netlist``
+     - ``own-fourstate-netlist``
+     - The same bench on sign-off's final netlists of both levels, with the
+       kit's cell models (outside ``make own``)
      - none unknown
    * - ``scan_shift``
      - ``own-scan-shift``

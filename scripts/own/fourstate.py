@@ -8,7 +8,10 @@ import re
 
 from common import ROOT, CannotRun, cell_models, main_guard, need, run, shown, verdict
 
-KEY = "fourstate"
+import sys
+
+# The netlist run has a row of its own, so that a pass of the RTL does not clear its miss
+KEY = "fourstate_netlist" if "--netlist" in sys.argv else "fourstate"
 
 
 def sources(arguments, work):
