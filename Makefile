@@ -172,17 +172,18 @@ ci-top:
 
 # Sign-off from the committed files, with the release bars: each level to GDS, the slice's views for the top,
 # sign-off of both levels in every mode and corner, then the hand-off views and the project's own checks. The
-# slice's sign-off runs beside the top's stages, and the hand-off beside the own checks. Every step runs, and
-# the target fails at the end if any of them failed. It takes hours, so it stays out of CI.
+# slice's sign-off runs beside the top's stages and its sign-off, and the hand-off beside the own checks. Every
+# step runs, and the target fails at the end if any of them failed. It takes hours, so it stays out of CI. A
+# release run compares its figures with runs/signoff.csv and may not write it: a run of its own does
+# (SIGNOFF_FLAGS=--record).
 SIGNOFF_RUN_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 14
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_TOP_JOBS ?= 10
+SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-slice signoff-top
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-slice top-gds || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -j 2 handoff own OWN_THREADS=6 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-slice signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 handoff own OWN_THREADS=6 || status=1; \
 	exit $$status
 
 signoff-slice: $(SLICE_BUILD)/final.gds
