@@ -416,8 +416,37 @@ flush of all 36 chains passed, the targets script gave the figures in
 ``signoff/pending`` and the README, and flat timing with both levels'
 parasitics stitched at the slice pins read setup -133.1 ps at SS and hold
 -20.1 ps at SS and -31.3 ps at FF in ``func`` (run records "ECO pass" and
-"Clock structure across the levels"). None of the scripts has run on the
-databases rebuilt after that, whose top has no final layout yet.
+"Clock structure across the levels").
+
+On run E (run record "Top: the slice's views with derated setup and
+hold ..."), with sign-off's final netlists and extraction of both levels,
+every check of ``make own`` passed but ``level_clock_balance``:
+
+* ``fourstate``: 3,594 core and 336 ring cycles, 3,320 responses, RTL.
+* ``scan_shift``: 36 chains of 72 to 1,621 flops, 1,717 shift cycles.
+* ``flat_timing``: func setup +6.6 ps at SS and hold +1.5 ps at FF; shift
+  setup +159.4 ps at SS and hold +5.1 ps at FF.
+* ``boundary_hold``: 4,240 slice pins; no pin reads hold better in the
+  top's view than flat by more than 0.1 ps, the worst hold is 10.9 ps in
+  the top's view and 12.4 ps flat, and 3,288 pins read more than 10 ps
+  worse in the top's view (run record "Boundary hold").
+* ``targets``: utilization 52.4%, channels 8.640 um, SLVT 4.8%, 190,453
+  cells at synthesis, port clock skew within 40 ps at SS and 43 ps at FF,
+  IR 1.01% on VDD and 1.21% on VSS; ``level_clock_balance`` misses with
+  ``clk`` 17.5 ps at SS and 19.0 ps at FF.
+* ``fourstate_netlist`` (outside ``make own``) misses on the same
+  netlists: ``bf_rsp_entry`` and ``bf_rsp_weight`` are unknown from
+  372.6 ns in every cycle, and no valid entry is read back (10 on the RTL).
+  The first unknown values inside ``u_slice_0`` come at 368.4 ns, together,
+  on the schedule writer's address and write data and on
+  ``u_desc_buffer.candidate_kind``; traced back they come from descriptor
+  entry fields and the ``desc_slot`` register, which have no reset and are
+  unknown until written. Whether that is the pessimism of unknown values
+  in gates (the RTL run reads the same registers) or a real dependence was
+  not settled: a run with every flop and SRAM word set to 0, and one with
+  all set to 1, did not take, since the cell models' flops go unknown again
+  at time zero. Sign-off's own gate-level simulation, from random starts
+  and from all ones, passes on these netlists.
 
 .. list-table::
    :header-rows: 1
@@ -486,13 +515,11 @@ databases rebuilt after that, whose top has no final layout yet.
 What was not run
 ----------------
 
-* ``own-fourstate-netlist`` has not run on sign-off's final netlists.
-  The same script did run on netlists written from ``4_2_cts.odb`` (see
-  above).
-* No own check has run on the databases rebuilt after the ECO pass.
+* ``own-fourstate-netlist`` misses on sign-off's final netlists of run E
+  (see above), and its cause is not settled.
 * The IR check reads sign-off's drop of each level, in which each slice
   is one node a rail at the top. Solving the slices as wires
-  (*Static IR drop*) reads up to 2.44% on VSS at 1.25 times peak, against
-  the check's 1.36%; the check does not read that solve yet.
+  (*Static IR drop*) reads up to 2.45% on VSS at 1.25 times peak on run
+  E, against the check's 1.21%; the check does not read that solve yet.
 * The flat timing of the scan shift mode runs both corners, but the
   skew check reads func only, since port budgets bind in func.
