@@ -316,6 +316,30 @@ taps and SRAMs, with the utilization of the core in brackets.
      - 0
      - 0 (router), deck clean
      - 74.3% (sign-off)
+   * - Top, corridor for the slices' trees below the fences, 3 threads, outside the committed flow (`top_tree_corridor.rst`_)
+     - partial sign-off (placement, routing, timing, clocks, electrical): all pass; flat timing passes
+     - +15.1 (sign-off)
+     - 0
+     - +5.0 FF (sign-off)
+     - 0
+     - 0 (router), deck not run
+     - 74.3% (sign-off)
+   * - Release 1.0: both levels from a clean checkout by ``make signoff`` (`release_1_0.rst`_)
+     - sign-off with the release bars, every check: SIGNOFF PASS at both levels
+     - slice +6.6, top +12.2
+     - 0
+     - slice +1.5, top +5.1 FF
+     - 0
+     - 0 (router), deck clean
+     - 52.4% slice, 74.3% top (sign-off)
+   * - Boundary hold, the top's view of the slice pins against flat timing, run E (`boundary_hold.rst`_)
+     - own check on sign-off's databases
+     - not run
+     - not run
+     - worst 10.9 (top's view), 12.4 (flat)
+     - not run
+     - not run
+     - not run
 
 .. _slice_synthesis.rst: slice_synthesis.rst
 .. _eco_pass.rst: eco_pass.rst
@@ -336,3 +360,6 @@ taps and SRAMs, with the utilization of the core in brackets.
 .. _top_clock_tree.rst: top_clock_tree.rst
 .. _rebuild_eco_rounds.rst: rebuild_eco_rounds.rst
 .. _views_trim_pass.rst: views_trim_pass.rst
+.. _top_tree_corridor.rst: top_tree_corridor.rst
+.. _release_1_0.rst: release_1_0.rst
+.. _boundary_hold.rst: boundary_hold.rst

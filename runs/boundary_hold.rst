@@ -25,6 +25,9 @@ Result
     worst hold 10.9 ps in the top's view, 12.4 ps flat; 3288 pins read more than 10 ps worse in the
     top's view (list in build/own/boundary/differences.tsv)
 
+The release 1.0 run's ``make own`` printed the same line on its own sign-off of the same databases
+(run record "Release 1.0").
+
 * No pin reads hold better in the top's view than flat by more than 0.1 ps: the top's sign-off hides
   no hold miss on a boundary path.
 * The worst hold over all slice pins is 10.9 ps in the top's view and 12.4 ps flat, both on
