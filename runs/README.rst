@@ -317,12 +317,12 @@ taps and SRAMs, with the utilization of the core in brackets.
      - 0 (router), deck clean
      - 74.3% (sign-off)
    * - Top, corridor for the slices' trees below the fences, 3 threads, outside the committed flow (`top_tree_corridor.rst`_)
-     - partial sign-off (placement, routing, timing, clocks, electrical): all pass; flat timing passes
+     - partial sign-off (placement, routing, timing, clocks, electrical, grid, DRC, LVS): all pass; flat timing passes
      - +15.1 (sign-off)
      - 0
      - +5.0 FF (sign-off)
      - 0
-     - 0 (router), deck not run
+     - 0 (router), deck clean
      - 74.3% (sign-off)
    * - Release 1.0: both levels from a clean checkout by ``make signoff`` (`release_1_0.rst`_)
      - sign-off with the release bars, every check: SIGNOFF PASS at both levels

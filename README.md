@@ -31,7 +31,7 @@ so.
 | Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice +6.6 ps; top +12.2 ps; `shift` +187.4 ps (slice) and +323.8 ps (top) | release 1.0 sign-off of both levels |
 | Hold, both modes, SS and FF | no violation | slice +1.5 ps at FF; top +5.1 ps at FF | release 1.0 sign-off of both levels |
 | Flat timing across the levels (own check) | no violation | passes: `func` setup +6.6 ps at SS, hold +1.5 ps at FF; `shift` setup +159.4 ps, hold +5.1 ps at FF (previous pass -28.3 and -7.9 ps) | own flat timing of release 1.0 |
-| Top registers against every slice instance's registers (own check) | within 15 ps at SS and FF | `ring_clk` 9.0 ps SS, 8.4 ps FF (passes); `clk` 17.5 ps SS, 19.0 ps FF (misses; 31.3 and 27.2 ps two passes before). Fourth attempt outside the committed flow, a corridor for the slices' trees below the fences: `clk` 12.6 and 15.0 ps, `ring_clk` 11.3 and 12.8 ps (passes; run at 3 threads, DRC and LVS not run) | own targets `level_clock_balance` of release 1.0; runs/top_tree_corridor.rst |
+| Top registers against every slice instance's registers (own check) | within 15 ps at SS and FF | `ring_clk` 9.0 ps SS, 8.4 ps FF (passes); `clk` 17.5 ps SS, 19.0 ps FF (misses; 31.3 and 27.2 ps two passes before). Fourth attempt outside the committed flow, a corridor for the slices' trees below the fences: `clk` 12.6 and 15.0 ps, `ring_clk` 11.3 and 12.8 ps (passes; run at 3 threads, partial sign-off) | own targets `level_clock_balance` of release 1.0; runs/top_tree_corridor.rst |
 | Top's hold view against flat timing, boundary paths | within 10 ps | the worst hold over all 4,240 slice pins 10.9 ps in the top's view, 12.4 ps flat; no pin reads better in the top's view by more than 0.1 ps; pin by pin, 3,288 pins read 10 to 122.9 ps worse in the top's view (safe side: the view's arcs are derated twice, and no clock pessimism is removed across a pin) | own check `boundary_hold` of release 1.0; runs/boundary_hold.rst |
 | Port register clock skew | within 47 ps of the mean | slice 27.9 ps; top 28.2 ps; flat over both levels 43 ps at SS and 44 ps at FF | release 1.0 sign-off of both levels; own targets `port_clock_skew` |
 | Clock slew | 60 ps | slice 59.88 ps; top 48.3 ps (123.9 ps on 6 `ring_clk` pins before) | release 1.0 sign-off of both levels |
@@ -135,9 +135,9 @@ Open, with every miss in signoff/pending:
   fence are routed round it on M5, and the slices' lag at FF is wire, which buffers and swaps cannot match at both
   corners. The fourth attempt keeps a corridor of 16 rows below each fence free of cells: the tree's M5 guides
   fell from 859 to 304 um, and on its routed top `level_clock_balance` passes (`clk` 12.6 and 15.0 ps, `ring_clk`
-  11.3 and 12.8 ps) with flat timing, port skew and sign-off's timing, clock, placement and routing checks passing.
-  It ran at 3 threads, lands on the limit at FF, its DRC and LVS were not run, and its fallback measurement of the
-  delay buffers read one buffer at 146.9 ps; it is not in the release.
+  11.3 and 12.8 ps) with flat timing, port skew and sign-off's timing, clock, placement, routing, grid, DRC and LVS
+  checks passing. It ran at 3 threads, lands on the limit at FF, its power, IR and function checks were not run,
+  and its fallback measurement of the delay buffers read one buffer at 146.9 ps; it is not in the release.
 - `fourstate_netlist`: the four-state bench on sign-off's final netlists sees `bf_rsp_entry` and `bf_rsp_weight`
   unknown from 372.6 ns and no valid entry read back (10 on the RTL). The unknown values come from descriptor
   registers that have no reset and are unknown until written; whether that is the pessimism of unknown values in
