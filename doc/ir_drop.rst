@@ -14,12 +14,15 @@ The limit is the specification's 3% per rail at 1.25 times peak power. A static 
 linear in the currents, so the drop at 1.25 times peak is 1.25 times the drop at peak. One
 run of ours at 1.25 times confirms it (below).
 
-The drop table and the two maps below come from ``make top-ir-maps`` on the final databases of
-run E in run record "Top: the slice's views with derated setup and hold ..." (the top after the
-third round of its ECO; the slice of run record "Both levels rebuilt from the committed flow",
-after its clock slew stage) and that run's sign-off of each level. The other tables of
-this document (power, shares, the run at 1.25 times) were not written again in that run and still
-name the earlier top routing pass and slice ECO stage; the grid is the same in both.
+The figures below are those of release 1.1, the build of run record "Both levels built with the
+strobe registers in the centre channel" (commit 059366a). Power and the drops with the slices as
+blocks come from that build's sign-off of each level, for the top its release run at 059366a. The
+drop table, the top's drop at the slice pins and the two maps come from ``make top-ir-maps`` on
+that build's final databases and sign-off results. The slice's final database is that of release
+1.0. Two figures were not made again in release 1.1 and still come from our first probe run, on
+the top's routing pass and the slice after its ECO stage. These are the run at 1.25 times peak
+and the comparison of our setup with sign-off's slices as blocks. The grid scripts have not
+changed since that run.
 
 Power
 -----
@@ -38,34 +41,34 @@ parasitics.
      - Activity over
      - Run
    * - ``cpd_top``, its own cells
-     - 35.3
-     - 50.5
+     - 32.5
+     - 46.5
      - the burst, 9,563 to 10,738 ns
-     - top sign-off
+     - top sign-off, release 1.1
    * - Each of ``u_slice_0`` to ``u_slice_7``
-     - 43.94
+     - 43.97
      - 62.8
-     - the whole workload, 17.6 us
-     - the slice's sign-off of the routing pass, as the top's sign-off counts it
+     - the whole workload, 18.2 us
+     - slice sign-off, release 1.1, as the top's sign-off counts it
    * - ``cpd_top`` with its eight slices, peak
-     - 386.9
-     - 552.7
+     - 384.3
+     - 548.9
      -
-     - top sign-off
+     - top sign-off, release 1.1
    * - The same at 1.25 times peak
-     - 483.6
-     - 690.8
+     - 480.3
+     - 686.2
      -
      -
-   * - ``cpd_slice`` after its ECO stage
-     - 43.92, of which 3.98 in cells and 39.94 in SRAMs
-     - 62.7
-     - the whole workload, 17.6 us
-     - slice ECO sign-off
+   * - ``cpd_slice``, its own run
+     - 43.97, of which 4.03 in cells and 39.94 in SRAMs
+     - 62.8
+     - the whole workload, 18.2 us
+     - slice sign-off, release 1.1
 
 Every copy of the slice counts with the same power, that of its own run, which is taken from
 ``u_slice_0`` in the top's testbench. The plan had estimated 376 mW (176 mW of SRAM and about
-200 mW of logic). The logic came out far lower (67 mW in all), and the SRAMs far higher, as
+200 mW of logic). The logic came out far lower (65 mW in all), and the SRAMs far higher, as
 the next table shows.
 
 SRAM power (estimates)
@@ -118,11 +121,14 @@ hides the drop where a slice draws much current on a small area, under its SRAMs
 
 Our own run (``scripts/ir/top_ir.tcl``) solves the top again from the same source points,
 with the top's cells at sign-off's power. Each slice instance becomes its M6 pins as plain
-wires, and a probe cell on each of its 630 M5 to M6 vias a rail draws the current that the
-slice's own sign-off run sends through that via (62.7 mA a slice). The probes then give the
-top's drop at every point where the slice takes its current. With the slices as blocks
-instead, the same setup reads the slices' pins within 0.02 mV of sign-off and the top's worst
-cell 0.4 mV lower (6.28 against 6.66 mV on VDD, 7.45 against 7.64 mV on VSS).
+wires, and a probe cell on each of its 588 M5 to M6 vias a rail draws the current that the
+slice's own sign-off run sends through that via (62.8 mA a slice in release 1.1). The probes
+then give the top's drop at every point where the slice takes its current. In our first probe
+run, on the top's routing pass, the same setup with the slices as blocks read the slices' pins
+within 0.02 mV of sign-off and the top's worst cell 0.4 mV lower (6.28 against 6.66 mV on VDD,
+7.45 against 7.64 mV on VSS). That comparison was not repeated in release 1.1, where the probe
+run finds the same worst cell of the top as sign-off, 0.07 mV lower on VDD and 0.10 mV lower on
+VSS.
 
 Drop
 ----
@@ -131,8 +137,9 @@ For the top's cells the table gives the worst cell of each run of the top, and t
 takes the higher. For a slice instance sign-off gives the drop at its one pin node and our
 run the worst of its probes, which lie over the SRAMs. The total adds the worst probe to the
 slice's own worst drop, although the two lie in different places, so it overstates the drop.
-The slice's own worst lies at (56.2, 199.3) um in its own frame for VDD, beside the schedule
-macro ``u_sched_3``, and at (55.7, 156.3) um for VSS, at the clock buffer of ``u_sched_2``.
+The slice's own worst lies at (56.2, 199.3) um in its own frame for VDD, at a flop of the
+descriptor buffer beside the schedule macro ``u_sched_3``, and at (55.7, 156.3) um for VSS, at
+the clock buffer of ``u_sched_2``.
 
 .. list-table::
    :header-rows: 1
@@ -146,13 +153,13 @@ macro ``u_sched_3``, and at (55.7, 156.3) um for VSS, at the clock buffer of ``u
      - At peak
      - At 1.25 x peak
    * - VDD
-     - ``cpd_top`` cells, worst at ``clkbuf_5_12__f_clk`` (281.9, 252.7)
-     - 5.68
-     - 5.46
-     - 
-     - 5.68
-     - 0.81%
-     - 1.01%
+     - ``cpd_top`` cells, worst at ``clkbuf_5_14_0_clk`` (297.4, 277.0)
+     - 5.32
+     - 5.25
+     -
+     - 5.32
+     - 0.76%
+     - 0.95%
    * - VDD
      - ``u_slice_0``
      - 2.68
@@ -180,11 +187,11 @@ macro ``u_sched_3``, and at (55.7, 156.3) um for VSS, at the clock buffer of ``u
    * - VDD
      - ``u_slice_3``
      - 2.54
-     - 6.75
+     - 6.68
      - 2.75
-     - 9.50
-     - 1.36%
-     - 1.70%
+     - 9.43
+     - 1.35%
+     - 1.68%
    * - VDD
      - ``u_slice_4``
      - 2.65
@@ -218,16 +225,16 @@ macro ``u_sched_3``, and at (55.7, 156.3) um for VSS, at the clock buffer of ``u
      - 1.25%
      - 1.56%
    * - VSS
-     - ``cpd_top`` cells, worst at ``clkbuf_5_12__f_clk`` (281.9, 252.4)
-     - 6.49
-     - 6.30
-     - 
-     - 6.49
-     - 0.93%
-     - 1.16%
+     - ``cpd_top`` cells, worst at ``clkbuf_5_15_0_clk`` (297.2, 276.8)
+     - 5.36
+     - 5.26
+     -
+     - 5.36
+     - 0.77%
+     - 0.96%
    * - VSS
      - ``u_slice_0``
-     - 4.08
+     - 4.07
      - 10.33
      - 2.63
      - 12.96
@@ -238,7 +245,7 @@ macro ``u_sched_3``, and at (55.7, 156.3) um for VSS, at the clock buffer of ``u
      - 3.76
      - 8.65
      - 2.63
-     - 11.29
+     - 11.28
      - 1.61%
      - 2.02%
    * - VSS
@@ -247,7 +254,7 @@ macro ``u_sched_3``, and at (55.7, 156.3) um for VSS, at the clock buffer of ``u
      - 6.37
      - 2.63
      - 9.00
-     - 1.28%
+     - 1.29%
      - 1.61%
    * - VSS
      - ``u_slice_3``
@@ -291,10 +298,9 @@ macro ``u_sched_3``, and at (55.7, 156.3) um for VSS, at the clock buffer of ``u
      - **2.45%**
 
 Both rails meet the 3% limit at 1.25 times peak in the top and in every instance. The worst
-is VSS in ``u_slice_7`` at 2.45%, with the slice's own worst beside the schedule macro
-``u_sched_2``; the top alone drops 11.08 mV there in the probe run (``make top-ir-maps`` on the
-final databases of run record "Both levels rebuilt from the committed flow", with sign-off's power and
-IR results of that run).
+is VSS in ``u_slice_7`` at 2.45%. The top alone drops 11.08 mV there in the probe run, over the
+east schedule macros, and the slice's own worst lies beside ``u_sched_2``. Both figures are from
+``make top-ir-maps`` on the final databases and sign-off results of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -306,19 +312,19 @@ IR results of that run).
      - Run
    * - Top, from the bumps to its cells
      - 1.9% (13.3 mV)
-     - 0.95% (6.66 mV)
-     - 1.09% (7.64 mV)
-     - top sign-off
+     - 0.76% (5.32 mV)
+     - 0.77% (5.36 mV)
+     - top sign-off, release 1.1
    * - Top, from the bumps to the slice pins
      - 1.9% (13.3 mV)
-     - 1.12% (7.84 mV)
+     - 1.13% (7.92 mV)
      - 1.58% (11.08 mV)
-     - our probe run
+     - our probe run, release 1.1
    * - Slice, from its M6 pins to its cells
      - 0.5% (3.5 mV)
      - 0.39% (2.75 mV)
-     - 0.36% (2.55 mV)
-     - slice ECO sign-off
+     - 0.38% (2.63 mV)
+     - slice sign-off, release 1.1
 
 The outer slices read highest on VSS because the VSS bump columns nearest the die's west
 and east edges lie 34 um inside the outer edges of ``u_slice_0`` and ``u_slice_7``, so their
@@ -339,7 +345,9 @@ square. The scale runs from 0 to 12 mV (1.71% of 0.7 V). The top strip and the c
 show the top's cells from our probe run. Over a slice each square shows the top's drop at the
 nearest probe plus the slice's own drop at its cells there, and over the SRAMs (outlined in
 white), which hold no cells, the top's drop alone. The black dots are the source points
-under the bump pads, and the cross marks the worst square.
+under the bump pads, and the cross marks the worst square. In release 1.1 the worst square
+of VDD reads 9.92 mV (1.42%) at (191.5, 97.5) um in ``u_slice_2``, and that of VSS 11.08 mV
+(1.58%) at (673.5, 161.5) um in ``u_slice_7``, which is 1.77% and 1.98% at 1.25 times peak.
 
 Runs
 ----
@@ -351,37 +359,39 @@ Runs
      - Run
      - Command
    * - Top power, the top's drop with the slices as blocks
-     - Sign-off of the top's routing pass, whole run (``build/signoff/cpd_top``), on
-       ``build/cpd_top/final.odb`` with the slice's views of its routing pass
-     - ``signoff run signoff/cpd_top.toml``
+     - The top's release run of sign-off at 059366a in release 1.1, on its ``cpd_top/final.odb``
+       with the slice's final views (``signoff/cpd_top`` of the release 1.1 build folder)
+     - ``make signoff-top`` (``signoff run signoff/cpd_top.toml --release``)
    * - Slice power and drop
-     - Sign-off of the slice after its ECO stage, whole run (``build/signoff/cpd_slice``),
-       on ``build/cpd_slice/final.odb``
-     - ``signoff run signoff/cpd_slice.toml``
+     - Sign-off of the slice in release 1.1, on its ``cpd_slice/final.odb``, which is release
+       1.0's (``signoff/cpd_slice`` of the same folder)
+     - ``make signoff`` (``signoff run signoff/cpd_slice.toml --release``)
    * - The top's drop at the slice pins, the drop table and the maps
      - Our probe run (``scripts/ir/top_ir.tcl``, then ``scripts/ir/drop_map.py``) on the
-       top's routing pass and the two sign-off runs above, in ``build/own/top_ir``
-     - ``make top-ir-maps``
+       final databases of release 1.1 and the two sign-off runs above (``own/top_ir_11`` of
+       the same folder)
+     - ``make top-ir-maps`` with ``TOP_IR_RUN`` set to that folder
    * - VSS at 1.25 times peak (13.86 mV)
-     - The solve step of the probe run with ``POWER_SCALE=1.25``
+     - The solve step of our first probe run with ``POWER_SCALE=1.25``, on the top's routing
+       pass and the slice after its ECO stage. It was not run again in release 1.1.
      - ``IR_STEP=solve POWER_SCALE=1.25 NET=VSS ... openroad scripts/ir/top_ir.tcl``
    * - Worst drop per rail at 1.25 times peak with sign-off's figure at the slice pins
-     - Own targets script on the two sign-off runs (``PASS ir_drop: VDD 1.19% at cpd_top,
-       VSS 1.36% at cpd_top``). It does not yet read the probe run.
+     - Own targets script of release 1.1 on the two sign-off runs (``PASS ir_drop: VDD 0.98%
+       at u_slice_7, VSS 1.21% at u_slice_2``). It adds sign-off's drop at a slice's pin node
+       to the slice's own worst and does not read the probe run, so it reads lower than the
+       drop table.
      - ``make own-targets``
 
 Not covered
 -----------
 
-* The slice's sign-off counts its activity over the whole workload (17.6 us), while the top
-  counts its own over the burst. The slice's cells draw 3.98 mW of its 43.92 mW, and its
+* The slice's sign-off counts its activity over the whole workload (18.2 us), while the top
+  counts its own over the burst. The slice's cells draw 4.03 mW of its 43.97 mW, and its
   SRAMs count at one access per cycle whatever the window, so the burst can move the slice
   little, but its power over the burst alone has not been measured.
-* The top's sign-off ran before the slice's ECO and counts each slice at 43.94 mW, the power
-  of the slice's routing pass. The probe run uses the slice after its ECO (43.92 mW).
 * The two levels are never solved as one network. The probes draw the currents that the
   slice's run finds with ideal M6 pins, so in a joint solution some current would shift to
   other pins through the slice's M5 straps, and the drop over the SRAMs would be a little lower.
-* Current density is not judged. The largest current in one segment of sign-off's grid is
-  1.35 mA in the top (VDD) and 0.66 mA in the slice.
+* Current density is not judged. The largest current in one segment of sign-off's grid in
+  release 1.1 is 1.35 mA in the top (VDD) and 0.66 mA in the slice.
 * IR is analyzed at the typical corner only.

@@ -6,9 +6,9 @@ straps, and its M6 straps are its supply pins. The top adds its own rails and M5
 straps in the strips and channels, M7 strap pairs over the whole die, and M8 and M9 rails
 under its bump arrays, one array for each rail. This record gives the current that the grid
 carries, how the drop budget is shared, what was built and why, and the margin left. The
-figures come from the sign-off runs of the top's routing pass and of the slice after its ECO
-stage, the current final databases, and from our own IR run of the top on them. The final run
-regenerates all of them.
+currents and drops come from release 1.1, the build of run record "Both levels built with the
+strobe registers in the centre channel", from its sign-off of each level and from our own IR
+run of the top on its final databases.
 
 Current
 -------
@@ -22,18 +22,18 @@ Currents are at the 0.7 V of the typical corner, where IR is analyzed. Power is 
    * - Path
      - Peak (mA)
      - 1.25 x peak (mA)
-   * - Whole die, each rail (386.9 mW)
-     - 552.7
-     - 690.8
-   * - Top's own cells (35.3 mW)
-     - 50.5
-     - 63.1
-   * - One slice (43.94 mW), of which SRAMs 57.1 and cells 5.7
+   * - Whole die, each rail (384.3 mW)
+     - 548.9
+     - 686.2
+   * - Top's own cells (32.5 mW)
+     - 46.5
+     - 58.1
+   * - One slice (43.97 mW), of which SRAMs 57.1 and cells 5.8
      - 62.8
      - 78.5
    * - One VDD bump (84) and one VSS bump (78)
-     - 6.6 and 7.1
-     - 8.2 and 8.9
+     - 6.5 and 7.0
+     - 8.2 and 8.8
    * - One M7 strap over a slice, 8 of each rail across its width
      - about 7.7
      - about 9.6
@@ -63,19 +63,19 @@ from our own run of the top, which feeds each slice's current in where the slice
    * - Top, bumps to its cells
      - 1.9%, 13.3 mV
      - 2.375%, 16.6 mV
-     - 6.66 and 7.64 mV (top sign-off)
+     - 5.32 and 5.36 mV (top sign-off)
    * - Top, bumps to the slice pins
      - 1.9%, 13.3 mV
      - 2.375%, 16.6 mV
-     - 7.84 and 11.08 mV (our probe run)
+     - 7.92 and 11.08 mV (our probe run)
    * - Slice, M6 pins to its cells
      - 0.5%, 3.5 mV
      - 0.625%, 4.4 mV
-     - 2.75 and 2.55 mV (slice ECO sign-off)
+     - 2.75 and 2.63 mV (slice sign-off)
    * - Sum in the worst instance
      - 2.4%, 16.8 mV
      - 3%, 21.0 mV
-     - 10.59 and 13.64 mV
+     - 10.67 and 13.72 mV
 
 Straps and vias as built
 ------------------------
@@ -103,14 +103,14 @@ rails side by side.
      - M5
      - 0.12
      - 5.184
-     - 15
+     - 14
      - 1 x 2 cuts to the M2 stacks and to the SRAMs' M4 bars
    * - Slice
      - M6 (pins)
      - 0.288
      - 5.76
      - 42
-     - 1 x 2 cuts to M5, at all 630 crossings
+     - 1 x 2 cuts to M5, at all 588 crossings
    * - Top
      - M5, M6
      - 0.12 and 0.288, in the strips and channels
@@ -179,7 +179,7 @@ Over the SRAMs the load is not even. A schedule macro draws 8.6 mA on 16.7 x 42 
 times the slice's mean density, and the slice's M6 pins (1.32 ohm/um) carry it sideways to
 the nearest M7 wire of the rail, a few microns away. That adds up to about 2 mV. Together
 this gives the 11.08 mV that our run finds on VSS over the east schedule macros of
-``u_slice_7``, where all three add, and the 5.9 to 7.8 mV on VDD, whose outermost bump
+``u_slice_7``, where all three add, and the 6.0 to 7.9 mV on VDD, whose outermost bump
 columns lie 9 um inside the outer slice edges. M8, M7 and the slice's M6 pins each take a
 similar part of the top's drop, so widening one of them alone gains little.
 
@@ -204,8 +204,8 @@ Changes
      - One checkerboard of bumps, 1.6 um M8 and M9 straps. A resistive model read 5 to 7% from
        the bumps to the slice pins, against a top share of 1.8%.
      - An array for each rail on 50 um, VSS offset by 25 um, 8 um rails, the split moved to
-       1.9% and 0.5%. Model 1.2 to 1.7%. Our run finds 1.12% VDD and 1.58% VSS at the slice
-       pins.
+       1.9% and 0.5%. Model 1.2 to 1.7%. Our run on release 1.1 finds 1.13% VDD and 1.58% VSS
+       at the slice pins.
      - "Design review of the C-plane section decoder", R8, and "Static IR drop"
    * - Slice pitch
      - 85 um, so no M7 pitch met every instance alike
@@ -239,10 +239,10 @@ review are the only ones from before the change.
 Margin
 ------
 
-At 1.25 times peak the worst drop is 2.44% (VSS, ``u_slice_7``), 0.56 points under the 3%
-limit, so the grid would carry 1.23 times that current before the limit. This figure adds
+At 1.25 times peak the worst drop is 2.45% (VSS, ``u_slice_7``), 0.55 points under the 3%
+limit, so the grid would carry 1.22 times that current before the limit. This figure adds
 the top's worst drop at the slice's pins to the slice's own worst, which lie in different
-places, and the worst point of the VSS map reads 1.98%. The top's own cells read at most 1.36%.
+places, and the worst point of the VSS map reads 1.98%. The top's own cells read at most 0.96%.
 Each share holds at peak: the top's drop at the slice pins is 1.58% of 1.9%, and the slice's
 own drop 0.39% of 0.5%. Both rest on the SRAMs counted with their Liberty power and the
 specification's estimate, 1.8 times the estimate alone. If more room is needed, the VSS feed
@@ -259,7 +259,7 @@ Open
   east edge, where the first wire of the next VDD strap overhangs the outline. No deck has
   judged them on their own.
 * Sign-off's top run ties each slice's pins into one node and reads 2.2 to 4.1 mV there,
-  against 5.9 to 11.1 mV in our probe run. The own targets script still adds sign-off's
+  against 6.0 to 11.1 mV in our probe run. The own targets script still adds sign-off's
   figure.
 * The slice's power is counted over the whole workload and not over the burst, as "Static IR
   drop" says.
