@@ -512,6 +512,35 @@ proc clock_balance::pin_tree {name pins y} {
     return [list $inst $x $y]
 }
 
+# Repeaters of the builder's long-wire repair (wire*) on a net, bypassed and removed. On ring_clk they
+# stood between the port at the west edge and the register tree's root, so the branch from the trunk's
+# end ran about 250 um past the root and back. The top's registers then came 12 ps early at SS and 12 ps
+# late at FF against the slices, which no mix of delay buffers can correct.
+proc clock_balance::drop_repeaters {net} {
+    set dropped 1
+    while {$dropped} {
+        set dropped 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^wire\d+$} [$inst getName]] || ![is_node $inst]} {
+                continue
+            }
+            set output [[clock_output $inst] getNet]
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            puts "clock repeater [$inst getName] on [$net getName] removed"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set dropped 1
+            break
+        }
+    }
+}
+
 # The slices' pins of one clock, taken off their nets, on a tree of their own fed from the clock's port
 proc clock_balance::slice_tree {clock} {
     set block [ord::get_db_block]
@@ -542,6 +571,9 @@ proc clock_balance::slice_tree {clock} {
     # The rest of the port's loads, the builder's register tree, branch off at the trunk's end, so that
     # both branches carry wire: ring_clk enters at the west edge, and a register tree fed there came 17 ps
     # after the slices at SS and 13 ps before them at FF, the slices' branch having 380 um more wire.
+    # The builder's repeaters on the wire from the port to that tree's root go first, so that the branch
+    # ends at the root (drop_repeaters).
+    drop_repeaters [$port getNet]
     set others [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     span clkslice_${clock}_trunk [$port getNet] $px $py [$root findITerm A] $x $y
     variable split
