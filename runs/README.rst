@@ -348,6 +348,14 @@ taps and SRAMs, with the utilization of the core in brackets.
      - 0
      - 0 (router), deck clean
      - 52.4% slice, 74.3% top (sign-off)
+   * - Top: ``ring_clk``'s register branch ends at its root, trial on release 1.1's placement (`ring_clk_branch.rst`_)
+     - top to fill; sign-off's parasitics, slack, clocks, electrical; own flat timing and targets
+     - top +24.4
+     - 0
+     - top +5.2 FF
+     - 0
+     - 0 (router)
+     - not run
    * - Boundary hold, the top's view of the slice pins against flat timing, run E (`boundary_hold.rst`_)
      - own check on sign-off's databases
      - not run
@@ -381,3 +389,4 @@ taps and SRAMs, with the utilization of the core in brackets.
 .. _boundary_hold.rst: boundary_hold.rst
 .. _head_build.rst: head_build.rst
 .. _strobe_fence_build.rst: strobe_fence_build.rst
+.. _ring_clk_branch.rst: ring_clk_branch.rst
