@@ -9,13 +9,14 @@ the slice's netlist and parasitics. What the ports do cycle by cycle is
 given in *Interface of the C-plane section decoder*.
 
 Every measured figure in this document comes from the final databases of
-release 1.1 (run record "Both levels built with the strobe registers in the
-centre channel"), unless a table names an earlier run. The slice's final
-database is the same as in release 1.0. The clock tables below were measured
+release 1.2 (run record "Release 1.2: both levels built by make signoff,
+with ring_clk's register branch at its root"), unless a table names an
+earlier run. The slice's final database is the same as in releases 1.0 and
+1.1. The clock tables and port bounds below were measured
 on them by ``make handoff``; the floorplan, pin and supply tables come from
 their generators as the section names, run again on these databases by
-``make handoff-doc``. Both levels are signed off; what is still open is
-listed in ``signoff/pending``.
+``make handoff-doc``. Both levels are signed off, and every own check
+passes.
 
 Hand-off files
 --------------
@@ -323,15 +324,15 @@ the slices in the top.
    * - ``cpd_top``
      - ``clk``
      - 4,865
-     - 627.2 (609.2 to 653.9)
-     - 489.9 (472.7 to 518.3)
-     - 415.2 (398.1 to 444.4)
+     - 644.4 (627.1 to 669.2)
+     - 498.1 (481.7 to 524.5)
+     - 417.7 (401.6 to 444.9)
    * - ``cpd_top``
      - ``ring_clk``
      - 74
-     - 590.2 (564.0 to 596.9)
-     - 474.7 (443.5 to 481.8)
-     - 415.0 (379.2 to 422.7)
+     - 596.9 (568.5 to 602.3)
+     - 468.6 (435.5 to 474.2)
+     - 399.9 (362.7 to 406.1)
 
 Mode ``shift`` gives the same figures, and the SS means equal the clock
 latency that sign-off reports for each level.
@@ -346,13 +347,13 @@ reach at these times:
      - TT
      - FF
    * - ``clk``
-     - 275.4 (``u_slice_1``) to 279.5 (``u_slice_7``)
-     - 216.7 to 221.9
-     - 183.3 to 193.0
+     - 281.4 (``u_slice_2``) to 291.0 (``u_slice_6``)
+     - 221.7 to 225.8
+     - 186.7 to 196.5
    * - ``ring_clk``
-     - 451.5 (``u_slice_1``) to 456.6 (``u_slice_3``)
-     - 355.7 to 363.4
-     - 303.5 to 314.4
+     - 444.6 (``u_slice_2``) to 447.9 (``u_slice_0``)
+     - 354.0 to 357.2
+     - 304.2 to 310.2
 
 These figures are from the function-mode SDC sessions of ``make handoff``
 on the databases named above (``reports/LEVEL.func.clocks`` and
@@ -416,13 +417,13 @@ resolves it, at SS. Every input, the clocks included, is driven by a
    * - ``rst_n``
      - North
      - ``clk``
-     - bound 941 + mean arrival, 1,566.4
-     - bound 941 + mean arrival, 1,566.4
+     - bound 941 + mean arrival, 1,585.4
+     - bound 941 + mean arrival, 1,585.4
    * - ``ring_rst_n``
      - West
      - ``ring_clk``
-     - bound 941 + mean arrival, 1,452.7
-     - bound 941 + mean arrival, 1,452.7
+     - bound 941 + mean arrival, 1,537.9
+     - bound 941 + mean arrival, 1,537.9
 
 .. list-table:: Budgets of ``cpd_slice``, which the top must meet at the slice's pins (ps)
    :header-rows: 1
@@ -445,8 +446,8 @@ resolves it, at SS. Every input, the clocks included, is driven by a
    * - ``slice_id[2:0]``
      - North
      - ``clk``
-     - input 100, and into ``ring_clk`` a bound of 941 + mean arrival, 1,346.5
-     - input 100, and into ``ring_clk`` a bound of 941 + mean arrival, 1,346.5
+     - input 100, and into ``ring_clk`` a bound of 941 + mean arrival, 1,311.7
+     - input 100, and into ``ring_clk`` a bound of 941 + mean arrival, 1,311.7
    * - ``bf_req_*``
      - South
      - ``clk``
@@ -475,13 +476,13 @@ resolves it, at SS. Every input, the clocks included, is driven by a
    * - ``rst_n``
      - North
      - ``clk``
-     - bound 350 + mean arrival, 755.5
-     - bound 350 + mean arrival, 755.5
+     - bound 350 + mean arrival, 720.7
+     - bound 350 + mean arrival, 720.7
    * - ``ring_rst_n``
      - North
      - ``ring_clk``
-     - bound 350 + mean arrival, 503.0
-     - bound 350 + mean arrival, 503.0
+     - bound 350 + mean arrival, 511.2
+     - bound 350 + mean arrival, 511.2
 
 Resets
 ------
@@ -590,36 +591,37 @@ above (``reports/cpd_top.ring_hops``):
      - Setup slack, SS
      - Hold slack, FF
    * - ``u_ring_node`` to ``u_slice_0``
-     - 8,896.6
-     - 151.4
+     - 8,873.1
+     - 126.5
    * - ``u_slice_0`` to ``u_slice_1``
-     - 9,048.6
-     - 161.4
+     - 9,049.2
+     - 160.8
    * - ``u_slice_1`` to ``u_slice_2``
-     - 9,046.8
-     - 146.9
+     - 9,038.5
+     - 150.5
    * - ``u_slice_2`` to ``u_slice_3``
-     - 9,050.1
-     - 157.4
+     - 9,050.8
+     - 156.4
    * - ``u_slice_3`` to ``u_slice_4``
-     - 9,021.3
-     - 151.8
+     - 9,024.7
+     - 143.8
    * - ``u_slice_4`` to ``u_slice_5``
-     - 9,051.1
-     - 158.4
+     - 9,050.6
+     - 157.2
    * - ``u_slice_5`` to ``u_slice_6``
-     - 9,042.4
-     - 150.8
+     - 9,041.2
+     - 155.6
    * - ``u_slice_6`` to ``u_slice_7``
-     - 9,049.6
-     - 160.3
+     - 9,050.7
+     - 159.3
    * - ``u_slice_7`` to ``ring_out_*``
-     - 4,984.8
-     - 415.2
+     - 4,979.8
+     - 431.4
 
-``ring_clk`` reaches the slices' pins between 451.5 ps (``u_slice_1``) and
-456.6 ps (``u_slice_3``) at SS. Setup has most of the period to spare, so
-the hold slack, at least 146.9 ps at FF between slices, is the figure to watch when the
+``ring_clk`` reaches the slices' pins between 444.6 ps (``u_slice_2``) and
+447.9 ps (``u_slice_0``) at SS. Setup has most of the period to spare, so
+the hold slack, at least 143.8 ps at FF between slices and 126.5 ps from the
+ring node, is the figure to watch when the
 ``ring_clk`` tree of the top changes.
 
 Supply

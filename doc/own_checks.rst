@@ -448,6 +448,25 @@ every check of ``make own`` passed but ``level_clock_balance``:
   the common header (run record "Four-state simulation on the netlists:
   the parser's walk counter").
 
+On release 1.2 (run record "Release 1.2: both levels built by make
+signoff, with ring_clk's register branch at its root"), with sign-off's
+final netlists and extraction of both levels, every check of ``make own``
+passed, and ``fourstate_netlist`` too:
+
+* ``fourstate``: 3,594 core and 336 ring cycles, 3,320 responses, RTL.
+* ``scan_shift``: 36 chains of 72 to 1,621 flops, 1,717 shift cycles.
+* ``flat_timing``: func setup +6.6 ps at SS and hold +1.5 ps at FF; shift
+  setup +90.2 ps at SS and hold +3.5 ps at FF.
+* ``boundary_hold``: the worst hold is 18.6 ps in the top's view and
+  21.5 ps flat, no pin reads better in the top's view by more than 0.1 ps,
+  and 3,092 pins read more than 10 ps worse in it.
+* ``targets``: utilization 52.4%, channels 8.640 um, SLVT 4.8%, 190,449
+  cells at synthesis, port clock skew within 34 ps at SS and 46 ps at FF
+  (limit 47 ps), ``level_clock_balance`` 10.5 and 10.7 ps on ``clk`` and
+  5.9 and 6.8 ps on ``ring_clk`` at SS and FF, IR 0.98% on VDD and 1.21%
+  on VSS.
+* ``fourstate_netlist``: the same 3,320 responses on the final netlists.
+
 .. list-table::
    :header-rows: 1
 

@@ -164,7 +164,7 @@ Cells and placed instances
 The specification's 193,000 counts the logic at synthesis, and our own
 check ``synthesis_cells`` holds it to 10% from the synthesis statistics of
 each level (``synth_stat.txt`` beside ``1_synth.v``). In the synthesis
-behind the routed databases of release 1.1 (``DESC_DEPTH`` 19) the top has
+behind the routed databases of release 1.2 (``DESC_DEPTH`` 19) the top has
 16,793 cells of its own and each slice 21,707 with its six SRAMs, 16,793 +
 8 x 21,707 = 190,449 cells, 1.3% under the estimate.
 
@@ -176,7 +176,7 @@ scan only swaps the master of a flop, so it is found by name in
 ``1_synth.v``. Every other instance is told apart by the name that its
 stage gives it, and one that fits no kind fails the check.
 
-.. list-table:: Placed instances by kind, release 1.1 (run record "Both levels built with the strobe registers in the centre channel", own targets script)
+.. list-table:: Placed instances by kind, release 1.2 (run record "Release 1.2: both levels built by make signoff, with ring_clk's register branch at its root", own targets script)
    :header-rows: 1
 
    * - Kind
@@ -199,19 +199,19 @@ stage gives it, and one that fits no kind fails the check.
        ``*_clk_buffer``, ``clkdelay_*``, ``clkslice_*``, ``clksplit_*``,
        ``clk_port_buffer*``, ``ring_clk_port_buffer*``
      - 573
-     - 549
-     - 5,133
+     - 554
+     - 5,138
    * - Repair buffers
      - ``wire*``, ``load_slew*``, ``rebuffer*``, ``split*``, ``clone*``,
        ``slice_output_buffer_*``, ``long_wire_buffer_*``
      - 1,507
-     - 5,424
-     - 17,480
+     - 5,415
+     - 17,471
    * - Hold buffers
      - ``hold*``
      - 297
-     - 963
-     - 3,339
+     - 926
+     - 3,302
    * - Ties
      - ``TIEHI`` and ``TIELO`` cells
      - 6
@@ -225,8 +225,8 @@ stage gives it, and one that fits no kind fails the check.
    * - Placed, all kinds
      -
      - 24,791
-     - 27,635
-     - 225,963
+     - 27,594
+     - 225,922
    * - Taps, besides
      -
      - 2,433
@@ -236,7 +236,7 @@ stage gives it, and one that fits no kind fails the check.
 Five cells of the slice's netlist and two of the top's are gone (ties,
 which tie repair replaced by a tie at each load, among them), and the top's
 eight slice instances are not counted as cells. The physical stages add
-about 35,600 instances, 18.7% on top of the cells at synthesis. Repair
+about 35,500 instances, 18.7% on top of the cells at synthesis. Repair
 buffers are half of them, and the top alone has 3,620 port buffers, one at
 nearly every one of its ports. Against the routed databases of the earlier
 top routing and slice ECO runs (231,434 placed), the slice's hold buffers
@@ -245,7 +245,7 @@ flops (run record "Slice: SRAMs clocked ahead of the flops, and the weight
 tables' pin face"), and the whole design's from 11,429 to 3,153. The top's
 rose again from 777 to 1,393 once the slice's views carried the slice's
 derates in their setup and hold values, which had read every path into a
-slice about 15 ps too good, and fell to 963 in release 1.1.
+slice about 15 ps too good, and fell to 963 in release 1.1 and 926 in release 1.2.
 
 Memories
 --------
@@ -812,7 +812,13 @@ on the west edge. Each clock has two trees at the top:
   a trunk from the west edge.
 - The register tree of the top's own registers, which the tree builder
   builds in leaves of at most 16 registers within 20 um. It branches off at
-  the root of the slices' tree, so that both carry wire from the port.
+  the root of the slices' tree, so that both carry wire from the port, and
+  the branch ends at the register tree's root. The builder's repeaters on
+  the wire from the port to that root are removed first: on ``ring_clk``
+  the branch had run on to them, 250 um past the root and back, and the
+  extra wire put the top's registers 15 ps early at SS and 17 ps late at FF
+  against the slices (run record "Top: ring_clk's register branch ends at
+  its root").
 
 The slices' tree runs 2 um above the slices' pins along the bottom of the
 top strip, and there it crosses the four fences (ingress, both

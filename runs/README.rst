@@ -356,6 +356,14 @@ taps and SRAMs, with the utilization of the core in brackets.
      - 0
      - 0 (router)
      - not run
+   * - Release 1.2: both levels by ``make signoff``, and release 1.1's flow from an empty folder (`release_1_2.rst`_)
+     - sign-off with the release bars: SIGNOFF PASS at both levels in both builds; every own check passes in release 1.2
+     - slice +6.6, top +24.4
+     - 0
+     - slice +1.5, top +5.2 FF
+     - 0
+     - 0 (router), deck clean
+     - 52.4% slice (own targets)
    * - Boundary hold, the top's view of the slice pins against flat timing, run E (`boundary_hold.rst`_)
      - own check on sign-off's databases
      - not run
@@ -390,3 +398,4 @@ taps and SRAMs, with the utilization of the core in brackets.
 .. _head_build.rst: head_build.rst
 .. _strobe_fence_build.rst: strobe_fence_build.rst
 .. _ring_clk_branch.rst: ring_clk_branch.rst
+.. _release_1_2.rst: release_1_2.rst

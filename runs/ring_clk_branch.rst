@@ -102,3 +102,6 @@ earliest ``ring_clk`` register, ``u_ring_node.ring_out_data[0]``, hangs alone on
 one of the buffers that the clock-tree stage gives to registers with no leaf near. It came 17.5 ps
 earlier at FF with the rest of the top's registers (386.0 ps against 403.5 ps), while the mean of both
 levels' port registers stayed at 432 ps. It is listed as a weakness.
+
+Release 1.2 (run record "Release 1.2: both levels built by make signoff, with ring_clk's register
+branch at its root") built the top with this change by ``make signoff`` and gave the same figures.
