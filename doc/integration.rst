@@ -11,8 +11,8 @@ given in *Interface of the C-plane section decoder*.
 Every measured figure in this document comes from the final databases of
 release 1.2 (run record "Release 1.2: both levels built by make signoff,
 with ring_clk's register branch at its root"), unless a table names an
-earlier run. The slice's final database is the same as in releases 1.0 and
-1.1. The clock tables and port bounds below were measured
+earlier run. The slice has the same layout and netlist as in releases 1.0
+and 1.1. The clock tables and port bounds below were measured
 on them by ``make handoff``; the floorplan, pin and supply tables come from
 their generators as the section names, run again on these databases by
 ``make handoff-doc``. Both levels are signed off, and every own check

@@ -14,15 +14,16 @@ The limit is the specification's 3% per rail at 1.25 times peak power. A static 
 linear in the currents, so the drop at 1.25 times peak is 1.25 times the drop at peak. One
 run of ours at 1.25 times confirms it (below).
 
-The figures below are those of release 1.1, the build of run record "Both levels built with the
-strobe registers in the centre channel" (commit 059366a). Power and the drops with the slices as
-blocks come from that build's sign-off of each level, for the top its release run at 059366a. The
-drop table, the top's drop at the slice pins and the two maps come from ``make top-ir-maps`` on
-that build's final databases and sign-off results. The slice's final database is that of release
-1.0. Two figures were not made again in release 1.1 and still come from our first probe run, on
-the top's routing pass and the slice after its ECO stage. These are the run at 1.25 times peak
-and the comparison of our setup with sign-off's slices as blocks. The grid scripts have not
-changed since that run.
+The figures below are those of release 1.2 (commit b6514c3), the build of run record "Release
+1.2: both levels built by make signoff, with ring_clk's register branch at its root". It differs
+from release 1.1 only in the top's clock trees. Power and the drops with the slices as blocks come
+from that build's release run of sign-off on each level. The drop table, the top's drop at the
+slice pins and the two maps come from ``make top-ir-maps`` on that build's final databases and
+sign-off results. The slice's layout and netlist are those of release 1.0, and its sign-off
+figures have not changed. Two figures have not been made again since our first probe run, on the
+top's routing pass and the slice after its ECO stage. These are the run at 1.25 times peak and
+the comparison of our setup with sign-off's slices as blocks. The grid scripts have not changed
+since that run.
 
 Power
 -----
@@ -42,29 +43,29 @@ parasitics.
      - Run
    * - ``cpd_top``, its own cells
      - 32.5
-     - 46.5
+     - 46.4
      - the burst, 9,563 to 10,738 ns
-     - top sign-off, release 1.1
+     - top sign-off, release 1.2
    * - Each of ``u_slice_0`` to ``u_slice_7``
      - 43.97
      - 62.8
      - the whole workload, 18.2 us
-     - slice sign-off, release 1.1, as the top's sign-off counts it
+     - slice sign-off, release 1.2, as the top's sign-off counts it
    * - ``cpd_top`` with its eight slices, peak
-     - 384.3
+     - 384.2
      - 548.9
      -
-     - top sign-off, release 1.1
+     - top sign-off, release 1.2
    * - The same at 1.25 times peak
      - 480.3
-     - 686.2
+     - 686.1
      -
      -
    * - ``cpd_slice``, its own run
      - 43.97, of which 4.03 in cells and 39.94 in SRAMs
      - 62.8
      - the whole workload, 18.2 us
-     - slice sign-off, release 1.1
+     - slice sign-off, release 1.2
 
 Every copy of the slice counts with the same power, that of its own run, which is taken from
 ``u_slice_0`` in the top's testbench. The plan had estimated 376 mW (176 mW of SRAM and about
@@ -122,13 +123,13 @@ hides the drop where a slice draws much current on a small area, under its SRAMs
 Our own run (``scripts/ir/top_ir.tcl``) solves the top again from the same source points,
 with the top's cells at sign-off's power. Each slice instance becomes its M6 pins as plain
 wires, and a probe cell on each of its 588 M5 to M6 vias a rail draws the current that the
-slice's own sign-off run sends through that via (62.8 mA a slice in release 1.1). The probes
+slice's own sign-off run sends through that via (62.8 mA a slice in release 1.2). The probes
 then give the top's drop at every point where the slice takes its current. In our first probe
 run, on the top's routing pass, the same setup with the slices as blocks read the slices' pins
 within 0.02 mV of sign-off and the top's worst cell 0.4 mV lower (6.28 against 6.66 mV on VDD,
-7.45 against 7.64 mV on VSS). That comparison was not repeated in release 1.1, where the probe
-run finds the same worst cell of the top as sign-off, 0.07 mV lower on VDD and 0.10 mV lower on
-VSS.
+7.45 against 7.64 mV on VSS). That comparison has not been repeated since. In release 1.2 the
+probe run finds the same worst cell of the top as sign-off, 0.07 mV lower on VDD and 0.09 mV
+lower on VSS.
 
 Drop
 ----
@@ -154,10 +155,10 @@ the clock buffer of ``u_sched_2``.
      - At 1.25 x peak
    * - VDD
      - ``cpd_top`` cells, worst at ``clkbuf_5_14_0_clk`` (297.4, 277.0)
-     - 5.32
-     - 5.25
+     - 5.33
+     - 5.26
      -
-     - 5.32
+     - 5.33
      - 0.76%
      - 0.95%
    * - VDD
@@ -226,11 +227,11 @@ the clock buffer of ``u_sched_2``.
      - 1.56%
    * - VSS
      - ``cpd_top`` cells, worst at ``clkbuf_5_15_0_clk`` (297.2, 276.8)
-     - 5.36
+     - 5.35
      - 5.26
      -
-     - 5.36
-     - 0.77%
+     - 5.35
+     - 0.76%
      - 0.96%
    * - VSS
      - ``u_slice_0``
@@ -300,7 +301,7 @@ the clock buffer of ``u_sched_2``.
 Both rails meet the 3% limit at 1.25 times peak in the top and in every instance. The worst
 is VSS in ``u_slice_7`` at 2.45%. The top alone drops 11.08 mV there in the probe run, over the
 east schedule macros, and the slice's own worst lies beside ``u_sched_2``. Both figures are from
-``make top-ir-maps`` on the final databases and sign-off results of release 1.1.
+``make top-ir-maps`` on the final databases and sign-off results of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -312,19 +313,19 @@ east schedule macros, and the slice's own worst lies beside ``u_sched_2``. Both 
      - Run
    * - Top, from the bumps to its cells
      - 1.9% (13.3 mV)
-     - 0.76% (5.32 mV)
-     - 0.77% (5.36 mV)
-     - top sign-off, release 1.1
+     - 0.76% (5.33 mV)
+     - 0.76% (5.35 mV)
+     - top sign-off, release 1.2
    * - Top, from the bumps to the slice pins
      - 1.9% (13.3 mV)
      - 1.13% (7.92 mV)
      - 1.58% (11.08 mV)
-     - our probe run, release 1.1
+     - our probe run, release 1.2
    * - Slice, from its M6 pins to its cells
      - 0.5% (3.5 mV)
      - 0.39% (2.75 mV)
      - 0.38% (2.63 mV)
-     - slice sign-off, release 1.1
+     - slice sign-off, release 1.2
 
 The outer slices read highest on VSS because the VSS bump columns nearest the die's west
 and east edges lie 34 um inside the outer edges of ``u_slice_0`` and ``u_slice_7``, so their
@@ -345,7 +346,7 @@ square. The scale runs from 0 to 12 mV (1.71% of 0.7 V). The top strip and the c
 show the top's cells from our probe run. Over a slice each square shows the top's drop at the
 nearest probe plus the slice's own drop at its cells there, and over the SRAMs (outlined in
 white), which hold no cells, the top's drop alone. The black dots are the source points
-under the bump pads, and the cross marks the worst square. In release 1.1 the worst square
+under the bump pads, and the cross marks the worst square. In release 1.2 the worst square
 of VDD reads 9.92 mV (1.42%) at (191.5, 97.5) um in ``u_slice_2``, and that of VSS 11.08 mV
 (1.58%) at (673.5, 161.5) um in ``u_slice_7``, which is 1.77% and 1.98% at 1.25 times peak.
 
@@ -359,24 +360,24 @@ Runs
      - Run
      - Command
    * - Top power, the top's drop with the slices as blocks
-     - The top's release run of sign-off at 059366a in release 1.1, on its ``cpd_top/final.odb``
-       with the slice's final views (``signoff/cpd_top`` of the release 1.1 build folder)
-     - ``make signoff-top`` (``signoff run signoff/cpd_top.toml --release``)
+     - The top's release run of sign-off at b6514c3 in release 1.2, on its ``cpd_top/final.odb``
+       with the slice's final views (``signoff/cpd_top`` of the release 1.2 build folder)
+     - ``make signoff`` (``signoff run signoff/cpd_top.toml --release``)
    * - Slice power and drop
-     - Sign-off of the slice in release 1.1, on its ``cpd_slice/final.odb``, which is release
-       1.0's (``signoff/cpd_slice`` of the same folder)
+     - The slice's release run of sign-off in release 1.2, on its ``cpd_slice/final.odb``, with
+       the layout and netlist of release 1.0 (``signoff/cpd_slice`` of the same folder)
      - ``make signoff`` (``signoff run signoff/cpd_slice.toml --release``)
    * - The top's drop at the slice pins, the drop table and the maps
      - Our probe run (``scripts/ir/top_ir.tcl``, then ``scripts/ir/drop_map.py``) on the
-       final databases of release 1.1 and the two sign-off runs above (``own/top_ir_11`` of
-       the same folder)
-     - ``make top-ir-maps`` with ``TOP_IR_RUN`` set to that folder
+       final databases of release 1.2 and the two sign-off runs above (``own/top_ir`` of the
+       same folder)
+     - ``make top-ir-maps``
    * - VSS at 1.25 times peak (13.86 mV)
      - The solve step of our first probe run with ``POWER_SCALE=1.25``, on the top's routing
-       pass and the slice after its ECO stage. It was not run again in release 1.1.
+       pass and the slice after its ECO stage. It has not been run again since.
      - ``IR_STEP=solve POWER_SCALE=1.25 NET=VSS ... openroad scripts/ir/top_ir.tcl``
    * - Worst drop per rail at 1.25 times peak with sign-off's figure at the slice pins
-     - Own targets script of release 1.1 on the two sign-off runs (``PASS ir_drop: VDD 0.98%
+     - Own targets script of release 1.2 on the two sign-off runs (``PASS ir_drop: VDD 0.98%
        at u_slice_7, VSS 1.21% at u_slice_2``). It adds sign-off's drop at a slice's pin node
        to the slice's own worst and does not read the probe run, so it reads lower than the
        drop table.
@@ -393,5 +394,5 @@ Not covered
   slice's run finds with ideal M6 pins, so in a joint solution some current would shift to
   other pins through the slice's M5 straps, and the drop over the SRAMs would be a little lower.
 * Current density is not judged. The largest current in one segment of sign-off's grid in
-  release 1.1 is 1.35 mA in the top (VDD) and 0.66 mA in the slice.
+  release 1.2 is 1.35 mA in the top (VDD) and 0.66 mA in the slice.
 * IR is analyzed at the typical corner only.

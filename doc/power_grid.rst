@@ -6,9 +6,9 @@ straps, and its M6 straps are its supply pins. The top adds its own rails and M5
 straps in the strips and channels, M7 strap pairs over the whole die, and M8 and M9 rails
 under its bump arrays, one array for each rail. This record gives the current that the grid
 carries, how the drop budget is shared, what was built and why, and the margin left. The
-currents and drops come from release 1.1, the build of run record "Both levels built with the
-strobe registers in the centre channel", from its sign-off of each level and from our own IR
-run of the top on its final databases.
+currents and drops come from release 1.2 (commit b6514c3), the build of run record "Release 1.2:
+both levels built by make signoff, with ring_clk's register branch at its root", from its sign-off
+of each level and from our own IR run of the top on its final databases.
 
 Current
 -------
@@ -22,12 +22,12 @@ Currents are at the 0.7 V of the typical corner, where IR is analyzed. Power is 
    * - Path
      - Peak (mA)
      - 1.25 x peak (mA)
-   * - Whole die, each rail (384.3 mW)
+   * - Whole die, each rail (384.2 mW)
      - 548.9
-     - 686.2
+     - 686.1
    * - Top's own cells (32.5 mW)
-     - 46.5
-     - 58.1
+     - 46.4
+     - 58.0
    * - One slice (43.97 mW), of which SRAMs 57.1 and cells 5.8
      - 62.8
      - 78.5
@@ -63,7 +63,7 @@ from our own run of the top, which feeds each slice's current in where the slice
    * - Top, bumps to its cells
      - 1.9%, 13.3 mV
      - 2.375%, 16.6 mV
-     - 5.32 and 5.36 mV (top sign-off)
+     - 5.33 and 5.35 mV (top sign-off)
    * - Top, bumps to the slice pins
      - 1.9%, 13.3 mV
      - 2.375%, 16.6 mV
@@ -204,7 +204,7 @@ Changes
      - One checkerboard of bumps, 1.6 um M8 and M9 straps. A resistive model read 5 to 7% from
        the bumps to the slice pins, against a top share of 1.8%.
      - An array for each rail on 50 um, VSS offset by 25 um, 8 um rails, the split moved to
-       1.9% and 0.5%. Model 1.2 to 1.7%. Our run on release 1.1 finds 1.13% VDD and 1.58% VSS
+       1.9% and 0.5%. Model 1.2 to 1.7%. Our run on release 1.2 finds 1.13% VDD and 1.58% VSS
        at the slice pins.
      - "Design review of the C-plane section decoder", R8, and "Static IR drop"
    * - Slice pitch

@@ -29,8 +29,9 @@ its reason in the four-state run (runs/fourstate_netlist.rst).
 ## Targets and results
 
 "Release 1.2" is the build of runs/release_1_2.rst at commit b6514c3: sign-off of both levels with the release
-bars by `make signoff`, the hand-off views and the own checks on the same databases. The slice's final database is
-that of releases 1.0 and 1.1, to the last digit of every sign-off figure.
+bars by `make signoff`, the hand-off views and the own checks on the same databases. The slice, rebuilt from the
+same inputs, has the layout and netlist of releases 1.0 and 1.1 (its DEF and Verilog differ only in header lines)
+and the same sign-off figures to the last digit.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
