@@ -34,9 +34,9 @@ Currents are at the 0.7 V of the typical corner, where IR is analyzed. Power is 
    * - One VDD bump (84) and one VSS bump (78)
      - 6.5 and 7.0
      - 8.2 and 8.8
-   * - One M7 strap over a slice, 8 of each rail across its width
-     - about 7.7
-     - about 9.6
+   * - One M7 strap over a slice, 8 of each rail across its width (a slice's current / 8)
+     - 7.85
+     - 9.81
    * - One M6 pin of a slice (42 a rail)
      - 1.5
      - 1.9
@@ -167,7 +167,7 @@ three wires in turn, and for a load spread evenly over a slice it goes as follow
      - from one end, over 34 um
      - 160 x 0.050 x 34^2 / 2 = 4.6 mV
    * - M7 strap over a slice
-     - about 7.7 mA over 242 um, 32 uA/um
+     - 7.85 mA over 242 um, 32 uA/um
      - at the M8 rails of its net, every 50 um
      - 32 x 0.246 x 50^2 / 8 = 2.5 mV at mid-span
    * - M7 VSS strap below the lowest VSS rail
