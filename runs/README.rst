@@ -364,6 +364,14 @@ taps and SRAMs, with the utilization of the core in brackets.
      - 0
      - 0 (router), deck clean
      - 52.4% slice (own targets)
+   * - Release 1.2 from an empty folder, one ``make signoff`` at 8277fba (`release_1_2_clean.rst`_)
+     - sign-off with the release bars: SIGNOFF PASS at both levels; every own check passes; the same figures and final databases as release 1.2
+     - slice +6.6, top +24.4
+     - 0
+     - slice +1.5, top +5.2 FF
+     - 0
+     - 0 (router), deck clean
+     - 52.4% slice (own targets)
    * - Boundary hold, the top's view of the slice pins against flat timing, run E (`boundary_hold.rst`_)
      - own check on sign-off's databases
      - not run
@@ -399,3 +407,4 @@ taps and SRAMs, with the utilization of the core in brackets.
 .. _strobe_fence_build.rst: strobe_fence_build.rst
 .. _ring_clk_branch.rst: ring_clk_branch.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _release_1_2_clean.rst: release_1_2_clean.rst

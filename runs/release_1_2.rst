@@ -137,5 +137,7 @@ What stays weak
 - Build B is not one invocation from an empty folder. Its slice and the top's stages before the clock
   tree were copied from build A, whose inputs to those stages are the same. Build A is one invocation
   from an empty folder, at the flow of release 1.1.
+  Closed afterwards by run record "Release 1.2 from an empty folder: one make signoff at 8277fba", which
+  gave the same figures in one invocation from an empty folder.
 - Boundary hold pin by pin: the top's view reads 3,092 of 4,240 slice pins more than 10 ps worse than
   flat timing, up to 118.7 ps, all on the safe side; the worst figures are 18.6 and 21.5 ps.

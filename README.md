@@ -13,11 +13,10 @@ It ends the top's `ring_clk` register branch at the register tree's root (runs/r
 `ring_clk` between the levels from 14.7 and 16.8 ps to 5.9 and 6.8 ps at SS and FF. `make signoff` from a clean
 clone of b6514c3 gives `SIGNOFF PASS cpd_slice: 29 passed` and `SIGNOFF PASS cpd_top: 31 passed; not applicable:
 frozen, antenna, faults` with the release bars, in both modes at SS, TT and FF, then the hand-off views and the own
-checks, and exits with status 0. Its build folder held copies of the slice and of the top's stages before the clock
-tree from the build beside it, whose inputs to those stages are the same; make redid the top from its clock-tree
-stage. That other build ran `make signoff` at bd61231, the flow of release 1.1, from an empty folder in one
-invocation, and gave release 1.1's figures to the last digit: `SIGNOFF PASS` at both levels and every own check but
-`ring_clk` between the levels.
+checks, and exits with status 0. `make signoff` from a clean clone of 8277fba (release 1.2's flow, RTL and
+constraints; documents only since) with an empty build folder ran every stage in one invocation in 236 minutes at 8
+threads and gave the same sign-off reports figure for figure, the same final databases to the byte and the same own
+figures (runs/release_1_2_clean.rst).
 
 Release 1.1 (commit 059366a, runs/strobe_fence_build.rst) moved the window checker's strobe registers into a fence
 halfway up the centre channel; its own checks missed `ring_clk` between the levels at FF (16.8 ps against 15 ps).
@@ -125,6 +124,11 @@ doc/power_grid.rst).
 
 Changed since the last landing:
 
+- `make signoff` from a clean clone of 8277fba with an empty build folder, in one invocation, rebuilt release 1.2
+  with the same figures at both levels and in every own check (runs/release_1_2_clean.rst). Release 1.2's own build
+  had copied the slice and the top's first stages from a build beside it; that point is closed.
+- doc/power_grid.rst: an M7 strap over a slice carries 7.85 mA at peak (a slice's 62.8 mA over its 8 straps of a
+  rail), not about 7.7 mA; the drops derived from it are unchanged.
 - Release 1.2 (runs/release_1_2.rst): the top's clock-tree stage removes the tree builder's repeaters between a
   clock's port and its register tree root before it spans the register branch, so `ring_clk`'s branch ends at the
   root instead of 250 um past it (`flow/top/clock_balance.tcl`, runs/ring_clk_branch.rst). `ring_clk` between the
@@ -142,8 +146,6 @@ Open:
 - Boundary hold pin by pin: the top's view reads 3,092 of 4,240 slice pins more than 10 ps worse than flat timing
   (up to 118.7 ps), all on the safe side; the worst figures are 18.6 and 21.5 ps. About 14 ps of it on the outputs
   is the top's second derate of the view's arcs (runs/boundary_hold.rst).
-- Release 1.2's build was not one invocation from an empty folder: its slice and the top's stages before the
-  clock tree were copies from the build at bd61231 beside it, which was (runs/release_1_2.rst).
 
 The project's own checks (`make own`, doc/own_checks.rst) stand beside sign-off: the four-state simulation, the
 scan shift flush of every chain, flat timing across the levels in sta, the top's hold view of the slice pins
