@@ -212,6 +212,42 @@ high in total and 12 ps pessimistic near the critical paths. Fitting the layers 
 guide lengths instead would take M2 down to 0.155 fF/um, because the guides count the pin
 access at gcell size. We kept the fit to the routed wire.
 
+On release 1.2's slice
+----------------------
+
+The script ran again on the release's final slice (run record "Release 1.2 from an empty folder: one
+make signoff at 8277fba": its ``build/cpd_slice/final.odb`` and sign-off's ``SS.spef``), in a scratch
+checkout at 3 threads, 74 seconds. The flow has used the fitted values since the records above, so
+this is the correlation of the estimates that built the release. The fitted columns are the values
+fitted again on this database; they differ from the committed ``flow/slice/wire_rc.tcl`` by 0.7% at
+most on a layer's resistance, 1.4% on a layer's capacitance, and 0.7% on the placement estimate's
+resistance per um. The refitted file was thrown away, so the flow still uses the committed one.
+Excerpt of its ``summary.txt``::
+
+    setup slack at SS of the 20 worst endpoints with the extraction (ps)
+    endpoint                                      extracted  placement_platform  placement_fitted  global_route_platform  global_route_fitted
+    u_sched_writer.stale_symbols[9]$_DFFE_PP_/D         6.6                70.2              18.6                   52.1                 16.1
+    u_sched_writer.rbg_mask[13]$_DFFE_PP_/D             7.7                88.6              35.2                   62.8                 18.5
+    u_sched_writer.stale_symbols[12]$_DFFE_PP_/D       13.4                99.2              49.6                   71.0                 38.2
+    worst                                               6.6                28.5              10.4                    9.9                 -8.9
+    mean error, 20 worst                                                   45.9              14.1                   27.6                  2.9
+    largest error, 20 worst                                                85.9              36.2                   57.6                 24.8
+    mean error, 764 under 100 ps                                           18.2              -6.4                   -1.3                -20.6
+    error std, 764 under 100 ps                                            21.4              15.0                   23.2                 18.1
+
+Against the target "placement-stage slack within 15 ps of sign-off's on the same paths":
+
+* The worst slack reads 10.4 ps with the placement estimate and 6.6 ps extracted, 3.8 ps apart. The
+  placement stage of the release build itself printed ``worst slack max 7.65`` with ideal clocks
+  (``build/cpd_slice/logs/3_3_place_dp.log``).
+* Over the 20 worst endpoints the placement estimate reads 14.1 ps kinder on average (45.9 with the
+  platform's values), and over the 764 endpoints under 100 ps it reads 6.4 ps harsher on average.
+* Endpoint by endpoint it is not met: 12 of the 20 worst read more than 15 ps kinder, up to 36.2 ps on
+  ``u_sched_writer.stale_symbols[12]``. The schedule writer's paths carry the largest errors here, as
+  the descriptor buffer's did before. The global-route estimate is within 2.9 ps on average there.
+
+Sign-off's slice setup is +6.6 ps at SS, so the path needed no retiming in the RTL.
+
 Use and commands
 ----------------
 

@@ -146,6 +146,9 @@ Open:
 - Boundary hold pin by pin: the top's view reads 3,092 of 4,240 slice pins more than 10 ps worse than flat timing
   (up to 118.7 ps), all on the safe side; the worst figures are 18.6 and 21.5 ps. About 14 ps of it on the outputs
   is the top's second derate of the view's arcs (runs/boundary_hold.rst).
+- Placement-stage slack against sign-off's in the slice, endpoint by endpoint: on release 1.2's slice the placement
+  estimate reads the worst slack 3.8 ps kinder than extraction (10.4 against 6.6 ps) and the 20 worst endpoints 14.1
+  ps kinder on average, but 12 of those 20 more than 15 ps kinder, up to 36.2 ps (runs/slice_rc_calibration.rst).
 
 The project's own checks (`make own`, doc/own_checks.rst) stand beside sign-off: the four-state simulation, the
 scan shift flush of every chain, flat timing across the levels in sta, the top's hold view of the slice pins
