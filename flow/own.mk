@@ -1,28 +1,42 @@
 # Project's own checks, included by the Makefile. Each writes its row in signoff/pending when it misses
-# and removes it when it passes. own-bad runs each check on a bad input, which it must fail.
+# and removes it when it passes. own-bad runs each check on a bad input, which it must fail. own-eco runs
+# them all on the ECO's databases, with rows of their own (OWN_KEY_SUFFIX).
 
 OWN_THREADS ?= 3
 OWN_RUN := NUM_CORES=$(OWN_THREADS) PYTHONDONTWRITEBYTECODE=1 python3
-OWN_BUILD := build/own
+OWN_BUILD ?= build/own
 SIGNOFF_OUT ?= build/signoff
 
-# Netlists for the four-state and scan runs: sign-off's export of each level's final layout
-OWN_TOP_NETLIST ?= $(SIGNOFF_OUT)/cpd_top/layout/final.v
-OWN_SLICE_NETLIST ?= $(SIGNOFF_OUT)/cpd_slice/layout/final.v
+# What the checks read: sign-off's runs of both levels (one folder a level), the slice's build, the top's
+# synthesis and the RTL
+OWN_SIGNOFF ?= $(SIGNOFF_OUT)
+OWN_SLICE_BUILD ?= $(SLICE_BUILD)
+OWN_TOP_SYNTH ?= $(TOP_BUILD)
+OWN_RTL_FROM ?= .
 
-.PHONY: own own-fourstate own-fourstate-netlist own-scan-shift own-flat-timing own-boundary-hold own-targets own-bad
+# Netlists for the four-state and scan runs: sign-off's export of each level's final layout
+OWN_TOP_NETLIST ?= $(OWN_SIGNOFF)/cpd_top/layout/final.v
+OWN_SLICE_NETLIST ?= $(OWN_SIGNOFF)/cpd_slice/layout/final.v
+
+.PHONY: own own-eco own-fourstate own-fourstate-netlist own-scan-shift own-flat-timing own-boundary-hold own-targets own-bad
 
 # Every check runs, and the target fails at the end if any of them missed
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 own:
 	status=0; \
-	for target in own-fourstate own-scan-shift own-flat-timing own-boundary-hold own-targets; do \
+	for target in own-fourstate own-fourstate-netlist own-scan-shift own-flat-timing own-boundary-hold own-targets; do \
 		$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
 
+own-eco:
+	$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) own OWN_KEY_SUFFIX=_eco OWN_BUILD=build/own_eco \
+		OWN_SIGNOFF=$(SIGNOFF_OUT)/eco OWN_SLICE_BUILD=$(ECO_SLICE) OWN_TOP_SYNTH=$(ECO_TOP) OWN_RTL_FROM=$(ECO_SRC)
+
+export OWN_KEY_SUFFIX
+
 own-fourstate:
-	$(OWN_RUN) scripts/own/fourstate.py --work $(OWN_BUILD)/fourstate
+	$(OWN_RUN) scripts/own/fourstate.py --rtl-from $(OWN_RTL_FROM) --work $(OWN_BUILD)/fourstate
 
 # The same bench on the final netlists, with the kit's cell models
 own-fourstate-netlist:
@@ -32,20 +46,23 @@ own-fourstate-netlist:
 # Every chain of both levels, flat: the top's four and each slice's four through the top's ports
 own-scan-shift:
 	$(OWN_RUN) scripts/own/scan_shift.py --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_SLICE_NETLIST) --top cpd_top \
-		--chains $(TOP_BUILD)/scan_chains.txt --slice-chains $(SLICE_BUILD)/scan_chains.txt --work $(OWN_BUILD)/scan_shift
+		--chains $(TOP_BUILD)/scan_chains.txt --slice-chains $(OWN_SLICE_BUILD)/scan_chains.txt --work $(OWN_BUILD)/scan_shift
 
 own-flat-timing:
-	$(OWN_RUN) scripts/own/flat_timing.py --signoff $(SIGNOFF_OUT) --work $(OWN_BUILD)/flat
+	$(OWN_RUN) scripts/own/flat_timing.py --signoff $(OWN_SIGNOFF) --work $(OWN_BUILD)/flat
 
 # The top's hold view of the slices' pins against flat timing, at FF in func, on flat timing's stitched
 # parasitics
 own-boundary-hold:
-	$(OWN_RUN) scripts/own/boundary_hold.py --signoff $(SIGNOFF_OUT) --flat-spef $(OWN_BUILD)/flat/spef/FF.spef \
-		--work $(OWN_BUILD)/boundary
+	$(OWN_RUN) scripts/own/boundary_hold.py --signoff $(OWN_SIGNOFF) --slice-views $(OWN_SLICE_BUILD)/views \
+		--flat-spef $(OWN_BUILD)/flat/spef/FF.spef --work $(OWN_BUILD)/boundary
 
 # Port-register skew reads the clock arrivals that flat timing wrote
 own-targets:
-	$(OWN_RUN) scripts/own/targets.py --signoff $(SIGNOFF_OUT) --flat-reports $(OWN_BUILD)/flat/func --work $(OWN_BUILD)/targets
+	$(OWN_RUN) scripts/own/targets.py --signoff $(OWN_SIGNOFF) --flat-reports $(OWN_BUILD)/flat/func \
+		--slice-db $(OWN_SLICE_BUILD)/final.odb --top-db $(TOP_BUILD)/final.odb \
+		--slice-netlist $(OWN_SLICE_BUILD)/1_synth.v --slice-stat $(OWN_SLICE_BUILD)/synth_stat.txt \
+		--top-netlist $(OWN_TOP_SYNTH)/1_synth.v --top-stat $(OWN_TOP_SYNTH)/synth_stat.txt --work $(OWN_BUILD)/targets
 
 # Bad inputs. Their rows go to a scratch list, and each run must miss with the named fault.
 OWN_BAD := $(OWN_BUILD)/bad

@@ -7,6 +7,8 @@ clock tree the clocks are ideal and wires are estimated from placement. Figures 
 on the SRAMs' typical-only views are estimates. Area is that of the standard cells,
 taps and SRAMs, with the utilization of the core in brackets.
 
+The releases, with the build that made each and its verdict, are listed in `releases.rst`_.
+
 .. list-table::
    :header-rows: 1
 
@@ -408,3 +410,4 @@ taps and SRAMs, with the utilization of the core in brackets.
 .. _ring_clk_branch.rst: ring_clk_branch.rst
 .. _release_1_2.rst: release_1_2.rst
 .. _release_1_2_clean.rst: release_1_2_clean.rst
+.. _releases.rst: releases.rst

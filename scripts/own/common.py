@@ -9,6 +9,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 # The bad-input runs keep their rows out of the project's list
 PENDING = pathlib.Path(os.environ.get("OWN_PENDING", ROOT / "signoff" / "pending"))
+# A run on the ECO's databases keeps rows of its own (fourstate_eco and so on)
+KEY_SUFFIX = os.environ.get("OWN_KEY_SUFFIX", "")
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
 THREADS = int(os.environ.get("NUM_CORES", "3"))
@@ -20,6 +22,7 @@ class CannotRun(Exception):
 
 def set_pending(key, reason):
     """Writes the row of key (reason None removes it), keeping every other row in its place."""
+    key += KEY_SUFFIX
     if ":" in key or not re.fullmatch(r"[a-z0-9_]+", key):
         raise ValueError(f"own check key {key!r} must be a plain word without a colon")
     rows = PENDING.read_text().splitlines() if PENDING.exists() else []
@@ -37,10 +40,10 @@ def verdict(key, misses, passed_text):
     misses = list(dict.fromkeys(misses))
     if misses:
         for miss in misses:
-            print(f"MISS {key}: {miss}")
+            print(f"MISS {key}{KEY_SUFFIX}: {miss}")
         set_pending(key, "; ".join(misses))
         return 1
-    print(f"PASS {key}: {passed_text}")
+    print(f"PASS {key}{KEY_SUFFIX}: {passed_text}")
     set_pending(key, None)
     return 0
 

@@ -8,69 +8,79 @@ partition `cpd_slice` and 48 SRAMs.
 
 ![cpd_top routed, release 1.2 (runs/release_1_2.rst): the eight slices along the south edge, the top strip to the north](runs/ring_clk_build.png)
 
-**Release 1.2 is commit b6514c3, signed off at both levels, with every own check passing** (runs/release_1_2.rst).
-It ends the top's `ring_clk` register branch at the register tree's root (runs/ring_clk_branch.rst), which brought
-`ring_clk` between the levels from 14.7 and 16.8 ps to 5.9 and 6.8 ps at SS and FF. `make signoff` from a clean
-clone of b6514c3 gives `SIGNOFF PASS cpd_slice: 29 passed` and `SIGNOFF PASS cpd_top: 31 passed; not applicable:
-frozen, antenna, faults` with the release bars, in both modes at SS, TT and FF, then the hand-off views and the own
-checks, and exits with status 0. `make signoff` from a clean clone of 8277fba (release 1.2's flow, RTL and
-constraints; documents only since) with an empty build folder ran every stage in one invocation in 236 minutes at 8
-threads and gave the same sign-off reports figure for figure, the same final databases to the byte and the same own
-figures (runs/release_1_2_clean.rst).
-
-Release 1.1 (commit 059366a, runs/strobe_fence_build.rst) moved the window checker's strobe registers into a fence
-halfway up the centre channel; its own checks missed `ring_clk` between the levels at FF (16.8 ps against 15 ps).
-Release 1.0 (commit 5d34d7b, runs/release_1_0.rst) was the first release signed off at both levels; its own
-checks missed `clk` between the levels (17.5 ps at SS, 19.0 ps at FF), and the four-state run on its final
-netlists found no valid entry. The RTL is frozen (runs/rtl_freeze.rst); the parser's change after release 1.0 has
-its reason in the four-state run (runs/fourstate_netlist.rst).
+The current release is 1.2, commit b6514c3, signed off at both levels with every own check passing
+(runs/release_1_2.rst), and runs/releases.rst lists every release with its commit, build and verdict, the own
+checks that releases 1.0 and 1.1 missed, and what changed in each.
 
 ## Targets and results
 
-"Release 1.2" is the build of runs/release_1_2.rst at commit b6514c3: sign-off of both levels with the release
-bars by `make signoff`, the hand-off views and the own checks on the same databases. The slice, rebuilt from the
-same inputs, has the layout and netlist of releases 1.0 and 1.1 (its DEF and Verilog differ only in header lines)
-and the same sign-off figures to the last digit.
+The results are those of release 1.2: sign-off of both levels with the release bars by `make signoff`, and the
+hand-off views and the own checks on the same databases.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice +6.6 ps; top +24.4 ps; `shift` +187.4 ps (slice) and +259.8 ps (top) | release 1.2 sign-off of both levels |
-| Hold, both modes, SS and FF | no violation | slice +1.5 ps at FF; top +5.2 ps at FF | release 1.2 sign-off of both levels |
+| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice +6.6 ps; top +24.4 ps; `shift` +187.4 ps (slice) and +259.8 ps (top) | release 1.2 sign-off |
+| Hold, both modes, SS and FF | no violation | slice +1.5 ps at FF; top +5.2 ps at FF | release 1.2 sign-off |
 | Flat timing across the levels (own check) | no violation | passes: `func` setup +6.6 ps at SS, hold +1.5 ps at FF; `shift` setup +90.2 ps at SS, hold +3.5 ps at FF | own flat timing of release 1.2 |
 | Top registers against every slice instance's registers (own check) | within 15 ps at SS and FF | `clk` 10.5 ps SS, 10.7 ps FF; `ring_clk` 5.9 ps SS, 6.8 ps FF (14.7 and 16.8 ps in release 1.1, runs/ring_clk_branch.rst) | own targets `level_clock_balance` of release 1.2 |
-| Top's hold view against flat timing, boundary paths | within 10 ps | the worst hold over all 4,240 slice pins 18.6 ps in the top's view, 21.5 ps flat; no pin reads better in the top's view by more than 0.1 ps; pin by pin, 3,092 pins read more than 10 ps worse in the top's view, up to 118.7 ps (safe side, runs/boundary_hold.rst) | own check `boundary_hold` of release 1.2 |
-| Port register clock skew | within 47 ps of the mean | slice 27.9 ps; top 37.2 ps; flat over both levels 34 ps at SS and 46 ps at FF (`ring_clk`, 1 ps under the limit) | release 1.2 sign-off of both levels; own targets `port_clock_skew` |
-| Clock slew | 60 ps | slice 59.88 ps; top 36.4 ps | release 1.2 sign-off of both levels |
-| Scan shift, mode `shift` | 100 MHz | all 36 chains (72 to 1,621 flops) flush in 1,717 shift cycles on sign-off's final netlists of both levels | own scan shift of release 1.2 |
-| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.39% at 44.0 mW, top 0.76% at 384.2 mW (sign-off, at peak); VDD 0.98% at `u_slice_7`, VSS 1.21% at `u_slice_2` at 1.25 x peak (own check) | release 1.2 sign-off of both levels; own targets `ir_drop` |
+| Top's hold view against flat timing, boundary paths | within 10 ps | worst hold over 4,240 slice pins 18.6 ps in the top's view, 21.5 ps flat; no pin better in the top's view by more than 0.1 ps; 3,092 pins more than 10 ps worse in the top's view, up to 118.7 ps (safe side, runs/boundary_hold.rst) | own check `boundary_hold` of release 1.2 |
+| Port register clock skew | within 47 ps of the mean | slice 27.9 ps; top 37.2 ps; flat over both levels 34 ps at SS and 46 ps at FF (`ring_clk`, 1 ps under the limit) | release 1.2 sign-off; own targets `port_clock_skew` |
+| Clock slew | 60 ps | slice 59.88 ps; top 36.4 ps | release 1.2 sign-off |
+| Scan shift, mode `shift` | 100 MHz | all 36 chains (72 to 1,621 flops) flush in 1,717 shift cycles on sign-off's final netlists | own scan shift of release 1.2 |
+| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.39% at 44.0 mW, top 0.76% at 384.2 mW (sign-off, at peak); VDD 0.98% at `u_slice_7`, VSS 1.21% at `u_slice_2` at 1.25 x peak (own check) | release 1.2 sign-off; own targets `ir_drop` |
 | Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (1,050 VDD and 1,008 VSS M6-M7 vias each) | doc/bump_map.rst, made again on release 1.2's top database with no change |
 | Slice utilization | 54% | 52.4% | own targets of release 1.2 |
 | Channel between slices | at most 10 um | 8.64 um | own targets of release 1.2 |
 | SLVT share | at most 28% of cells | 5.2% in the slice, 2.0% in the top, 4.8% over the whole design | own targets of release 1.2 |
 | Cells at synthesis | about 193,000 | 190,449 (16,793 top + 8 x 21,707), 1.3% under | own targets of release 1.2 |
 | Placed instances, by kind | reported | 225,922 over the top and 8 slices: 190,407 synthesis cells, 7,868 port buffers, 5,138 clock tree, 17,471 repair, 3,302 hold, 78 ties, 1,658 other; slice 24,791, top 27,594 | own targets of release 1.2 |
-| Detailed routing, router violations | none | slice 0 after its cleanup stage; top 0 after each ECO round; sign-off's routing, DRC and LVS pass at both levels | release 1.2 sign-off of both levels |
+| Detailed routing, router violations | none | slice 0 after its cleanup stage; top 0 after each ECO round; sign-off's routing, DRC and LVS pass at both levels | release 1.2 sign-off |
 | Beam load, 64 TRX of 9-bit weights | 19 cycles | 19 (extension 1 alone); 19.5 cycles a section with its header | bench, `test=workload` |
 | Read rate per slice | one PRB per cycle | 1.0 | bench, `test=workload` |
 | Read latency | at most 5 cycles | 4 | bench, `test=workload` |
 | Pass-through latency | 2 cycles | 2, checked in every cycle of every run | bench |
-| Testbench | every run passes | 15 of 15 bench items pass | CI; release 1.2 sign-off of both levels |
-| Mutants | 26 of 30, 14 of 20 in control | top 100% and 95% in control; slice 93.3% and 80% in control (survivors listed in doc/verification.rst) | CI (top); release 1.2 sign-off of both levels |
-| Coverage (from RTL freeze) | 90% of lines and branches | top 100% of lines, 99.8% of branches; slice 100% of both | CI (top); release 1.2 sign-off of both levels |
+| Testbench | every run passes | 15 of 15 bench items pass | CI; release 1.2 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | top 100% and 95% in control; slice 93.3% and 80% in control (survivors listed in doc/verification.rst) | CI (top); release 1.2 sign-off |
+| Coverage (from RTL freeze) | 90% of lines and branches | top 100% of lines, 99.8% of branches; slice 100% of both | CI (top); release 1.2 sign-off |
 
-The sign-off of release 1.2 is one run of every check of each level with the release bars, the two side by side
-(`make signoff`, with the build at bd61231 running beside it): the slice's took 29 minutes, the top's 57 minutes. The
-slice passes 29 checks and the top 31, and the rest have nothing to judge (frozen, antenna, rebuilt, levels and
-faults for the slice; frozen, antenna and faults for the top). Both `record` checks find every figure within 2% of
-runs/signoff.csv.
+Sign-off of release 1.2, in both modes at SS, TT and FF, passes 29 checks of the slice and 31 of the top, and the
+rest have nothing to judge (frozen, antenna, rebuilt, levels and faults for the slice; frozen, antenna and faults
+for the top). Both `record` checks find every figure within 2% of runs/signoff.csv. The project's own checks
+(`make own`, doc/own_checks.rst) stand beside sign-off: the four-state simulation, the scan shift flush of every
+chain, flat timing across the levels in sta, the top's hold view of the slice pins against flat timing, and the
+targets that sign-off does not measure.
 
 ## Exit criteria
 
 | Criterion | State | Run |
 |---|---|---|
 | Static IR drop at 1.25 x peak within 3% per rail in every slice instance and in the top | met: VDD 0.98% at `u_slice_7`, VSS 1.21% at `u_slice_2` (own check on release 1.2's sign-off); the drop maps, which add the top's and the slice's own drop, read at worst VSS 2.45% in `u_slice_7` | own targets `ir_drop` of release 1.2; release 1.2 sign-off (slice 0.39%, top 0.76% at peak); `make top-ir-maps` on release 1.2's final databases, doc/ir_drop.rst |
-| Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | met at both levels in sign-off and in flat timing | release 1.2 sign-off of both levels and own flat timing |
+| Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | met at both levels in sign-off and in flat timing | release 1.2 sign-off and own flat timing |
 | The same grid in all eight instances, meeting the top's straps at the bump pitch | met: all eight slices meet the M7 straps alike (1,050 VDD and 1,008 VSS M6-M7 vias each); sign-off's grid check passes on release 1.2 at both levels | doc/bump_map.rst (queried from release 1.2's top database), doc/power_grid.rst |
+
+## Closed and open
+
+RTL freeze is declared (runs/rtl_freeze.rst): from here on an RTL change needs a reason from a report, a review
+finding or a failing test. The one RTL change since, to the parser, has its reason in the four-state run on the
+final netlists (runs/fourstate_netlist.rst), and that run passes on release 1.2's final netlists with 3,320
+responses (runs/release_1_2.rst).
+
+Closed: the specification (doc/spec.rst), the interface (doc/interface.rst), the design review table
+(doc/design_review.rst), the RTL, the reference model and testbench (doc/verification.rst), constraints by mode,
+both levels from synthesis through scan, clock trees, routing and fill to GDS, their sign-off, flat timing, the
+mutant bars, coverage in CI, the beam-load figure as the specification counts it, the hand-off scripts
+(`make handoff`), and the supply documents (doc/bump_map.rst, doc/ir_drop.rst, doc/power_grid.rst).
+
+Open (nothing is in signoff/pending):
+
+- Flat port register skew of `ring_clk` at FF, 46 ps against 47 ps, on `u_ring_node.ring_out_data[0]`, which
+  hangs alone on a buffer of its own (runs/ring_clk_branch.rst).
+- Boundary hold pin by pin: the top's view reads 3,092 of 4,240 slice pins more than 10 ps worse than flat
+  timing (up to 118.7 ps), all on the safe side. The worst hold is 18.6 ps in the top's view and 21.5 ps flat.
+  About 14 ps of it on the outputs is the top's second derate of the view's arcs (runs/boundary_hold.rst).
+- Slice placement-stage slack against sign-off's, endpoint by endpoint: the placement estimate reads the worst
+  slack 3.8 ps kinder than extraction (10.4 against 6.6 ps) and the 20 worst endpoints 14.1 ps kinder on average,
+  12 of them by more than 15 ps, up to 36.2 ps (runs/slice_rc_calibration.rst, on release 1.2's slice).
 
 ## Tools
 
@@ -109,47 +119,3 @@ start while the slice routes. Its clock-tree stage balances its registers on the
 delay, and its ECO, sign-off, flat timing and the hand-off read the views of the routed slice
 (`build/cpd_slice/views`). Each view is written in a session of its own, and the fast one carries the early
 clock-to-output arcs.
-
-## Status
-
-RTL freeze is declared (runs/rtl_freeze.rst): from here on an RTL change needs a reason from a report, a review
-finding or a failing test. The one RTL change since, to the parser, has its reason in the four-state run on the final netlists (runs/fourstate_netlist.rst).
-
-Closed: the specification (doc/spec.rst), the interface (doc/interface.rst), the design review table
-(doc/design_review.rst), the full RTL, the reference model and testbench (doc/verification.rst), constraints by
-mode, synthesis, scan chains, clock trees, routing, fill and GDS of both levels, the sign-off of both levels, flat
-timing across the levels, the mutant bars, coverage in CI, the beam-load figure as the specification counts it,
-the hand-off scripts (`make handoff`), and the supply documents (doc/bump_map.rst, doc/ir_drop.rst,
-doc/power_grid.rst).
-
-Changed since the last landing:
-
-- `make signoff` from a clean clone of 8277fba with an empty build folder, in one invocation, rebuilt release 1.2
-  with the same figures at both levels and in every own check (runs/release_1_2_clean.rst). Release 1.2's own build
-  had copied the slice and the top's first stages from a build beside it; that point is closed.
-- doc/power_grid.rst: an M7 strap over a slice carries 7.85 mA at peak (a slice's 62.8 mA over its 8 straps of a
-  rail), not about 7.7 mA; the drops derived from it are unchanged.
-- Release 1.2 (runs/release_1_2.rst): the top's clock-tree stage removes the tree builder's repeaters between a
-  clock's port and its register tree root before it spans the register branch, so `ring_clk`'s branch ends at the
-  root instead of 250 um past it (`flow/top/clock_balance.tcl`, runs/ring_clk_branch.rst). `ring_clk` between the
-  levels went from 14.7 and 16.8 ps to 5.9 and 6.8 ps, and signoff/pending is empty.
-- `make signoff` at the flow of release 1.1 ran in one invocation from an empty build folder and rebuilt release
-  1.1 to the last digit (runs/release_1_2.rst).
-- doc/ir_drop.rst, doc/power_grid.rst, doc/integration.rst's clock and port tables, the placed instance counts of
-  doc/spec.rst and the bump map made again on release 1.2's databases (the bump map came out unchanged); the
-  slice's M5 strap count in doc/power_grid.rst corrected to 14.
-
-Open:
-
-- Nothing is in signoff/pending. The weakest figure is the flat port register skew of `ring_clk` at FF, 46 ps
-  against 47 ps, on `u_ring_node.ring_out_data[0]`, which hangs alone on a buffer of its own (runs/ring_clk_branch.rst).
-- Boundary hold pin by pin: the top's view reads 3,092 of 4,240 slice pins more than 10 ps worse than flat timing
-  (up to 118.7 ps), all on the safe side; the worst figures are 18.6 and 21.5 ps. About 14 ps of it on the outputs
-  is the top's second derate of the view's arcs (runs/boundary_hold.rst).
-- Placement-stage slack against sign-off's in the slice, endpoint by endpoint: on release 1.2's slice the placement
-  estimate reads the worst slack 3.8 ps kinder than extraction (10.4 against 6.6 ps) and the 20 worst endpoints 14.1
-  ps kinder on average, but 12 of those 20 more than 15 ps kinder, up to 36.2 ps (runs/slice_rc_calibration.rst).
-
-The project's own checks (`make own`, doc/own_checks.rst) stand beside sign-off: the four-state simulation, the
-scan shift flush of every chain, flat timing across the levels in sta, the top's hold view of the slice pins
-against flat timing, and the targets that sign-off does not measure.
