@@ -18,6 +18,43 @@ their generators as the section names, run again on these databases by
 ``make handoff-doc``. Both levels are signed off, and every own check
 passes.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the slice register ``ENTRIES_PEAK`` (0x1C of nodes 1 to 8)
+as an ECO on release 1.2's final slice. The register and its corner cases
+are given in the interface document of the patched copy,
+``build/eco/src/doc/interface.rst``, which ``make eco-src`` writes from
+``eco/entries_peak``. For integration only the slice's layout, netlist,
+parasitics and Liberty views change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - Slice GDS, netlist, SPEF
+     - 152 cells added beside the register block (146 gates and 6 scan
+       flops) and 35 gates removed, no other cell moved or resized
+   * - Slice Liberty views
+     - new files. The clock insertion delay changes by at most 0.52 ps
+       (``ring_clk`` at SS, 147.64 to 148.16 ps), ``clk`` by at most 0.16 ps
+   * - Slice LEF
+     - the same pins, obstructions and outline (the files differ in their
+       header lines only)
+   * - Slice scan chain 2
+     - 1,286 flops (was 1,280), so it now returns the data as shifted in;
+       the longest chain is still the top's 1,621
+   * - Top
+     - the same database, netlist, placement, pins and wiring. Its GDS is
+       streamed again around the new slice, and its hand-off SDC is resolved
+       again with the new slice views.
+
+``make handoff`` writes release 1.3's files into
+``build/handoff/release_1_3`` beside release 1.2's, under the same names.
+The top's netlist and SPEF there are release 1.2's.
+
 Hand-off files
 --------------
 

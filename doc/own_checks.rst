@@ -22,7 +22,7 @@ runs them:
    * - ``fourstate_netlist``
      - ``own-fourstate-netlist``
      - The same bench on sign-off's final netlists of both levels, with the
-       kit's cell models (outside ``make own``)
+       kit's cell models
      - none unknown
    * - ``scan_shift``
      - ``own-scan-shift``
@@ -82,7 +82,15 @@ missing netlist, database, chain list, SPEF or IR table, a tool that
 exits with an error or runs past its time limit, or a line of output that
 the script does not understand. A crash of the script itself writes the
 same reason into the rows of every key it judges. ``make own`` runs all
-five targets and fails if any of them missed.
+six targets and fails if any of them missed.
+
+``make own-eco`` runs the same six on release 1.3, the ECO on release 1.2's
+databases: sign-off's runs of ``cpd_slice_eco`` and ``cpd_top_eco``
+(``build/signoff/eco``), the ECO's slice build, chains and views
+(``build/eco/cpd_slice``), its top synthesis and the patched RTL
+(``build/eco/src``). Its rows carry the suffix ``_eco`` (for example
+``flat_timing_eco``), so that the two releases keep rows of their own.
+``make signoff`` runs both.
 
 Four-state simulation
 ---------------------

@@ -680,3 +680,81 @@ if not zero, the ring clock period in ps. Without it the ring clock is
 ``+ring_period_ns`` or 10 ns. ``+trace`` prints the step of the case file
 and every ring byte. On an error the bench prints the cycle and the step,
 and stops after 20 errors.
+
+Release 1.3 bench
+-----------------
+
+Release 1.2's bench above is unchanged, and ``make signoff`` and ``make
+ci`` run it beside the bench of release 1.3, which adds ``ENTRIES_PEAK``
+(0x1C) to every slice node. That bench is kept as ``30_model.patch`` and
+``40_bench.patch`` (with the regenerated case files) in
+``eco/entries_peak/``, and make applies them with the RTL and document
+patches to a copy in ``build/eco/src``. ``make ci`` runs ``signoff run
+signoff/cpd_slice_eco.toml --only lock,design,bench`` on the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run (cycles)
+     - Added to the run
+   * - ``test=entries`` (41,056)
+     - Writes of 0, 0xFFFFFFFF, 0x13 and 0x3F, each setting the count in
+       use. ``DESC_DEPTH`` + 1 sections raise every slice to 19, which stays
+       while the entries drain. Writes to slices 2 and 5 while messages of
+       late sections stream. The sweeps below, and ``rst_n`` pulses with
+       entries in use.
+   * - ``test=core_reset`` (17,265)
+     - 4 before ``rst_n``, 0 after each of its two pulses, 3 after new
+       sections
+   * - ``test=ring_reset`` (22,908)
+     - 19 kept through ``ring_rst_n`` alone in every slice, then 19 or 0
+       after one with a write to slice 4 outstanding
+   * - ``test=parser``, ``test=conflict`` (17,867 and 17,206)
+     - ``ENTRIES_PEAK`` of every slice in the counter sweeps
+   * - ``test=ring`` (6,928)
+     - The probe of an address with no register moves from 0x1C to 0x20
+
+The same-cycle rules need an access in a known core cycle, so
+``test=entries`` moves to the locked ring clock of 5.646 ns (six core
+cycles). Each trial starts right after a completed read and places its
+event one cycle later than the trial before. The event is a one-section
+message at offsets 45 to 49 from the frame, or a strobe that frees one
+entry at 50 to 54. Each answer, less the count before the trial, is kept
+as a note, and the notes of a sweep must change exactly once. A read
+around an admission, and a read after a write around a release, must
+match a ``STATUS`` read at the same offset, and after a write around an
+admission the register must hold the count after it. With this RTL the
+change falls at offset 48 for an admission and 52 for a release. A read
+sent 50 cycles before ``rst_n`` is the first access after the reset,
+reading 0, for holds up to 6 cycles, and not ready from 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Check
+     - Result
+     - Run (``build/signoff/``)
+   * - Slice bench on the copy
+     - Pass, 15 of 15 items, 23.4 s of simulation. The release's bench
+       passes unchanged in 20.2 s.
+     - ``eco-bench-slice``, ``eco-bench-release``
+   * - Slice mutants
+     - 28 of 30 and 16 of 20 with the release's six survivors.
+       ``entries_peak[3]`` stuck at 0 is caught in ``test=entries``.
+     - ``eco-mutants-slice``
+   * - Seeds 2 and 3
+     - Seed 2 draws nothing in the new logic. Seed 3 gives 24 of 30,
+       below the bar, as the release does with the same other survivors.
+     - ``eco-mutants-slice-seed2``, ``eco-mutants-slice-seed3``,
+       ``eco-mutants-release-seed3``
+   * - Top bench and coverage on the copy
+     - Pass, 100% of lines, 99.80% of branches, only ``cpd_window.v:145``
+       missed as in the release
+     - ``eco-coverage-top``
+
+The read data that a write captures (the value before the write) is not
+checked, because the ring answers a write with the written data. Seed 3's
+``entries_peak[5]`` stuck at 0 survives and no test can catch it, because
+the count never exceeds ``DESC_DEPTH`` (19), so bit 5 is always 0.

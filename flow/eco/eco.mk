@@ -108,3 +108,41 @@ $(ECO_TOP)/final.gds: $(TOP_BUILD)/6_final.def $(ECO_SLICE)/final.gds $(ECO_SLIC
 		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
 	cp $(ECO_TOP)/6_final.gds $@
+
+# Hand-off of release 1.3 beside release 1.2's (build/handoff/release_1_3). The top's netlist and
+# parasitics are release 1.2's, since its database is; its stream and constraints are made again around
+# the ECO's slice.
+ECO_HANDOFF := $(HANDOFF_DIR)/release_1_3
+ECO_HANDOFF_FILES := $(addprefix $(ECO_HANDOFF)/,cpd_slice.gds cpd_top.gds cpd_slice.lef cpd_slice.v cpd_top.v \
+                       $(foreach corner,$(HANDOFF_CORNERS),cpd_slice_$(corner).lib) \
+                       $(foreach level,cpd_slice cpd_top,$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc))) \
+                     $(foreach level,cpd_slice cpd_top,$(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/$(level)_$(corner).spef))
+.PHONY: handoff-eco
+handoff-eco: $(ECO_HANDOFF_FILES)
+handoff: handoff-eco
+
+$(eval $(call handoff_copy,release_1_3/cpd_slice.gds,$(ECO_SLICE)/final.gds))
+$(eval $(call handoff_copy,release_1_3/cpd_top.gds,$(ECO_TOP)/final.gds))
+$(eval $(call handoff_copy,release_1_3/cpd_slice.lef,$(ECO_SLICE)/views/cpd_slice.lef))
+$(eval $(call handoff_copy,release_1_3/cpd_slice_SS.lib,$(ECO_SLICE)/views/cpd_slice_slow.lib))
+$(eval $(call handoff_copy,release_1_3/cpd_slice_TT.lib,$(ECO_SLICE)/views/cpd_slice_typical.lib))
+$(eval $(call handoff_copy,release_1_3/cpd_slice_FF.lib,$(ECO_SLICE)/views/cpd_slice_fast.lib))
+$(eval $(call handoff_copy,release_1_3/cpd_slice.v,$(ECO_SLICE)/final.odb,$(ECO_SLICE)/6_final.v))
+$(eval $(call handoff_copy,release_1_3/cpd_top.v,$(TOP_BUILD)/6_final.v))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,release_1_3/cpd_top_$(corner).spef,$(HANDOFF_DIR)/cpd_top_$(corner).spef)))
+
+$(ECO_HANDOFF)/cpd_slice_%.spef: $(ECO_SLICE)/final.odb flow/handoff/spef.tcl flow/common/eco.tcl
+	$(call HANDOFF_RUN,DESIGN_DB=$< CORNER=$* SPEF=$@,flow/handoff/spef.tcl,release_1_3_cpd_slice_$*.spef)
+
+$(ECO_HANDOFF)/cpd_slice.%.sdc: constraints/cpd_slice.%.sdc $(ECO_SLICE)/final.odb \
+		$(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/cpd_slice_$(corner).spef) $(HANDOFF_SDC_DEPS)
+	$(call HANDOFF_RUN,DESIGN=cpd_slice MODE=$* DESIGN_DB=$(ECO_SLICE)/final.odb SPEF_DIR=$(ECO_HANDOFF) \
+		SDC=$@ REPORTS=$(ECO_HANDOFF)/reports,flow/handoff/sdc.tcl,release_1_3_cpd_slice.$*.sdc)
+	python3 flow/handoff/check_sdc.py $@
+
+$(ECO_HANDOFF)/cpd_top.%.sdc: constraints/cpd_top.%.sdc $(TOP_BUILD)/final.odb \
+		$(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/cpd_top_$(corner).spef) \
+		$(addprefix $(ECO_SLICE)/views/,$(VIEW_NAMES)) $(HANDOFF_SDC_DEPS)
+	$(call HANDOFF_RUN,DESIGN=cpd_top MODE=$* DESIGN_DB=$(TOP_BUILD)/final.odb SPEF_DIR=$(ECO_HANDOFF) \
+		SLICE_VIEWS=$(ECO_SLICE)/views SDC=$@ REPORTS=$(ECO_HANDOFF)/reports,flow/handoff/sdc.tcl,release_1_3_cpd_top.$*.sdc)
+	python3 flow/handoff/check_sdc.py $@
