@@ -22,7 +22,8 @@ Release 1.3
 -----------
 
 Release 1.3 adds the slice register ``ENTRIES_PEAK`` (0x1C of nodes 1 to 8)
-as an ECO on release 1.2's final slice. The register and its corner cases
+as an ECO on release 1.2's final slice (run record "Release 1.3: ENTRIES_PEAK
+as an ECO on release 1.2", which gives the figures below). The register and its corner cases
 are given in the interface document of the patched copy,
 ``build/eco/src/doc/interface.rst``, which ``make eco-src`` writes from
 ``eco/entries_peak``. For integration only the slice's layout, netlist,

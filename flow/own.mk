@@ -31,7 +31,11 @@ own:
 
 own-eco:
 	$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) own OWN_KEY_SUFFIX=_eco OWN_BUILD=build/own_eco \
-		OWN_SIGNOFF=$(SIGNOFF_OUT)/eco OWN_SLICE_BUILD=$(ECO_SLICE) OWN_TOP_SYNTH=$(ECO_TOP) OWN_RTL_FROM=$(ECO_SRC)
+		OWN_SIGNOFF=$(SIGNOFF_OUT)/eco OWN_SLICE_BUILD=$(ECO_SLICE) OWN_TOP_SYNTH=$(ECO_TOP) OWN_RTL_FROM=$(ECO_SRC) \
+		'OWN_TARGETS_ECO=$(OWN_TARGETS_ECO_ARGUMENTS)'
+
+OWN_TARGETS_ECO_ARGUMENTS = --eco-patch $(ECO_SLICE)/patch.tcl --slice-base-netlist $(SLICE_BUILD)/1_synth.v \
+                            --slice-base-stat $(SLICE_BUILD)/synth_stat.txt
 
 export OWN_KEY_SUFFIX
 
@@ -57,12 +61,14 @@ own-boundary-hold:
 	$(OWN_RUN) scripts/own/boundary_hold.py --signoff $(OWN_SIGNOFF) --slice-views $(OWN_SLICE_BUILD)/views \
 		--flat-spef $(OWN_BUILD)/flat/spef/FF.spef --work $(OWN_BUILD)/boundary
 
-# Port-register skew reads the clock arrivals that flat timing wrote
+# Port-register skew reads the clock arrivals that flat timing wrote. On the ECO, the slice's cells carry
+# release 1.2's names and the patch's, and the cells at synthesis are the ECO's reference netlist.
 own-targets:
 	$(OWN_RUN) scripts/own/targets.py --signoff $(OWN_SIGNOFF) --flat-reports $(OWN_BUILD)/flat/func \
 		--slice-db $(OWN_SLICE_BUILD)/final.odb --top-db $(TOP_BUILD)/final.odb \
 		--slice-netlist $(OWN_SLICE_BUILD)/1_synth.v --slice-stat $(OWN_SLICE_BUILD)/synth_stat.txt \
-		--top-netlist $(OWN_TOP_SYNTH)/1_synth.v --top-stat $(OWN_TOP_SYNTH)/synth_stat.txt --work $(OWN_BUILD)/targets
+		--top-netlist $(OWN_TOP_SYNTH)/1_synth.v --top-stat $(OWN_TOP_SYNTH)/synth_stat.txt $(OWN_TARGETS_ECO) \
+		--work $(OWN_BUILD)/targets
 
 # Bad inputs. Their rows go to a scratch list, and each run must miss with the named fault.
 OWN_BAD := $(OWN_BUILD)/bad

@@ -374,6 +374,14 @@ The releases, with the build that made each and its verdict, are listed in `rele
      - 0
      - 0 (router), deck clean
      - 52.4% slice (own targets)
+   * - Release 1.3, ``ENTRIES_PEAK`` as an ECO on release 1.2's slice (`release_1_3.rst`_)
+     - ECO, sign-off of the ECO configurations with the release bars: SIGNOFF PASS at both levels
+     - slice +7.0, top +24.4
+     - 0
+     - slice +1.5, top +5.2 FF
+     - 0
+     - 0 (router), deck clean
+     - 52.5% slice (own targets)
    * - Boundary hold, the top's view of the slice pins against flat timing, run E (`boundary_hold.rst`_)
      - own check on sign-off's databases
      - not run
@@ -411,3 +419,4 @@ The releases, with the build that made each and its verdict, are listed in `rele
 .. _release_1_2.rst: release_1_2.rst
 .. _release_1_2_clean.rst: release_1_2_clean.rst
 .. _releases.rst: releases.rst
+.. _release_1_3.rst: release_1_3.rst

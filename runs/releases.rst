@@ -61,6 +61,16 @@ UTC, and every build ran its stages at 8 threads.
      - SIGNOFF PASS at both levels (29 and 31 passed). Every own check passed, ``fourstate_netlist``
        included, status 0. Both sign-off reports equal release 1.2's figure for figure.
 
+   * - 1.3
+     - this landing (flow and configurations of 3bb1699)
+     - `release_1_3.rst`_. The ECO on release 1.2's databases from the 8277fba build. ``make eco-slice
+       eco-slice-views eco-top-gds eco-synth-top`` in one checkout, then each sign-off run by hand: the
+       slice with ``--record`` and ``--release``, the top with ``--record --only`` twice and ``--release``.
+       Not one ``make signoff``.
+     - SIGNOFF PASS ``cpd_slice_eco`` (30 passed) and ``cpd_top_eco`` (32 passed), with the release bars.
+       Every own check passed on the ECO's databases, with ``synthesis_cells_eco``, ``fourstate_eco``,
+       ``ir_drop_eco``, utilization and SLVT run again after a fix (see the record).
+
 In every SIGNOFF PASS above, the checks not counted as passed had nothing to judge: frozen, antenna,
 rebuilt, levels and faults for the slice, and frozen, antenna and faults for the top. Every ``record`` check
 that passed found the figures within 2% of runs/signoff.csv.
@@ -168,3 +178,4 @@ as release 1.2's (the top's final Verilog is the same file).
 .. _views_trim_pass.rst: views_trim_pass.rst
 .. _fourstate_netlist.rst: fourstate_netlist.rst
 .. _rtl_freeze.rst: rtl_freeze.rst
+.. _release_1_3.rst: release_1_3.rst

@@ -35,10 +35,10 @@ ADDED = [
     ("other", r"scan_en_(leaf|trunk)_\d+"),
 ]
 TIE = r"TIE(HI|LO)x\d+_ASAP7_75t_\w+"
-KINDS = ["synthesis", "port", "clock", "repair", "hold", "ties", "other"]
+KINDS = ["synthesis", "port", "clock", "repair", "hold", "ties", "other", "eco"]
 KIND_NAMES = {"synthesis": "synthesis cells", "port": "port buffers", "clock": "clock tree", "repair": "repair buffers",
               "hold": "hold buffers", "ties": "ties", "other": "other", "slices": "slice instances", "taps": "taps",
-              "fill": "fill"}
+              "fill": "fill", "eco": "ECO cells"}
 SHOWN_UNCLASSIFIED = 10
 
 
@@ -55,7 +55,7 @@ def newest(level, given):
     return stages[-1]
 
 
-def measure(database, netlist, work, saved=None):
+def measure(database, netlist, work, saved=None, eco_patch=None):
     """FIGURE lines of targets.tcl and of the census on the database, or as saved in a file. The lines of a
     database are kept in work/LEVEL.figures, which --slice-figures and --top-figures read back."""
     census_error = None
@@ -68,7 +68,8 @@ def measure(database, netlist, work, saved=None):
         try:
             need(netlist, f"synthesized netlist of {level}")
             log += run(["openroad", "-python", "-no_init", "-threads", "1", "-exit", pathlib.Path(__file__).resolve(),
-                        "--census", database, netlist], work / f"census_{level}.log", 900)
+                        "--census", database, netlist, *([need(eco_patch, "ECO patch")] if eco_patch else [])],
+                       work / f"census_{level}.log", 900)
         except CannotRun as error:
             census_error = str(error)
         lines = [line for line in log.splitlines() if line.startswith("FIGURE ")]
@@ -102,6 +103,8 @@ def measure(database, netlist, work, saved=None):
     wanted = ["design", "instances", "taps", "macros", "logic_cells", "vt_SL", "vt_other", "core_area_um2", "used_area_um2"]
     if not done or any(name not in figures for name in wanted):
         raise CannotRun(f"the figures of {shown(saved or database)} are incomplete")
+    # Figures saved before the ECO kind existed count no ECO cell
+    figures["kinds"].setdefault("eco", 0)
     if census_error:
         figures["census_error"] = census_error
     elif not figures.get("kinds_done") or "netlist_cells" not in figures:
@@ -120,12 +123,23 @@ def netlist_cells(netlist):
     return names
 
 
-def census(database, netlist):
+def census(database, netlist, eco_patch=None):
     """Placed instances of one level by kind, as FIGURE lines. Runs inside openroad -python, the only place
     where the odb module exists."""
     import odb
 
     synthesized = set(netlist_cells(netlist))
+
+    # An ECO's cells carry the names that flow/eco/slice_eco.tcl gives them: its new registers keep the
+    # reference netlist's, its gates are eco and the gate's number
+    eco = set()
+    if eco_patch:
+        text = pathlib.Path(eco_patch).read_text()
+        eco.update(re.findall(r"(?m)^    \{\{([^}]+)\} \S+ new ", text))
+        cells = text[text.index("set eco_cells"):text.index("set eco_anchors")]
+        eco.update("eco" + name.strip("_") for name in re.findall(r"(?m)^    \{\{([^}]+)\} ", cells))
+        if not eco:
+            raise SystemExit(f"no ECO cell in {eco_patch}")
     patterns = [(kind, re.compile(pattern)) for kind, pattern in ADDED]
     tie = re.compile(TIE)
     db = odb.dbDatabase.create()
@@ -141,6 +155,8 @@ def census(database, netlist):
             kinds = ["taps"]
         elif master.getName() == "cpd_slice":
             kinds = ["slices"]
+        elif name in eco:
+            kinds = ["eco"]
         elif name in synthesized:
             kinds = ["synthesis"]
         else:
@@ -250,6 +266,8 @@ def synthesis_cells(arguments, levels, where, failure):
     if levels is None:
         return misses + [f"cannot run the placed count by kind: {failure}"], text, table
     counted = {"cpd_top": top_cells, "cpd_slice": slice_cells}
+    if arguments.slice_base_stat:
+        counted["cpd_slice"], _ = synthesis_stat(arguments.slice_base_stat, "cpd_slice")
     whole = True
     for name, figures, _ in levels:
         if "census_error" in figures:
@@ -410,6 +428,9 @@ def main():
     parser.add_argument("--signoff", default=str(ROOT / "build" / "signoff"), help="sign-off runs, one folder a level")
     parser.add_argument("--flat-reports", default=str(ROOT / "build" / "own" / "flat"))
     parser.add_argument("--slice-figures", help="FIGURE lines saved from a run, in place of measuring the slice")
+    parser.add_argument("--eco-patch", help="an ECO's patch (scripts/eco_patch.py), whose cells are counted as ECO cells")
+    parser.add_argument("--slice-base-netlist", help="with --eco-patch: the netlist whose names the slice's other cells carry")
+    parser.add_argument("--slice-base-stat", help="with --eco-patch: that netlist's synthesis statistics")
     parser.add_argument("--top-figures", help="FIGURE lines saved from a run, in place of measuring the top")
     parser.add_argument("--work", default=str(ROOT / "build" / "own" / "targets"))
     parser.add_argument("--only", nargs="*", help="keys to check; all by default")
@@ -423,7 +444,8 @@ def main():
     try:
         slice_db = pathlib.Path(arguments.slice_figures) if arguments.slice_figures else newest("cpd_slice", arguments.slice_db)
         top_db = pathlib.Path(arguments.top_figures) if arguments.top_figures else newest("cpd_top", arguments.top_db)
-        slice_figures = measure(slice_db, arguments.slice_netlist, work, arguments.slice_figures)
+        slice_figures = measure(slice_db, arguments.slice_base_netlist or arguments.slice_netlist, work,
+                                arguments.slice_figures, arguments.eco_patch)
         top_figures = measure(top_db, arguments.top_netlist, work, arguments.top_figures)
         if slice_figures["design"] != "cpd_slice" or top_figures["design"] != "cpd_top":
             raise CannotRun(f"{shown(slice_db)} and {shown(top_db)} hold {slice_figures['design']} and {top_figures['design']}")
@@ -468,6 +490,6 @@ def main():
 
 if __name__ == "__main__":
     if sys.argv[1:2] == ["--census"]:
-        census(*sys.argv[2:4])
+        census(*sys.argv[2:5])
     else:
         main_guard(main, CHECKS)

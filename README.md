@@ -6,11 +6,37 @@ builds per-symbol schedules and ping-pong beam-weight tables in eight hardened s
 reads one PRB's entry and weights per slice in every cycle. The top level is `cpd_top`, with eight copies of the
 partition `cpd_slice` and 48 SRAMs.
 
-![cpd_top routed, release 1.2 (runs/release_1_2.rst): the eight slices along the south edge, the top strip to the north](runs/ring_clk_build.png)
+![cpd_top, release 1.3, from its final GDS: the eight slices along the south edge and the top strip to the north, cells coloured by unit, SRAMs outlined (runs/release_1_3.rst)](runs/release_1_3_top.png)
 
-The current release is 1.2, commit b6514c3, signed off at both levels with every own check passing
-(runs/release_1_2.rst), and runs/releases.rst lists every release with its commit, build and verdict, the own
-checks that releases 1.0 and 1.1 missed, and what changed in each.
+The current release is 1.3 (run record runs/release_1_3.rst): release 1.2 with the slice register `ENTRIES_PEAK`
+added as an ECO on release 1.2's routed slice. The change is four patches in eco/entries_peak (RTL, interface and
+specification text, model, bench) that make applies to a copy in build/eco/src; the repository's RTL, model and
+bench stay release 1.2's, and `make signoff` still builds release 1.2 (commit b6514c3, runs/release_1_2.rst) and
+then the ECO on its databases. runs/releases.rst lists every release with its commit, build and verdict.
+
+## Release 1.3
+
+Release 1.3 signs off at both levels with the release bars on its ECO configurations, and release 1.2's
+configurations are unchanged (runs/release_1_3.rst):
+
+| Check | Release 1.3 | Release 1.2 |
+|---|---|---|
+| Sign-off, slice (`signoff/cpd_slice_eco.toml`) | SIGNOFF PASS, 30 passed, `frozen` included | SIGNOFF PASS, 29 passed |
+| Sign-off, top (`signoff/cpd_top_eco.toml`) | SIGNOFF PASS, 32 passed, `frozen` and `levels` included | SIGNOFF PASS, 31 passed |
+| ECO in the slice (frozen figures against their goals) | 152 cells added (at most 152), 35 removed (35), 0 resized or moved, 305 nets rerouted (320) | |
+| Top (frozen) | nothing added, removed, moved or rerouted; the same database | |
+| Setup `func` SS, slice and top | +7.0 ps, +24.4 ps | +6.6 ps, +24.4 ps |
+| Hold FF, slice and top | +1.5 ps, +5.2 ps | the same |
+| Slice clock slew, limit 60 ps | 59.88 ps | 59.88 ps |
+| Flat `ring_clk` port register skew at FF, limit 47 ps | 46 ps | 46 ps |
+| Own checks on the ECO (`make own-eco`) | all pass; 36 chains in 1,717 shift cycles, flat timing +7.0 / +1.5 ps | all pass |
+
+The ECO is a script on release 1.2's final slice (`flow/eco/slice_eco.tcl`): the changed registers' cones come
+from the patched slice synthesized by the release's script, are placed in free sites beside the register block
+with no existing cell moved, and their nets are routed incrementally. The new flops join scan chain 2. The top
+keeps release 1.2's database and is signed off again on the new slice's views and GDS. One `make signoff` from a
+clean checkout through both releases has not yet been run; each stage and sign-off run of release 1.3 was started
+by hand in one checkout (runs/release_1_3.rst).
 
 ## Targets and results
 
@@ -73,6 +99,9 @@ mutant bars, coverage in CI, the beam-load figure as the specification counts it
 
 Open (nothing is in signoff/pending):
 
+- Release 1.3 has not been built by one `make signoff` from a clean checkout; its stages ran through make and its
+  four sign-off runs were started by hand (runs/release_1_3.rst, section "Not run").
+
 - Flat port register skew of `ring_clk` at FF, 46 ps against 47 ps, on `u_ring_node.ring_out_data[0]`, which
   hangs alone on a buffer of its own (runs/ring_clk_branch.rst).
 - Boundary hold pin by pin: the top's view reads 3,092 of 4,240 slice pins more than 10 ps worse than flat
@@ -94,6 +123,7 @@ Open (nothing is in signoff/pending):
 | rumur (Debian package) | the protocol model check |
 | KLayout | layout pictures and GDS |
 | Python 3 | reference model, case generator, bump map and scripts |
+| GNU patch (Debian package) | the ECO's patches, applied to a copy of the sources |
 
 The ASAP7 platform is taken from the installed OpenROAD-flow-scripts, and no kit file is kept in this repository.
 
@@ -105,10 +135,14 @@ The ASAP7 platform is taken from the installed OpenROAD-flow-scripts, and no kit
     make coverage  # testbench, then sign-off's coverage on the top
     make model     # protocol model check (outside CI)
     make slice-place top-place   # both levels through detailed placement
-    make signoff   # both levels to GDS, sign-off of each with the release bars, the hand-off, the own checks (about 4 h)
-    make handoff   # the hand-off views from the final databases (doc/integration.rst)
+    make signoff   # release 1.2 and the ECO of release 1.3: both levels to GDS, sign-off of all four configurations with the release bars, the hand-off, the own checks on both
+    make handoff   # the hand-off views from the final databases (doc/integration.rst), release 1.3's in build/handoff/release_1_3
+    make eco-src eco-slice   # the patched copy, then the ECO on release 1.2's final slice
+    make own-eco   # the own checks on the ECO's databases
+    make top-picture slice-picture   # layout pictures by unit from the final GDS
 
-`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the top and the slice's bench, places the
+`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the top, the slice's bench on the release
+and on the ECO's patched copy (`signoff/cpd_slice_eco.toml`), places the
 slice with its constraint, macro and supply checks, runs `signoff run --early` on the placed slice and on the top's
 netlist, and holds the placed slice to its floorplan and scan targets with `scripts/check_floorplan.tcl`, which is
 also run once on a deliberately broken copy and must fail.
