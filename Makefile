@@ -150,9 +150,8 @@ coverage:
 model:
 	model/murphi/run.sh
 
-# CI: the top's bench, mutants and coverage, the slice's bench on the release and on the ECO's patched copy,
-# the slice placed with its constraint, macro and
-# supply checks on the way, the early check on the placed slice and on the top's netlist, and the
+# CI: the top's bench, mutants and coverage, the slice's bench, the slice placed with its constraint, macro
+# and supply checks on the way, the early check on the placed slice and on the top's netlist, and the
 # floorplan check with its deliberate failure. The slice goes on past global placement to a legal
 # placement, which the floorplan check and the tap rule need. The three groups run side by side.
 .PHONY: ci ci-function ci-slice ci-top
@@ -162,8 +161,6 @@ ci:
 ci-function:
 	signoff run signoff/cpd_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
 	signoff run signoff/cpd_slice.toml --only lock,design,bench -j 2 --out build/signoff/ci-slice
-	$(MAKE) eco-src
-	signoff run signoff/cpd_slice_eco.toml --only lock,design,bench -j 2 --out build/signoff/ci-slice-eco
 
 ci-slice:
 	$(MAKE) slice-place
@@ -180,13 +177,13 @@ ci-top:
 # release run compares its figures with runs/signoff.csv and may not write it: a run of its own does
 # (SIGNOFF_FLAGS=--record).
 SIGNOFF_RUN_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 7
+SIGNOFF_TOP_JOBS ?= 10
 SIGNOFF_FLAGS ?= --release
-.PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco
+.PHONY: signoff signoff-slice signoff-top
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 4 signoff-slice signoff-top signoff-slice-eco signoff-top-eco || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 handoff own own-eco OWN_THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-slice signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 handoff own OWN_THREADS=6 || status=1; \
 	exit $$status
 
 signoff-slice: $(SLICE_BUILD)/final.gds
@@ -194,14 +191,6 @@ signoff-slice: $(SLICE_BUILD)/final.gds
 
 signoff-top: $(TOP_BUILD)/final.gds slice-views-final
 	signoff run signoff/cpd_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cpd_top
-
-# Release 1.3, the ECO on release 1.2's databases (flow/eco/eco.mk). The top's levels check reads the
-# slice's report, so the top follows the slice.
-signoff-slice-eco: $(ECO_SLICE)/final.gds $(ECO_SLICE)/1_synth.v $(ECO_SRC)/.applied
-	signoff run signoff/cpd_slice_eco.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco/cpd_slice
-
-signoff-top-eco: signoff-slice-eco $(ECO_TOP)/final.gds $(ECO_TOP)/1_synth.v eco-slice-views
-	signoff run signoff/cpd_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco/cpd_top
 
 .PHONY: clean-slice clean-top
 clean-slice:
@@ -215,4 +204,3 @@ include flow/own.mk
 include flow/slice/stages.mk
 include flow/top/stages.mk
 include flow/handoff/handoff.mk
-include flow/eco/eco.mk

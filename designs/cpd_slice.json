@@ -76,7 +76,8 @@
       "+test=boundary",
       "+test=conflict",
       "+test=ring",
-      "+test=jobs"
+      "+test=jobs",
+      "+test=extensions"
     ]
   },
   "spec": "doc/spec.rst",

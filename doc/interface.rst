@@ -92,6 +92,8 @@ Fronthaul ingress
    * - ``fh_tvalid``
      - in
      - Beat valid. There is no ready, so the block takes every beat.
+       Beats of a message may be separated by cycles with ``fh_tvalid``
+       low.
    * - ``fh_tdata[63:0]``
      - in
      - Eight message bytes. The first byte of the beat is in bits 7:0.
@@ -195,8 +197,9 @@ not used.
 
 If ``ef`` is set, a chain of extensions follows the section fields. Each
 extension starts with ``ef`` (bit 7) and ``extType`` (6:0) in its first byte
-and ``extLen`` in its second, the length of the whole extension in 4-byte
-words. The chain ends with the first extension whose ``ef`` is clear.
+and ``extLen``, the length of the whole extension in 4-byte words, in its
+second byte. Extensions 11, 19 and 20 have a two-byte ``extLen`` in bytes 1
+and 2. The chain ends with the first extension whose ``ef`` is clear.
 
 .. list-table:: Extension 1, beamforming weights
    :header-rows: 1
@@ -232,7 +235,7 @@ TRX and the field then needs no padding. For 9-bit weights that is 37 words (148
    * - 6, 7
      - reserved (15:14), ``symbolMask`` (13:0)
 
-``rbgSize`` codes 1 to 6 mean 1, 2, 3, 4, 8 and 16 PRBs; codes 0 and 7 are
+``rbgSize`` codes 1 to 7 mean 1, 2, 3, 4, 6, 8 and 16 PRBs, and code 0 is
 malformed. ``repetition`` must be 0.
 
 Any other ``extType`` is skipped by its ``extLen`` and counted in
@@ -241,20 +244,40 @@ Any other ``extType`` is skipped by its ``extLen`` and counted in
 Decoded section
 ~~~~~~~~~~~~~~~
 
-A section claims, in each symbol ``n`` from ``startSymbolId`` to
-``startSymbolId + numSymbol - 1`` of its O-RAN slot for which
-``symbolMask`` bit ``n`` is set (all symbols without extension 6), every
-PRB ``p`` from ``startPrbc`` to ``startPrbc + N - 1`` for which, with
-extension 6, ``rbgMask`` bit ``(p - startPrbc) / rbgSize`` is set. ``N`` is
-``numPrbc``, or ``273 - startPrbc`` when ``numPrbc`` is 0. Each claim writes
-the entry ``{valid=1, copy, beam, sectionId, reMask}`` into the schedule
-of that symbol. ``copy`` is the parity of the section's O-RAN slot count.
+A section claims, in each of its symbols, every PRB of its range
+``startPrbc`` to ``startPrbc + N - 1``. ``N`` is ``numPrbc``, or
+``273 - startPrbc`` when ``numPrbc`` is 0. Each claim writes the entry
+``{valid=1, copy, beam, sectionId, reMask}`` into the schedule of that
+symbol. ``copy`` is the parity of the section's O-RAN slot count.
+
+Without extension 6 the section's symbols are ``startSymbolId`` to
+``startSymbolId + numSymbol - 1`` of its O-RAN slot. With extension 6 they
+are the symbols at or above ``startSymbolId`` whose ``symbolMask`` bit is
+set (bit ``n`` is symbol ``n`` of the slot), and ``numSymbol`` is not used
+(any value). Bits below ``startSymbolId`` are ignored, since O-RAN CUS
+times a section from its ``startSymbolId``. Rule 2 of admission judges the
+first of the section's symbols, and its entry is freed at the freeze of the
+last.
+
+An extension-1 header that is judged before the section's extension 6 is
+read is judged with ``startSymbolId`` as its first symbol and without the
+``numSymbol`` checks of rule 1, because extension 6 may still follow. The
+section's end then passes rule 2 only if its header did.
+
+With extension 6 the PRBs are grouped by ``rbgSize`` on a grid from PRB 0,
+and ``rbgMask`` bit ``k`` covers the PRBs of group
+``floor(startPrbc / rbgSize) + k`` that lie in the section's range (O-RAN's
+``lastRbgid`` and ``f(0)``). Only PRBs whose bit is set are claimed. For
+example, with ``rbgSize`` 2 and ``startPrbc`` 9, bit 0 covers PRB 9 and bit
+1 covers PRBs 10 and 11.
 
 Parser errors
 ~~~~~~~~~~~~~
 
 An error drops the section in progress and every byte up to and including
-``fh_tlast``. Sections of the message that ended before the error stand.
+``fh_tlast``. Sections of the message that ended before the error stand. A
+section whose last byte is in the beat of ``fh_tlast`` stands, also when
+more sections were announced, and ``ERR_TRUNCATED`` counts the message.
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +338,8 @@ decides:
        enters a new O-RAN slot ``s``, the loaded bits of table
        ``(s + 1) mod 2`` are cleared and a weight load for slot ``s`` still
        in progress is dropped with its section ("weights late").
-   * - 2 or 3 into a new O-RAN slot, when a weight load was judged since
-       the previous strobe
+   * - 2 or 3 into a new O-RAN slot, when a section with extension 1 has
+       set its loaded bit since the previous strobe
      - Acts as a step of 4 or more, because the load may still be on its
        way to a table that has become the air table.
    * - 4 or more (also backward)
@@ -353,9 +376,10 @@ in ``SECTIONS`` and its descriptor goes to every slice.
      - Counter
    * - 1
      - ``beamId`` below 64, ``startPrbc`` below 273 and
-       ``startPrbc + N`` at most 273, ``numSymbol`` from 1 to 14 and
-       ``startSymbolId + numSymbol`` at most 14, ``startSymbolId`` below
-       14, ``rb`` and ``symInc`` clear
+       ``startPrbc + N`` at most 273, ``startSymbolId`` below 14, ``rb``
+       and ``symInc`` clear. Without extension 6, ``numSymbol`` from 1 to
+       14 and ``startSymbolId + numSymbol`` at most 14. With extension 6,
+       at least one symbol.
      - ``REJ_UNSUPPORTED``
    * - 2
      - Air time known, and first symbol at least ``L + 3`` (modulo the
@@ -396,6 +420,9 @@ section takes one entry in every slice. The entry is freed at the strobe
 that freezes the slot of its last symbol (when the last symbol is at most
 ``L + 1``), or when all slots are cleared. The top keeps a credit count per
 slice, and a slice returns one credit per freed entry at one per cycle.
+A section that ends at the port 5 or more cycles after a strobe finds the
+first entry that the strobe freed, and the others follow one a cycle. An
+entry with writes that the strobe drops is freed after they are counted.
 
 Schedule writing
 ~~~~~~~~~~~~~~~~
@@ -444,11 +471,12 @@ entry and the weights are all zero.
 
 The answer is the stored entry of the named slot and PRB, with these
 exceptions, in which entry and weights are zero: the slot is being
-cleared, the PRB is above 272, or the slice is in reset. A request for a
-slot other than the air slot is answered from the macro as stored, and a
-write to that slot waits. ``bf_rsp_valid`` is low in cycles with no request
-and while the core is in reset. Outside a response, ``bf_rsp_entry`` and
-``bf_rsp_weight`` hold their last values.
+cleared, the PRB is above 272, or the slice is in reset. A request
+presented up to 4 cycles after a strobe may still be answered as before
+that strobe. A request for a slot other than the air slot is answered from
+the macro as stored, and a write to that slot waits. ``bf_rsp_valid`` is
+low in cycles with no request and while the core is in reset. Outside a
+response, ``bf_rsp_entry`` and ``bf_rsp_weight`` hold their last values.
 
 The entry seen by a read in the same cycle as a write to that word is the
 old or the new one; the order is free, because only the air slot is read
@@ -465,9 +493,11 @@ slot boundary, which the write waits for. A read of another slot can reach
 the load table: the weight word then waits until the reads stop, is
 replaced (and counted in ``WEIGHT_DROPS``) when the next word for that
 table is finished first, or is dropped and counted when its table becomes
-the air table. A dropped word leaves the table unchanged. Only answers for
-the air slot are meant for use; answers for other slots are defined so
-that a wrong ``bf_req_slot`` has a known result.
+the air table. A dropped word leaves the table unchanged. A jump drops a
+beam still arriving. A finished word waiting for its table is then written,
+unless its table has become the air table. Only answers for the air slot
+are meant for use; answers for other slots are defined so that a wrong
+``bf_req_slot`` has a known result.
 
 Pass-through bus
 ----------------
@@ -555,9 +585,12 @@ Node 0 registers
    * - 0x04
      - ``CONTROL``
      - RW
-     - ``mu`` in bits 2:0, reset value 3. Values above 4 read as written
-       and act as 4. A change takes effect at the next strobe, which acts
-       as a step of 4 or more.
+     - ``mu`` in bits 2:0, reset value 3. Bits 31:3 are ignored on write
+       and read as zero. Values above 4 read as written and act as 4. A
+       change takes effect at the next strobe, which acts as a step of 4 or
+       more. A write that leaves the effective ``mu`` unchanged is no
+       change, and a change written before the first strobe after
+       ``rst_n`` counts nothing.
    * - 0x08
      - ``STATUS``
      - RO
@@ -666,6 +699,13 @@ Slice registers (nodes 1 to 8)
      - counter
      - Weight words discarded (aborted, or their table became the air
        table)
+   * - 0x1C
+     - ``ENTRIES_PEAK``
+     - RW
+     - bits 5:0: the largest number of entries in use (``STATUS`` bits
+       13:8) since the core reset or the last write to this register. A
+       write with any data sets it to the number in use. Reset value 0.
+       ``rst_n`` clears it, and ``ring_rst_n`` alone leaves it.
 
 Ordering and corner cases
 -------------------------
@@ -711,9 +751,22 @@ that the order is free, a user must not rely on either outcome.
        of its bytes are kept.
    * - Two skipped extensions in one beat; a skipped extension in a
        message that fails later
-     - ``EXT_SKIPPED`` counts both; skipped extensions count as they pass.
+     - ``EXT_SKIPPED`` counts both. A skipped extension counts at its
+       first word, also when the end of the message cuts it short.
    * - A counter is written in the same cycle as one of its events
      - The counter is cleared and then counts the event.
+   * - ``ENTRIES_PEAK`` is written in the same cycle as an entry is taken
+     - It is set to the number in use before the entry is taken, and the
+       entry then counts, so it holds that number plus one from the next
+       cycle.
+   * - ``ENTRIES_PEAK`` is written in the same cycle as an entry is freed
+     - It is set to the number in use before the entry is freed and stays
+       there.
+   * - ``ENTRIES_PEAK`` is read in the same cycle as the number of entries
+       in use changes
+     - The read returns the number before the change if that is the
+       largest. The change shows from the next cycle, as in a ``STATUS``
+       read in the same cycle.
    * - A strobe arrives during the clear after ``rst_n``
      - The clear starts again, and the slice becomes ready later than 137
        cycles after the reset.
@@ -734,7 +787,8 @@ freezes, the words of that symbol not yet written (the word in progress
 included), also for a section whose slot never opened; a jump counts
 nothing. ``WEIGHT_DROPS`` counts a beam ended by an abort, a clear or a new
 first beat, a word whose table has become the air table, and a finished
-word replaced before it was written. ``DESCRIPTORS`` counts every
+word replaced before it was written. Whether a load cut within the first 16
+bytes of its weight field counts one is free. ``DESCRIPTORS`` counts every
 descriptor that arrives. RBGs beyond the 28 bits of ``rbgMask`` claim
 nothing.
 
@@ -765,7 +819,7 @@ arrival. All ``dist_*`` fields are valid with their own valid bit:
    * - ``dist_sym_clear``
      - 1
      - Step of 4 or more: clear every slot, free every entry, drop the
-       weight word in progress
+       beam still arriving
    * - ``dist_sym_retire``
      - 2
      - Slots to retire, 1 to 3, when ``dist_sym_clear`` is low
@@ -789,13 +843,14 @@ arrival. All ``dist_*`` fields are valid with their own valid bit:
      - O-RAN slot count of the section, bits 1:0 (bit 0 is ``copy``)
    * - ``dist_desc_symbol``
      - 4
-     - ``startSymbolId``
+     - First symbol of the section
    * - ``dist_desc_num_symbol``
      - 4
-     - ``numSymbol``
+     - Symbols from the first to the last of the section, both included
    * - ``dist_desc_symbol_mask``
      - 14
-     - ``symbolMask``, all ones without extension 6
+     - With extension 6, ``symbolMask`` with the bits below
+       ``startSymbolId`` cleared; all ones without it
    * - ``dist_desc_start_prb``
      - 9
      - ``startPrbc``
@@ -810,10 +865,10 @@ arrival. All ``dist_*`` fields are valid with their own valid bit:
      - Extension 6 present
    * - ``dist_desc_rbg_size``
      - 5
-     - PRBs per RBG (1, 2, 3, 4, 8, 16)
+     - PRBs per RBG (1, 2, 3, 4, 6, 8 or 16), 0 without extension 6
    * - ``dist_desc_rbg_mask``
      - 28
-     - ``rbgMask``
+     - ``rbgMask``, bit ``k`` for group ``floor(startPrbc / rbgSize) + k``
    * - ``dist_wt_valid``
      - 1
      - Weight beat

@@ -143,7 +143,8 @@ the eight copies share one layout.
      - The four-cycle read pipeline toward the beamformer.
    * - Registers
      - ``cpd_slice_regs``
-     - Core side of the slice's ring node, with its counters.
+     - Core side of the slice's ring node, with its counters and the
+       peak of entries in use.
 
 SRAMs, clock gates and synchronizers are reached only through wrappers:
 ``cpd_wt_ram``, ``cpd_sched_ram``, ``cpd_clock_gate`` (on
@@ -156,7 +157,10 @@ gave 25,395 cells at the first synthesis, 15% over the 22,000 planned, so
 the depth is set to 19, the value within the accepted 16 to 32 that comes
 nearest (21,861 cells in the synthesis sweep of the slice placement record).
 It is defined once and read by both the slice and the top's credit
-counters.
+counters. Each slice's ``ENTRIES_PEAK`` register keeps the largest number
+of entries in use since it was last written, so system software can see
+how close the traffic comes to the depth before sections are rejected as
+"no entry".
 
 Cells and placed instances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,7 +327,7 @@ for the symbol four ahead. A step of 4 or more, or a backward step, clears
 all four slots, frees every descriptor entry, drops the section in
 progress and counts a timing error.
 Such a jump also clears the loaded bits of both weight tables and discards
-any weight payload in progress, because the bits no longer describe the
+any weight payload still arriving, because the bits no longer describe the
 O-RAN slots that the tables will serve. The first strobe after reset acts
 as a jump without counting an error.
 
@@ -1003,8 +1007,9 @@ shared: a weight load judged in symbol 12 can still be on its way to the
 tables when a strobe with a step of 2 or 3 (a missed strobe) enters the
 next O-RAN slot. The slice then drops the word, because its table has
 become the air table, while the top has already marked the beam loaded,
-so reads return the weights of two slots earlier. Such a strobe is now
-taken as a jump whenever a load was judged since the previous strobe.
+so reads return the weights of two slots earlier. Such a strobe is taken
+as a jump whenever a section with extension 1 has set its loaded bit since
+the previous strobe.
 
 Decisions
 ---------
@@ -1059,7 +1064,7 @@ interface states each one as a rule.
        reset.
    * - Loaded bits at a jump
      - A step of 4 or more, or backward, clears the loaded bits of both
-       tables and discards weights in progress.
+       tables and discards weights still arriving.
      - After a jump the bits describe O-RAN slots that are gone.
    * - First strobe after reset
      - Sets the air time and acts as a jump, without counting a timing

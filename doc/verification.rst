@@ -384,19 +384,13 @@ Decisions beyond the interface
   bad field out of the last beat (the design counts ``ERR_TRUNCATED`` for
   an ``extLen`` of 0 in the last beat).
 * ``bf_rsp_entry`` and ``bf_rsp_weight`` may either hold or clear in reset.
-* A ``CONTROL`` write that leaves ``mu`` as it was may or may not count as
-  a change, so such a write is always followed by a jump. The strobe that
-  applies a change of ``mu`` counts exactly one in ``TIMING_ERRORS``.
 * A weight payload that completed before its section failed (a malformed
   extension after it, or extension 1 twice) may count in ``WEIGHT_WORDS``
-  or ``WEIGHT_DROPS``. A payload cut by a jump may count in
-  ``WEIGHT_DROPS``. A section cut by a jump and then by a parser error may
-  count in ``REJ_LATE``. All are checked as ranges.
+  or ``WEIGHT_DROPS``. A section cut by a jump and then by a parser error
+  may count in ``REJ_LATE``. Both are checked as ranges.
 * Writes dropped at a freeze are counted exactly when no schedule word of
   the symbol is claimed twice, because the unit (a word per section or a
   word) is not stated. A jump counts nothing.
-* A skipped extension cut by truncation may or may not count in
-  ``EXT_SKIPPED``.
 * The read port has priority on every SRAM, so a weight word waits as long
   as the read port reads its table, also when the reads name a slot other
   than the air slot. We expect the waiting word to be written when the

@@ -1,6 +1,5 @@
 # Project's own checks, included by the Makefile. Each writes its row in signoff/pending when it misses
-# and removes it when it passes. own-bad runs each check on a bad input, which it must fail. own-eco runs
-# them all on the ECO's databases, with rows of their own (OWN_KEY_SUFFIX).
+# and removes it when it passes. own-bad runs each check on a bad input, which it must fail.
 
 OWN_THREADS ?= 3
 OWN_RUN := NUM_CORES=$(OWN_THREADS) PYTHONDONTWRITEBYTECODE=1 python3
@@ -18,7 +17,7 @@ OWN_RTL_FROM ?= .
 OWN_TOP_NETLIST ?= $(OWN_SIGNOFF)/cpd_top/layout/final.v
 OWN_SLICE_NETLIST ?= $(OWN_SIGNOFF)/cpd_slice/layout/final.v
 
-.PHONY: own own-eco own-fourstate own-fourstate-netlist own-scan-shift own-flat-timing own-boundary-hold own-targets own-bad
+.PHONY: own own-fourstate own-fourstate-netlist own-scan-shift own-flat-timing own-boundary-hold own-targets own-bad
 
 # Every check runs, and the target fails at the end if any of them missed
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -28,14 +27,6 @@ own:
 		$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
-
-own-eco:
-	$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) own OWN_KEY_SUFFIX=_eco OWN_BUILD=build/own_eco \
-		OWN_SIGNOFF=$(SIGNOFF_OUT)/eco OWN_SLICE_BUILD=$(ECO_SLICE) OWN_TOP_SYNTH=$(ECO_TOP) OWN_RTL_FROM=$(ECO_SRC) \
-		'OWN_TARGETS_ECO=$(OWN_TARGETS_ECO_ARGUMENTS)'
-
-OWN_TARGETS_ECO_ARGUMENTS = --eco-patch $(ECO_SLICE)/patch.tcl --slice-base-netlist $(SLICE_BUILD)/1_synth.v \
-                            --slice-base-stat $(SLICE_BUILD)/synth_stat.txt
 
 export OWN_KEY_SUFFIX
 
@@ -61,8 +52,8 @@ own-boundary-hold:
 	$(OWN_RUN) scripts/own/boundary_hold.py --signoff $(OWN_SIGNOFF) --slice-views $(OWN_SLICE_BUILD)/views \
 		--flat-spef $(OWN_BUILD)/flat/spef/FF.spef --work $(OWN_BUILD)/boundary
 
-# Port-register skew reads the clock arrivals that flat timing wrote. On the ECO, the slice's cells carry
-# release 1.2's names and the patch's, and the cells at synthesis are the ECO's reference netlist.
+# Port-register skew reads the clock arrivals that flat timing wrote. OWN_TARGETS_ECO gives an ECO's patch
+# and reference netlist to the census.
 own-targets:
 	$(OWN_RUN) scripts/own/targets.py --signoff $(OWN_SIGNOFF) --flat-reports $(OWN_BUILD)/flat/func \
 		--slice-db $(OWN_SLICE_BUILD)/final.odb --top-db $(TOP_BUILD)/final.odb \

@@ -10,6 +10,7 @@ module cpd_tb;
   localparam longint RING_NODES = 9;
   localparam int MAX_ERRORS = 20;
   localparam longint STARTUP_CYCLES = 3;
+  localparam int NOTES = 64;
 
   // opcodes of the case files (tests/cases/gen_cases.py)
   localparam logic [7:0] OP_BEAT = 8'h01;
@@ -30,6 +31,7 @@ module cpd_tb;
   localparam logic [7:0] OP_CORE_RESET_OFF = 8'h41;
   localparam logic [7:0] OP_MARK = 8'h50;
   localparam logic [7:0] OP_REPORT = 8'h51;
+  localparam logic [7:0] OP_SWEEP = 8'h52;
   localparam logic [7:0] OP_STEP = 8'h60;
   localparam logic [7:0] OP_LIMIT = 8'h70;
   localparam logic [7:0] OP_END = 8'h7F;
@@ -183,6 +185,7 @@ module cpd_tb;
   localparam int WATCH_EXT_LEN = 3;
   localparam int WATCH_EXT_BODY = 4;
   localparam int WATCH_SKIP = 5;
+  localparam int WATCH_EXT_LEN_LOW = 6;
   int watch_state;
   int watch_offset;
   int watch_header_bytes;
@@ -239,6 +242,18 @@ module cpd_tb;
   logic [31:0] ring_active_low;
   logic [31:0] ring_active_high;
   logic [7:0] ring_got [0:6];
+
+  // Register values noted by one access and compared with a later one. A note holds the value
+  // shifted and less a base, or bit 32 set and the frame data for a not-ready answer.
+  logic [32:0] note [0:NOTES-1];
+  int ring_note;
+  int ring_same;
+  int ring_shift;
+  logic [31:0] ring_base;
+  int ring_active_note;
+  int ring_active_same;
+  int ring_active_shift;
+  logic [31:0] ring_active_base;
   int drain;
   logic trace;
 
@@ -345,6 +360,17 @@ module cpd_tb;
     ring_active_frame = '0;
     ring_active_mode = '0;
     ring_active_bytes = 0;
+    ring_note = 0;
+    ring_same = 0;
+    ring_shift = 0;
+    ring_base = '0;
+    ring_active_note = 0;
+    ring_active_same = 0;
+    ring_active_shift = 0;
+    ring_active_base = '0;
+    for (int k = 0; k < NOTES; k++) begin
+      note[k] = '0;
+    end
     ring_active_low = '0;
     ring_active_high = '0;
     for (int k = 0; k < 4; k++) begin
@@ -575,6 +601,7 @@ module cpd_tb;
     logic [7:0] opcode;
     logic [55:0] a;
     logic [127:0] b;
+    int changes;
     line = script[pointer];
     opcode = line[191:184];
     a = line[183:128];
@@ -649,6 +676,10 @@ module cpd_tb;
           ring_high_value = b[119:88];
           ring_mode = a[2:0];
           ring_bytes = int'(a[15:8]);
+          ring_note = int'(a[23:16]);
+          ring_same = int'(a[31:24]);
+          ring_shift = int'(a[36:32]);
+          ring_base = 32'(a[47:40]);
           ring_issued = ring_issued + 1;
         end
       end
@@ -691,6 +722,18 @@ module cpd_tb;
       end
       OP_REPORT: begin
         report(int'(a[7:0]));
+      end
+      OP_SWEEP: begin
+        // the notes of a sweep of one access against an event, one cycle apart, change exactly once
+        changes = 0;
+        for (int k = int'(a[7:0]); k < int'(a[15:8]); k++) begin
+          if (note[k] !== note[k+1]) begin
+            changes = changes + 1;
+          end
+        end
+        if (changes != 1) begin
+          fail($sformatf("notes %0d to %0d change %0d times, once expected", a[7:0], a[15:8], changes));
+        end
       end
       OP_STEP: begin
         step_id = int'(a[15:0]);
@@ -795,9 +838,19 @@ module cpd_tb;
         watch_state = WATCH_EXT_LEN;
       end
       WATCH_EXT_LEN: begin
-        // extLen counts 4-byte words, with the type and length bytes
-        watch_ext_left = 4 * int'(value) - 2;
-        watch_state = (value == 8'd0) ? WATCH_SKIP : WATCH_EXT_BODY;
+        // extLen counts 4-byte words, with the type and length bytes. Types 11, 19 and 20 carry it in
+        // two bytes, high byte first.
+        if (watch_ext_type == 7'd11 || watch_ext_type == 7'd19 || watch_ext_type == 7'd20) begin
+          watch_ext_left = 256 * int'(value);
+          watch_state = WATCH_EXT_LEN_LOW;
+        end else begin
+          watch_ext_left = 4 * int'(value) - 2;
+          watch_state = (value == 8'd0) ? WATCH_SKIP : WATCH_EXT_BODY;
+        end
+      end
+      WATCH_EXT_LEN_LOW: begin
+        watch_ext_left = 4 * (watch_ext_left + int'(value)) - 3;
+        watch_state = (watch_ext_left < 0) ? WATCH_SKIP : WATCH_EXT_BODY;
       end
       WATCH_EXT_BODY: begin
         watch_ext_left = watch_ext_left - 1;
@@ -1061,6 +1114,7 @@ module cpd_tb;
   task automatic ring_check_byte(input int index);
     logic [7:0] want;
     logic [31:0] data;
+    logic [32:0] seen;
     if (index < 6) begin
       ring_got[index] = ring_out_data;
     end
@@ -1087,6 +1141,14 @@ module cpd_tb;
     end
     if (index == 6 && ring_active_mode != RING_RETURN) begin
       data = {ring_out_data, ring_got[5], ring_got[4], ring_got[3]};
+      seen = ring_got[1][6] ? {1'b1, data} : {1'b0, (data >> ring_active_shift) - ring_active_base};
+      if (ring_active_note > 0) begin
+        note[ring_active_note - 1] = seen;
+      end
+      if (ring_active_same > 0 && seen !== note[ring_active_same - 1]) begin
+        fail($sformatf("node %0d register %h reads %h, which differs from note %0d (%h)", ring_active_frame[7:0],
+                       ring_active_frame[23:16], data, ring_active_same - 1, note[ring_active_same - 1]));
+      end
       if (ring_got[1][6] || ring_active_frame[8]) begin
         if (data !== ring_active_frame[55:24]) begin
           fail($sformatf("ring response data %h, expected %h", data, ring_active_frame[55:24]));
@@ -1190,6 +1252,10 @@ module cpd_tb;
       ring_active_frame = ring_frame;
       ring_active_mode = ring_mode;
       ring_active_bytes = ring_bytes;
+      ring_active_note = ring_note;
+      ring_active_same = ring_same;
+      ring_active_shift = ring_shift;
+      ring_active_base = ring_base;
       ring_active_low = ring_low;
       ring_active_high = ring_high_value;
       ring_index = 0;

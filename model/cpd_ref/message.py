@@ -8,6 +8,7 @@ from dataclasses import dataclass, field
 from typing import List, Optional
 
 from .bfp import pack_field, width_of
+from .parser import WIDE_LENGTH
 
 
 @dataclass
@@ -62,8 +63,12 @@ class ExtOther:
 
     def body(self):
         want = 4 * self.ext_len - 1
-        data = bytes([self.ext_len & 0xFF]) + bytes([self.fill] * max(want - 1, 0))
-        return self.ext_type, data[:max(want, 1)]
+        if self.ext_type in WIDE_LENGTH:
+            length = bytes([(self.ext_len >> 8) & 0xFF, self.ext_len & 0xFF])
+        else:
+            length = bytes([self.ext_len & 0xFF])
+        data = length + bytes([self.fill] * max(want - len(length), 0))
+        return self.ext_type, data[:max(want, len(length))]
 
 
 @dataclass

@@ -45,6 +45,7 @@ SLICE_COUNTERS = {
     0x14: "WEIGHT_WORDS", 0x18: "WEIGHT_DROPS"}
 COUNTER_ADDRESS = {name: address for address, name in TOP_COUNTERS.items()}
 SLICE_ADDRESS = {name: address for address, name in SLICE_COUNTERS.items()}
+ENTRIES_PEAK = 0x1C
 REGISTER_ID = 0x43504400
 CONTROL_RESET = 3
 
@@ -99,8 +100,17 @@ class SectionState:
     last: int = 0
     forwarded: bool = False
     header_air_slot: int = -1
+    header_ext6: Optional[bool] = False   # extension 6 read before the weight header; None if either
+    cycle_first_word: Optional[int] = None    # beat that completes the first 8 bytes of the weights
     dropped: Optional[str] = None
     outcome: Optional[str] = None
+
+
+def section_symbols(fields, start_symbol, ext6=True):
+    """Symbols of the slot that a section applies to; ext6 False judges it as if it had no extension 6."""
+    if fields.ext6 is not None and ext6:
+        return [symbol for symbol in range(start_symbol, 14) if (fields.ext6["symbol_mask"] >> symbol) & 1]
+    return list(range(start_symbol, start_symbol + max(fields.num_symbol, 1)))
 
 
 def entry_word(copy_bit, beam, section_id, re_mask):
@@ -149,6 +159,9 @@ class CpdModel:
         self.stranded_jump = False
         self.in_flight = []                # last symbol of each admitted section
         self.credit_returns = []           # (earliest, latest) per freed entry
+        self.peaks = {node: Range() for node in range(1, SLICES + 1)}
+        self.admissions = []               # (cycle, ENTRIES_PEAK of every node before it)
+        self.frees = []                    # (cycle, entries freed by that strobe)
         ready = release_cycle + 2 + CLEAR_CYCLES
         self.ready_window = (ready, ready + READY_LATEST)
         self.counters = {name: Range() for name in TOP_COUNTERS.values()}
@@ -212,9 +225,19 @@ class CpdModel:
             state = SectionState(section, parsed, beat(section.start),
                                  beat(section.end) if section.complete else end_cycle,
                                  header, payload_end)
+            if section.ext1:
+                state.cycle_first_word = beat(section.ext1["header"] + 8)
+            if section.ext1 and section.ext6:
+                if section.ext6["start"] > section.ext1["header"]:
+                    state.header_ext6 = False
+                elif beat(section.ext6["end"]) < header:
+                    state.header_ext6 = True
+                else:
+                    state.header_ext6 = None
             sections.append(state)
             self._push(state.cycle_start, "section_start", state)
-            if section.ext1 and (parsed.error is None or parsed.error_offset > section.ext1["header"]):
+            # A message that ends in the beat of the weight header forwards nothing.
+            if section.ext1 and (parsed.error is None or beat(parsed.error_offset) > header):
                 self._push(header, "ext1_header", state)
             if section.complete:
                 self._push(state.cycle_end, "section_end", state)
@@ -246,6 +269,9 @@ class CpdModel:
         state.loaded = [list(table) for table in self.loaded]
         state.in_flight = list(self.in_flight)
         state.credit_returns = list(self.credit_returns)
+        state.peaks = {node: copy.copy(value) for node, value in self.peaks.items()}
+        state.admissions = list(self.admissions)
+        state.frees = list(self.frees)
         state.counters = {name: copy.copy(value) for name, value in self.counters.items()}
         state.slice_counters = {node: {name: copy.copy(value) for name, value in counters.items()}
                                 for node, counters in self.slice_counters.items()}
@@ -386,6 +412,8 @@ class CpdModel:
             else:
                 keep.append(last)
         self.in_flight = keep
+        if freed:
+            self._peak_fall(cycle, freed)
 
     def _guard(self, event_cycle, strobe_cycle, what):
         if event_cycle is not None and strobe_cycle - GUARD_AFTER < event_cycle < strobe_cycle + GUARD_BEFORE:
@@ -493,28 +521,47 @@ class CpdModel:
         message = state.message
         count = ((message.frame * 10 + message.subframe) << self.mu) + message.slot
         state.slot = count % self.slot_cycle
-        state.first = (state.slot * 14 + message.start_symbol) % self.frame_cycle
-        state.last = (state.first + max(state.fields.num_symbol, 1) - 1) % self.frame_cycle
+        symbols = section_symbols(state.fields, message.start_symbol) or [message.start_symbol]
+        state.first = (state.slot * 14 + symbols[0]) % self.frame_cycle
+        state.last = (state.slot * 14 + symbols[-1]) % self.frame_cycle
 
-    def _unsupported(self, state):
+    def _unsupported(self, state, ext6=True, header=False):
         fields = state.fields
         count = fields.num_prb if fields.num_prb else 273 - fields.start_prb
         start_symbol = state.message.start_symbol
         message = state.message
         if message.subframe >= 10 or message.slot >= (1 << self.mu):
             return True
-        return (fields.beam >= BEAMS or fields.start_prb >= PRBS or fields.start_prb + count > PRBS
-                or not 1 <= fields.num_symbol <= 14 or start_symbol >= 14
-                or start_symbol + fields.num_symbol > 14 or fields.rb or fields.sym_inc)
+        if fields.beam >= BEAMS or fields.start_prb >= PRBS or fields.start_prb + count > PRBS \
+                or start_symbol >= 14 or fields.rb or fields.sym_inc:
+            return True
+        if fields.ext6 is not None and ext6:
+            return not section_symbols(fields, start_symbol)
+        # A weight header skips the numSymbol checks, since extension 6 may still follow.
+        if header:
+            return False
+        return not 1 <= fields.num_symbol <= 14 or start_symbol + fields.num_symbol > 14
 
     def _rules(self, state, with_entry=True, header=False, upto=7):
+        if header and state.header_ext6 is None:
+            outcomes = {self._rules_seen(state, with_entry, header, upto, ext6) for ext6 in (False, True)}
+            if len(outcomes) > 1:
+                raise AmbiguousCase("extension 6 in the beat of the weight header changes its judgement")
+            return outcomes.pop()
+        return self._rules_seen(state, with_entry, header, upto, state.header_ext6 if header else True)
+
+    def _rules_seen(self, state, with_entry, header, upto, ext6):
+        """The rules with extension 6 known (ext6) or not yet read."""
         fields = state.fields
         weights = fields.ext1 is not None
-        if self._unsupported(state):
+        if self._unsupported(state, ext6, header):
             return "unsupported"
         if not self.air_known:
             return "late"
-        distance = (state.first - self.air) % self.frame_cycle
+        first = state.first
+        if not ext6:
+            first = (state.slot * 14 + state.message.start_symbol) % self.frame_cycle
+        distance = (first - self.air) % self.frame_cycle
         if not 3 <= distance < self.frame_cycle // 2:
             return "late"
         air_slot = self.air_slot_count()
@@ -621,6 +668,7 @@ class CpdModel:
             return
         self.counters["SECTIONS"].add(1)
         self._slice_add("DESCRIPTORS", 1)
+        self._peak_rise(cycle)
         self.in_flight.append(state.last)
         self.log.append((cycle, "section", fields.section_id, "admitted"))
         self._claims(state, cycle)
@@ -632,14 +680,12 @@ class CpdModel:
         prbs = []
         for prb in range(fields.start_prb, fields.start_prb + count):
             if ext6:
-                group = (prb - fields.start_prb) // ext6["rbg_size"]
+                # rbgMask bit 0 is the group of the grid from PRB 0 that holds startPrbc
+                group = prb // ext6["rbg_size"] - fields.start_prb // ext6["rbg_size"]
                 if group > 27 or not (ext6["rbg_mask"] >> group) & 1:
                     continue
             prbs.append(prb)
-        start_symbol = state.message.start_symbol
-        for symbol in range(start_symbol, start_symbol + fields.num_symbol):
-            if ext6 and not (ext6["symbol_mask"] >> symbol) & 1:
-                continue
+        for symbol in section_symbols(fields, state.message.start_symbol):
             running = (state.slot * 14 + symbol) % self.frame_cycle
             work = self.symbols.setdefault(running, SymbolWork())
             if work.status is not None:
@@ -659,7 +705,10 @@ class CpdModel:
             elif state.dropped == "weights_late":
                 self.counters["REJ_WEIGHTS_LATE"].add(0, 1)
             elif state.forwarded:
-                if parsed.error_offset <= state.fields.ext1["end"]:
+                # An abort with the first weight beat may reach the slices before that beat starts a beam.
+                if cycle <= state.cycle_first_word:
+                    self._slice_add("WEIGHT_DROPS", 0, 1)
+                elif parsed.error_offset <= state.fields.ext1["end"]:
                     self._slice_add("WEIGHT_DROPS", 1)
                 else:
                     self._slice_add("WEIGHT_WORDS", 0, 1)
@@ -716,6 +765,47 @@ class CpdModel:
             self.log.append((cycle, "load", table, beam))
         self.table_reads = [item for item in self.table_reads if item[0] != table or item[2] > cycle]
 
+    # ------------------------------------------------------------------
+    # ENTRIES_PEAK
+    # The count changes at the port cycles of the model. A strobe and a section end closer than the
+    # guard windows reach the slices in either order, so an admission there may or may not count
+    # before the entries that the strobe frees, and the peak widens to cover both.
+    def _peak_rise(self, cycle):
+        self.admissions = [item for item in self.admissions if item[0] > cycle - GUARD_AFTER]
+        self.admissions.append((cycle, {node: copy.copy(value) for node, value in self.peaks.items()}))
+        count = len(self.in_flight) + 1
+        early = sum(freed for strobe_cycle, freed in self.frees if cycle - GUARD_BEFORE < strobe_cycle <= cycle)
+        for value in self.peaks.values():
+            value.lo = max(value.lo, count)
+            value.hi = max(value.hi, count + early)
+
+    def _peak_fall(self, cycle, freed):
+        self.frees = [item for item in self.frees if item[0] > cycle - GUARD_BEFORE]
+        self.frees.append((cycle, freed))
+        late = [before for admitted, before in self.admissions if cycle - GUARD_AFTER < admitted <= cycle]
+        if late:
+            for node, value in self.peaks.items():
+                value.lo = min(value.lo, max(late[0][node].lo, len(self.in_flight)))
+
+    def _peak_read(self, node):
+        count = len(self.in_flight)
+        value = self.peaks[node]
+        return max(value.lo, count), max(value.hi, count)
+
+    def write_during(self, node, address, value, counts):
+        """A write whose core cycle is known only to fall where the entry count takes one of counts."""
+        if node and address == ENTRIES_PEAK:
+            self.peaks[node] = Range(min(counts), max(counts))
+            self._peak_forget(node)
+        else:
+            raise ValueError("write_during of node %d address %#x" % (node, address))
+
+    def _peak_forget(self, node):
+        """Events before a write no longer move the peak of its node."""
+        count = len(self.in_flight)
+        for _, before in self.admissions:
+            before[node] = Range(count, count)
+
     def _slice_add(self, name, lo, hi=None):
         for counters in self.slice_counters.values():
             counters[name].add(lo, hi)
@@ -767,6 +857,8 @@ class CpdModel:
         if address in SLICE_COUNTERS:
             value = self._pending(node, SLICE_COUNTERS[address])
             return value.lo, value.hi
+        if address == ENTRIES_PEAK:
+            return self._peak_read(node)
         return 0, 0
 
     def write(self, node, address, value):
@@ -780,6 +872,10 @@ class CpdModel:
                 self.counters[TOP_COUNTERS[address]] = Range()
         elif address in SLICE_COUNTERS:
             self.slice_counters[node][SLICE_COUNTERS[address]] = Range()
+        elif address == ENTRIES_PEAK:
+            count = len(self.in_flight)
+            self.peaks[node] = Range(count, count)
+            self._peak_forget(node)
 
     def write_maybe(self, node, address, value):
         """A write that may or may not have been performed (ring reset with it outstanding)."""
@@ -789,3 +885,6 @@ class CpdModel:
             self.counters[TOP_COUNTERS[address]].lo = 0
         elif node and address in SLICE_COUNTERS:
             self.slice_counters[node][SLICE_COUNTERS[address]].lo = 0
+        elif node and address == ENTRIES_PEAK:
+            self.peaks[node].lo = len(self.in_flight)
+            self._peak_forget(node)

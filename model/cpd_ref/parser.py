@@ -9,7 +9,8 @@ from typing import List, Optional
 
 from .bfp import width_of
 
-RBG_SIZES = {1: 1, 2: 2, 3: 3, 4: 4, 5: 8, 6: 16}
+RBG_SIZES = {1: 1, 2: 2, 3: 3, 4: 4, 5: 6, 6: 8, 7: 16}
+WIDE_LENGTH = (11, 19, 20)            # extTypes whose extLen takes bytes 1 and 2
 
 
 @dataclass
@@ -119,8 +120,13 @@ def parse_message(data):
                 seen.add(ext_type)
                 need(offset + 1, "truncated")
                 ext_len = data[offset + 1]
+                length_end = offset + 1
+                if ext_type in WIDE_LENGTH:
+                    need(offset + 2, "truncated")
+                    ext_len = (ext_len << 8) | data[offset + 2]
+                    length_end = offset + 2
                 if ext_len == 0:
-                    bad(offset + 1, "malformed")
+                    bad(length_end, "malformed")
                 if ext_type == 1:
                     need(offset + 2, "truncated")
                     width = width_of(data[offset + 2] >> 4)
@@ -146,7 +152,7 @@ def parse_message(data):
                         | (data[offset + 4] << 8) | data[offset + 5]
                     symbols = ((data[offset + 6] & 0x3F) << 8) | data[offset + 7]
                     section.ext6 = {"rbg_size": RBG_SIZES[code], "rbg_mask": mask,
-                                    "symbol_mask": symbols}
+                                    "symbol_mask": symbols, "start": offset, "end": offset + 7}
                 else:
                     section.skipped.append((offset, offset + 4 * ext_len - 1))
                 offset += 4 * ext_len

@@ -54,7 +54,8 @@ class LayoutTest(unittest.TestCase):
         got = parsed.sections[0]
         self.assertEqual((got.section_id, got.beam, got.start_prb, got.num_prb, got.re_mask, got.num_symbol),
                          (77, 12, 10, 0, 0x0C0, 3))
-        self.assertEqual(got.ext6, {"rbg_size": 8, "rbg_mask": 0x0A5A5A5, "symbol_mask": 0x1234})
+        self.assertEqual((got.ext6["rbg_size"], got.ext6["rbg_mask"], got.ext6["symbol_mask"]),
+                         (6, 0x0A5A5A5, 0x1234))
         self.assertEqual(got.ext1["width"], 9)
         self.assertEqual(len(got.ext1["field"]), 144)
         self.assertEqual(len(got.skipped), 1)
@@ -81,7 +82,7 @@ class ParserErrorTest(unittest.TestCase):
 
     def test_malformed(self):
         cases = [Ext1(weights(1, 9), comp_meth=2), Ext1(weights(1, 9), ext_len=36),
-                 Ext6(1, 1, ext_len=3), Ext6(0, 1), Ext6(7, 1), Ext6(1, 1, repetition=1), ExtOther(20, 0)]
+                 Ext6(1, 1, ext_len=3), Ext6(0, 1), Ext6(1, 1, repetition=1), ExtOther(20, 0), ExtOther(9, 0)]
         for ext in cases:
             msg = Message(frame=1, subframe=0, slot=0, start_symbol=0,
                           sections=[Section(section_id=1, beam=1, exts=[ext])])
@@ -89,6 +90,36 @@ class ParserErrorTest(unittest.TestCase):
         twice = Section(section_id=1, beam=1, exts=[Ext6(1, 1), Ext6(1, 1)])
         msg = Message(frame=1, subframe=0, slot=0, start_symbol=0, sections=[twice])
         self.assertEqual(parse_message(msg.to_bytes()).error, "malformed")
+
+
+class ExtensionTest(unittest.TestCase):
+    def parse(self, exts, **fields):
+        msg = Message(frame=1, subframe=0, slot=0, start_symbol=0,
+                      sections=[Section(section_id=1, beam=1, exts=exts), Section(section_id=2, beam=2)], **fields)
+        return msg, parse_message(msg.to_bytes())
+
+    def test_two_byte_length(self):
+        for ext_type in (11, 19, 20):
+            msg, parsed = self.parse([ExtOther(ext_type, 3)])
+            data = msg.to_bytes()
+            self.assertEqual(data[24:27], bytes([ext_type, 0x00, 0x03]))
+            self.assertTrue(parsed.ok)
+            self.assertEqual(parsed.sections[0].skipped, [(24, 35)])
+            self.assertEqual(parsed.sections[1].start, 36)
+        msg, parsed = self.parse([ExtOther(19, 0x100), ExtOther(12, 2)])
+        self.assertTrue(parsed.ok)
+        self.assertEqual(parsed.sections[0].skipped, [(24, 24 + 1024 - 1), (1048, 1055)])
+
+    def test_two_byte_length_past_the_end(self):
+        msg, parsed = self.parse([ExtOther(20, 0x100)], cut=300)
+        self.assertEqual(parsed.error, "truncated")
+        self.assertEqual(parsed.error_offset, 299)
+
+    def test_rbg_sizes(self):
+        for code, size in zip(range(1, 8), (1, 2, 3, 4, 6, 8, 16)):
+            msg, parsed = self.parse([Ext6(code, 1)])
+            self.assertTrue(parsed.ok)
+            self.assertEqual(parsed.sections[0].ext6["rbg_size"], size)
 
 
 class WeightTest(unittest.TestCase):
@@ -114,7 +145,9 @@ class WeightTest(unittest.TestCase):
         self.assertEqual((word >> 48) & 0xFFFF, (-34) & 0xFFFF)
 
 
-class AdmissionTest(unittest.TestCase):
+class AirInSlot:
+    """The air in symbol 5 of a slot, every slice ready."""
+
     def setUp(self):
         self.model = CpdModel(24)
         self.model.core_reset(0, 10)
@@ -133,6 +166,8 @@ class AdmissionTest(unittest.TestCase):
         self.send(message_at(slot_count, symbol, [section]))
         return [item for item in self.model.log if item[1] == "section"][-1][3]
 
+
+class AdmissionTest(AirInSlot, unittest.TestCase):
     def test_rules(self):
         self.assertEqual(self.outcome(self.slot, 7, Section(1, beam=1)), "late")
         self.assertEqual(self.outcome(self.slot, 8, Section(1, beam=64)), "unsupported")
@@ -227,6 +262,193 @@ class AdmissionTest(unittest.TestCase):
         self.model.add_strobe(self.cycle + 4, time_of(self.slot, 6))
         with self.assertRaises(AmbiguousCase):
             self.model.run_until(self.cycle + 100)
+
+
+class Extension6Test(AirInSlot, unittest.TestCase):
+    def setUp(self):
+        super().setUp()
+        self.send(message_at(self.slot + 1, 0, [Section(1, beam=7, num_prb=1, exts=[Ext1(weights(7, 9))])]))
+
+    def claimed(self, start_symbol, section):
+        self.send(message_at(self.slot + 1, start_symbol, [section]))
+        claims = {}
+        for symbol, work in self.model.symbols.items():
+            for claim in work.claims:
+                if claim.section_id == section.section_id:
+                    claims[symbol - 14 * (self.slot + 1)] = claim.prbs
+        return [item for item in self.model.log if item[1] == "section"][-1][3], claims
+
+    def test_symbol_mask(self):
+        outcome, claims = self.claimed(2, Section(2, beam=7, start_prb=40, num_prb=20, num_symbol=1,
+                                                  exts=[Ext6(1, 0xFFFFFFF, symbol_mask=0x0224)]))
+        self.assertEqual(outcome, "admitted")
+        self.assertEqual(sorted(claims), [2, 5, 9])
+        self.assertEqual(claims[5], list(range(40, 60)))
+        self.assertEqual(self.model.in_flight[-1], 14 * (self.slot + 1) + 9)
+
+    def test_symbol_mask_below_start_and_num_symbol(self):
+        for index, num_symbol in enumerate((0, 15, 1)):
+            outcome, claims = self.claimed(4, Section(3 + index, beam=7, start_prb=index, num_symbol=num_symbol,
+                                                      exts=[Ext6(1, 1, symbol_mask=0x1053)]))
+            self.assertEqual((outcome, sorted(claims)), ("admitted", [4, 6, 12]))
+        outcome, claims = self.claimed(10, Section(9, beam=7, exts=[Ext6(1, 1, symbol_mask=0x03FF)]))
+        self.assertEqual((outcome, claims), ("unsupported", {}))
+        outcome, _ = self.claimed(14, Section(10, beam=7, exts=[Ext6(1, 1, symbol_mask=0x3FFF)]))
+        self.assertEqual(outcome, "unsupported")
+
+    def test_first_symbol_of_the_mask_is_judged(self):
+        # air in symbol 5 of the section's slot: startSymbolId 6 is late, its first masked symbol 8 is not
+        for symbol in range(6, 14):
+            self.model.add_strobe(self.cycle, time_of(self.slot, symbol))
+            self.cycle += 100
+        for symbol in range(0, 6):
+            self.model.add_strobe(self.cycle, time_of(self.slot + 1, symbol))
+            self.cycle += 100
+        self.model.run_until(self.cycle)
+        outcome, claims = self.claimed(6, Section(11, beam=7, exts=[Ext6(1, 1, symbol_mask=0x0500)]))
+        self.assertEqual((outcome, sorted(claims)), ("admitted", [8, 10]))
+        outcome, _ = self.claimed(6, Section(12, beam=7, exts=[Ext6(1, 1, symbol_mask=0x0040)]))
+        self.assertEqual(outcome, "late")
+
+    def test_weights_ahead_of_extension_6(self):
+        # the weight header skips the numSymbol checks; the section's end applies them without extension 6
+        outcome, claims = self.claimed(3, Section(16, beam=20, num_symbol=0,
+                                                  exts=[Ext1(weights(20, 9)), Ext6(1, 1, symbol_mask=0x0018)]))
+        self.assertEqual((outcome, sorted(claims)), ("admitted", [3, 4]))
+        self.assertEqual(self.model.counters["WEIGHT_LOADS"].lo, 2)
+        outcome, _ = self.claimed(3, Section(17, beam=21, num_symbol=0, exts=[Ext1(weights(21, 9))]))
+        self.assertEqual(outcome, "unsupported")
+        words = self.model.slice_counters[1]["WEIGHT_WORDS"]
+        self.assertEqual((words.lo, words.hi), (2, 3))
+
+    def test_grid_from_prb_zero(self):
+        _, claims = self.claimed(3, Section(13, beam=7, start_prb=9, num_prb=8,
+                                            exts=[Ext6(2, 0x5053565, symbol_mask=0x0008)]))
+        self.assertEqual(claims, {3: [9, 12, 13]})
+        # bit 27 is group 29 of the grid, PRBs 58 and 59; nothing above
+        _, claims = self.claimed(4, Section(14, beam=7, start_prb=5, num_prb=100,
+                                            exts=[Ext6(2, 0x8000001, symbol_mask=0x0010)]))
+        self.assertEqual(claims, {4: [5, 58, 59]})
+        _, claims = self.claimed(5, Section(15, beam=7, start_prb=250, num_prb=0,
+                                            exts=[Ext6(7, 0x5, symbol_mask=0x0020)]))
+        self.assertEqual(claims, {5: list(range(250, 256)) + [272]})
+
+
+class CutHeaderTest(AirInSlot, unittest.TestCase):
+    def load(self, section_id, beam, cut=None, skip=False):
+        exts = ([ExtOther(2, 1)] if skip else []) + [Ext1(weights(beam, 9))]
+        msg = message_at(self.slot + 1, 0, [Section(section_id, beam=beam, exts=exts)], cut=cut)
+        return self.send(msg)
+
+    def counts(self):
+        counters = self.model.slice_counters[8]
+        return counters["WEIGHT_WORDS"].lo, counters["WEIGHT_WORDS"].hi, counters["WEIGHT_DROPS"].hi
+
+    def test_cut_in_the_header_beat(self):
+        # header at byte 0 of beat 3 (fh_tkeep 0x0F and 0xFF), and at byte 4 behind a skipped extension
+        for beam, cut, skip in ((40, 28, False), (41, 32, False), (42, 32, True)):
+            self.assertEqual(self.load(1, beam, cut, skip)[2], "truncated")
+            self.assertEqual(self.counts(), (0, 0, 0))
+        for beam in (40, 41, 42):
+            self.assertEqual(self.load(2, beam)[2], "ok")
+        self.assertEqual(self.model.counters["WEIGHT_LOADS"].lo, 3)
+
+    def test_cut_one_beat_later(self):
+        # the first eight weight bytes end in beat 4, so its abort may or may not find a beam begun
+        self.load(1, 40, 40)
+        self.assertEqual(self.counts(), (0, 0, 1))
+        self.assertEqual(self.model.slice_counters[8]["WEIGHT_DROPS"].lo, 0)
+        self.load(2, 41, 48)
+        self.assertEqual(self.counts(), (0, 0, 2))
+        self.assertEqual(self.model.slice_counters[8]["WEIGHT_DROPS"].lo, 1)
+        self.assertEqual(self.load(3, 41)[2], "ok")
+        self.assertEqual(self.model.counters["WEIGHT_LOADS"].lo, 1)
+
+
+class PeakTest(AirInSlot, unittest.TestCase):
+    def setUp(self):
+        super().setUp()
+        # four entries whose last symbols are 0 to 3 of the next slot
+        loads = [Section(k, beam=k, num_prb=1, start_prb=k, num_symbol=k + 1, exts=[Ext1(weights(k, 9))])
+                 for k in range(4)]
+        self.send(message_at(self.slot + 1, 0, loads))
+
+    def strobe(self, slot, symbol):
+        """Steps of one symbol up to the given one."""
+        target = 14 * slot + symbol
+        while self.model.air < target:
+            step = self.model.air + 1
+            self.model.add_strobe(self.cycle, time_of(step // 14, step % 14))
+            self.cycle += 200
+            self.model.run_until(self.cycle)
+
+    def entries(self):
+        return self.model.read(1, 0x04)[0] >> 8
+
+    def claim(self, section_id, beam=0):
+        return message_at(self.slot + 1, 10, [Section(section_id, beam=beam, start_prb=50 + section_id, num_prb=1)])
+
+    def test_peak_stays_after_release(self):
+        self.assertEqual(self.model.read(1, 0x1C), (4, 4))
+        self.strobe(self.slot, 13)
+        self.strobe(self.slot + 1, 0)
+        self.assertEqual(self.entries(), 2)
+        for node in range(1, 9):
+            self.assertEqual(self.model.read(node, 0x1C), (4, 4))
+
+    def test_write_sets_count_of_its_node(self):
+        self.strobe(self.slot, 13)
+        self.model.write(3, 0x1C, 0xFFFFFFFF)
+        self.strobe(self.slot + 1, 0)
+        self.assertEqual(self.model.read(3, 0x1C), (3, 3))
+        self.assertEqual(self.model.read(4, 0x1C), (4, 4))
+        self.send(self.claim(10))
+        self.send(self.claim(11))
+        self.assertEqual(self.model.read(3, 0x1C), (4, 4))
+        self.send(self.claim(12))
+        self.assertEqual(self.model.read(3, 0x1C), (5, 5))
+        self.assertEqual(self.model.read(4, 0x1C), (5, 5))
+
+    def test_write_beside_a_change(self):
+        # beside an admission the write ends at the count after it; beside a release it may keep either
+        self.model.write_during(2, 0x1C, 0, (4, 5))
+        self.send(self.claim(10))
+        self.assertEqual(self.model.read(2, 0x1C), (5, 5))
+        self.strobe(self.slot, 13)
+        self.model.write_during(2, 0x1C, 0, (4, 3))
+        self.strobe(self.slot + 1, 0)
+        self.assertEqual(self.entries(), 3)
+        self.assertEqual(self.model.read(2, 0x1C), (3, 4))
+
+    def test_resets(self):
+        self.model.write_maybe(5, 0x1C, 0)
+        self.assertEqual(self.model.read(5, 0x1C), (4, 4))
+        self.strobe(self.slot, 13)
+        self.model.write_maybe(5, 0x1C, 0)
+        self.assertEqual(self.model.read(5, 0x1C), (3, 4))
+        self.model.core_reset(self.cycle, self.cycle + 8)
+        for node in range(1, 9):
+            self.assertEqual(self.model.read(node, 0x1C), (0, 0))
+
+    def test_admission_near_a_release(self):
+        # a section end 4 cycles before the strobe that frees the entry of symbol 0, and one 3 cycles after
+        # the strobe that frees symbol 1: either may count before or after the release
+        self.strobe(self.slot, 12)
+        self.model.write(1, 0x1C, 0)
+        beats = len(beats_of(self.claim(10).to_bytes()))
+        self.model.add_message(self.cycle - beats - 3, self.claim(10).to_bytes())
+        self.model.add_strobe(self.cycle, time_of(self.slot, 13))
+        self.cycle += 200
+        self.model.run_until(self.cycle)
+        self.assertEqual(self.entries(), 4)
+        self.assertEqual(self.model.read(1, 0x1C), (4, 5))
+        self.model.write(1, 0x1C, 0)
+        self.model.add_strobe(self.cycle, time_of(self.slot + 1, 0))
+        self.model.add_message(self.cycle + 4 - beats, self.claim(11).to_bytes())
+        self.model.run_until(self.cycle + 200)
+        self.assertEqual(self.entries(), 4)
+        self.assertEqual(self.model.read(1, 0x1C), (4, 5))
+        self.assertEqual(self.model.read(3, 0x1C), (4, 5))
 
 
 if __name__ == "__main__":

@@ -23,6 +23,7 @@ module cpd_desc_buffer #(
     input             desc_rbg_en,
     input      [4:0]  desc_rbg_size,
     input      [27:0] desc_rbg_mask,
+    input      [3:0]  desc_rbg_offset,
 
     input             sym_valid,
     input             sym_clear,
@@ -51,13 +52,14 @@ module cpd_desc_buffer #(
     output            job_rbg_en,
     output     [4:0]  job_rbg_size,
     output     [27:0] job_rbg_mask,
+    output     [3:0]  job_rbg_offset,
     output     [13:0] job_stale_symbols,
 
     output reg        credit,
     output reg [5:0]  in_use
 );
 
-    localparam FIELD_WIDTH = 88;
+    localparam FIELD_WIDTH = 92;
     localparam PAIRS = DEPTH * (DEPTH - 1) / 2;
 
     localparam KIND_NONE = 2'd0;
@@ -81,6 +83,7 @@ module cpd_desc_buffer #(
     end
 
     wire [FIELD_WIDTH-1:0] new_fields = {
+        desc_rbg_offset,
         desc_rbg_mask,
         desc_rbg_size,
         desc_rbg_en,
@@ -315,6 +318,7 @@ module cpd_desc_buffer #(
     assign job_rbg_en = chosen_fields[54];
     assign job_rbg_size = chosen_fields[59:55];
     assign job_rbg_mask = chosen_fields[87:60];
+    assign job_rbg_offset = chosen_fields[91:88];
     assign job_stale_symbols = chosen_stale;
 
 endmodule

@@ -1,6 +1,6 @@
 // One descriptor entry with the section's fields and the symbols it still has to write
 module cpd_desc_entry #(
-    parameter FIELD_WIDTH = 88
+    parameter FIELD_WIDTH = 92
 ) (
     input                    clk,
     input                    rst,

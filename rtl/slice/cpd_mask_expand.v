@@ -1,10 +1,12 @@
 // PRB claims of one section, a schedule word (two PRBs) at a time.
 // The walk keeps the RBG index and the offset inside the RBG of the next PRB in
-// range, so extension 6 needs no division. RBGs past the 28 mask bits claim nothing.
+// range, so extension 6 needs no division. RBGs lie on the grid from PRB 0, so the
+// walk starts at the offset of startPrbc in its RBG. RBGs past the 28 mask bits claim nothing.
 module cpd_mask_expand (
     input             clk,
     input             load,
     input      [7:0]  load_word,
+    input      [3:0]  load_offset,
     input             advance,
     input             start_odd,
     input      [7:0]  last_word,
@@ -49,7 +51,7 @@ module cpd_mask_expand (
             word <= load_word;
             first <= 1'b1;
             group <= 5'd0;
-            offset <= 4'd0;
+            offset <= load_offset;
         end else if (advance) begin
             word <= word + 8'd1;
             first <= 1'b0;

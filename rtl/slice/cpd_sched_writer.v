@@ -29,6 +29,7 @@ module cpd_sched_writer (
     input              job_rbg_en,
     input      [4:0]   job_rbg_size,
     input      [27:0]  job_rbg_mask,
+    input      [3:0]   job_rbg_offset,
     input      [13:0]  job_stale_symbols,
 
     input      [3:0]   read_ce,
@@ -188,19 +189,20 @@ module cpd_sched_writer (
     end
 
     cpd_mask_expand u_expand (
-        .clk       (clk),
-        .load      (job_take),
-        .load_word (job_first_word),
-        .advance   (write_access),
-        .start_odd (start_odd),
-        .last_word (last_word),
-        .last_odd  (last_odd),
-        .rbg_en    (rbg_en),
-        .rbg_size  (rbg_size),
-        .rbg_mask  (rbg_mask),
-        .word      (word),
-        .last      (word_last),
-        .claim     (claim)
+        .clk         (clk),
+        .load        (job_take),
+        .load_word   (job_first_word),
+        .load_offset (job_rbg_offset),
+        .advance     (write_access),
+        .start_odd   (start_odd),
+        .last_word   (last_word),
+        .last_odd    (last_odd),
+        .rbg_en      (rbg_en),
+        .rbg_size    (rbg_size),
+        .rbg_mask    (rbg_mask),
+        .word        (word),
+        .last        (word_last),
+        .claim       (claim)
     );
 
     // Merge of the claims into the word read back

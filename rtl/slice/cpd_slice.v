@@ -96,6 +96,7 @@ module cpd_slice (
     reg        desc_rbg_en;
     reg [4:0]  desc_rbg_size;
     reg [27:0] desc_rbg_mask;
+    reg [3:0]  desc_rbg_offset;
     reg        wt_valid;
     reg [63:0] wt_data;
     reg        wt_first;
@@ -105,6 +106,42 @@ module cpd_slice (
     reg        wt_table;
     reg [4:0]  wt_width;
     reg [3:0]  wt_exponent;
+
+    // Offset of startPrbc in its RBG of the grid from PRB 0. It is formed ahead of the input register,
+    // because the entry fields behind that register already carry the PRB adder and a wide fanout.
+    wire [3:0] prb_digits = {2'b00, dist_desc_start_prb[1:0]} + {2'b00, dist_desc_start_prb[3:2]}
+                          + {2'b00, dist_desc_start_prb[5:4]} + {2'b00, dist_desc_start_prb[7:6]}
+                          + {3'b000, dist_desc_start_prb[8]};
+    reg  [1:0] prb_mod3;
+    reg  [2:0] prb_mod6;
+    reg  [3:0] rbg_offset;
+
+    always @* begin
+        case (prb_digits)
+            4'd0, 4'd3, 4'd6, 4'd9, 4'd12: prb_mod3 = 2'd0;
+            4'd1, 4'd4, 4'd7, 4'd10, 4'd13: prb_mod3 = 2'd1;
+            default: prb_mod3 = 2'd2;
+        endcase
+
+        case ({prb_mod3, dist_desc_start_prb[0]})
+            3'b011: prb_mod6 = 3'd1;
+            3'b100: prb_mod6 = 3'd2;
+            3'b001: prb_mod6 = 3'd3;
+            3'b010: prb_mod6 = 3'd4;
+            3'b101: prb_mod6 = 3'd5;
+            default: prb_mod6 = 3'd0;
+        endcase
+
+        case (dist_desc_rbg_size)
+            5'd2: rbg_offset = {3'd0, dist_desc_start_prb[0]};
+            5'd3: rbg_offset = {2'd0, prb_mod3};
+            5'd4: rbg_offset = {2'd0, dist_desc_start_prb[1:0]};
+            5'd6: rbg_offset = {1'b0, prb_mod6};
+            5'd8: rbg_offset = {1'b0, dist_desc_start_prb[2:0]};
+            5'd16: rbg_offset = dist_desc_start_prb[3:0];
+            default: rbg_offset = 4'd0;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -134,6 +171,7 @@ module cpd_slice (
         desc_rbg_en <= dist_desc_rbg_en;
         desc_rbg_size <= dist_desc_rbg_size;
         desc_rbg_mask <= dist_desc_rbg_mask;
+        desc_rbg_offset <= rbg_offset;
         wt_data <= dist_wt_data;
         wt_first <= dist_wt_first;
         wt_last <= dist_wt_last;
@@ -194,6 +232,7 @@ module cpd_slice (
     wire        job_rbg_en;
     wire [4:0]  job_rbg_size;
     wire [27:0] job_rbg_mask;
+    wire [3:0]  job_rbg_offset;
     wire [13:0] job_stale_symbols;
     wire [5:0]  in_use;
 
@@ -216,6 +255,7 @@ module cpd_slice (
         .desc_rbg_en       (desc_rbg_en),
         .desc_rbg_size     (desc_rbg_size),
         .desc_rbg_mask     (desc_rbg_mask),
+        .desc_rbg_offset   (desc_rbg_offset),
         .sym_valid         (sym_valid),
         .sym_clear         (strobe_clear),
         .air_slot          (air_slot),
@@ -242,6 +282,7 @@ module cpd_slice (
         .job_rbg_en        (job_rbg_en),
         .job_rbg_size      (job_rbg_size),
         .job_rbg_mask      (job_rbg_mask),
+        .job_rbg_offset    (job_rbg_offset),
         .job_stale_symbols (job_stale_symbols),
         .credit            (sts_credit),
         .in_use            (in_use)
@@ -283,6 +324,7 @@ module cpd_slice (
         .job_rbg_en        (job_rbg_en),
         .job_rbg_size      (job_rbg_size),
         .job_rbg_mask      (job_rbg_mask),
+        .job_rbg_offset    (job_rbg_offset),
         .job_stale_symbols (job_stale_symbols),
         .read_ce           (read_sched_ce),
         .read_addr         (read_sched_addr),

@@ -58,6 +58,7 @@ module cpd_parser (
 
     localparam ROLE_H4   = 3'd0;
     localparam ROLE_S0   = 3'd1;
+    localparam ROLE_EB   = 3'd5;
     localparam ROLE_TAIL = 3'd6;
 
     // Predecode stage
@@ -68,49 +69,65 @@ module cpd_parser (
     reg [63:0] pre_data;
     reg        pre0_word_ef;
     reg        pre0_section_ef;
-    reg [7:0]  pre0_len_minus_one;
+    reg [15:0] pre0_len_minus_one;
+    reg [15:0] pre0_len_minus_two;
     reg        pre0_len_is_zero;
     reg        pre0_len_is_one;
+    reg        pre0_len_is_two;
+    reg        pre0_len_is_three;
+    reg        pre0_len_is_four;
     reg        pre0_type_weights;
     reg        pre0_type_rbg;
     reg        pre0_weights_ok;
     reg        pre0_rbg_ok;
     reg        pre1_word_ef;
     reg        pre1_section_ef;
-    reg [7:0]  pre1_len_minus_one;
+    reg [15:0] pre1_len_minus_one;
     reg        pre1_len_is_zero;
     reg        pre1_len_is_one;
+    reg        pre1_len_is_two;
+    reg        pre1_len_is_three;
     reg        pre1_type_weights;
     reg        pre1_type_rbg;
     reg        pre1_weights_ok;
     reg        pre1_rbg_ok;
 
-    wire       dec0_word_ef;
-    wire       dec0_section_ef;
-    wire [7:0] dec0_len_minus_one;
-    wire       dec0_len_is_zero;
-    wire       dec0_len_is_one;
-    wire       dec0_type_weights;
-    wire       dec0_type_rbg;
-    wire       dec0_weights_ok;
-    wire       dec0_rbg_ok;
-    wire       dec1_word_ef;
-    wire       dec1_section_ef;
-    wire [7:0] dec1_len_minus_one;
-    wire       dec1_len_is_zero;
-    wire       dec1_len_is_one;
-    wire       dec1_type_weights;
-    wire       dec1_type_rbg;
-    wire       dec1_weights_ok;
-    wire       dec1_rbg_ok;
+    wire        dec0_word_ef;
+    wire        dec0_section_ef;
+    wire [15:0] dec0_len_minus_one;
+    wire [15:0] dec0_len_minus_two;
+    wire        dec0_len_is_zero;
+    wire        dec0_len_is_one;
+    wire        dec0_len_is_two;
+    wire        dec0_len_is_three;
+    wire        dec0_len_is_four;
+    wire        dec0_type_weights;
+    wire        dec0_type_rbg;
+    wire        dec0_weights_ok;
+    wire        dec0_rbg_ok;
+    wire        dec1_word_ef;
+    wire        dec1_section_ef;
+    wire [15:0] dec1_len_minus_one;
+    wire        dec1_len_is_zero;
+    wire        dec1_len_is_one;
+    wire        dec1_len_is_two;
+    wire        dec1_len_is_three;
+    wire        dec1_type_weights;
+    wire        dec1_type_rbg;
+    wire        dec1_weights_ok;
+    wire        dec1_rbg_ok;
 
     cpd_parser_decode u_decode0 (
         .word          (ing_data[23:0]),
         .word_ef       (dec0_word_ef),
         .section_ef    (dec0_section_ef),
         .len_minus_one (dec0_len_minus_one),
+        .len_minus_two (dec0_len_minus_two),
         .len_is_zero   (dec0_len_is_zero),
         .len_is_one    (dec0_len_is_one),
+        .len_is_two    (dec0_len_is_two),
+        .len_is_three  (dec0_len_is_three),
+        .len_is_four   (dec0_len_is_four),
         .type_weights  (dec0_type_weights),
         .type_rbg      (dec0_type_rbg),
         .weights_ok    (dec0_weights_ok),
@@ -122,8 +139,12 @@ module cpd_parser (
         .word_ef       (dec1_word_ef),
         .section_ef    (dec1_section_ef),
         .len_minus_one (dec1_len_minus_one),
+        .len_minus_two (),
         .len_is_zero   (dec1_len_is_zero),
         .len_is_one    (dec1_len_is_one),
+        .len_is_two    (dec1_len_is_two),
+        .len_is_three  (dec1_len_is_three),
+        .len_is_four   (),
         .type_weights  (dec1_type_weights),
         .type_rbg      (dec1_type_rbg),
         .weights_ok    (dec1_weights_ok),
@@ -150,8 +171,12 @@ module cpd_parser (
         pre0_word_ef <= dec0_word_ef;
         pre0_section_ef <= dec0_section_ef;
         pre0_len_minus_one <= dec0_len_minus_one;
+        pre0_len_minus_two <= dec0_len_minus_two;
         pre0_len_is_zero <= dec0_len_is_zero;
         pre0_len_is_one <= dec0_len_is_one;
+        pre0_len_is_two <= dec0_len_is_two;
+        pre0_len_is_three <= dec0_len_is_three;
+        pre0_len_is_four <= dec0_len_is_four;
         pre0_type_weights <= dec0_type_weights;
         pre0_type_rbg <= dec0_type_rbg;
         pre0_weights_ok <= dec0_weights_ok;
@@ -161,6 +186,8 @@ module cpd_parser (
         pre1_len_minus_one <= dec1_len_minus_one;
         pre1_len_is_zero <= dec1_len_is_zero;
         pre1_len_is_one <= dec1_len_is_one;
+        pre1_len_is_two <= dec1_len_is_two;
+        pre1_len_is_three <= dec1_len_is_three;
         pre1_type_weights <= dec1_type_weights;
         pre1_type_rbg <= dec1_type_rbg;
         pre1_weights_ok <= dec1_weights_ok;
@@ -170,7 +197,9 @@ module cpd_parser (
     // Walk state
     reg [1:0]  phase;
     reg [2:0]  role;
-    reg [7:0]  rem;
+    reg [15:0] rem;
+    reg        rem_one;
+    reg        rem_two;
     reg [7:0]  left;
     reg        last_section;
     reg        section_ef;
@@ -195,51 +224,57 @@ module cpd_parser (
 
     wire in_body = pre_valid & (phase == PHASE_BODY);
 
-    wire [2:0] step0_role;
-    wire [7:0] step0_rem;
-    wire [7:0] step0_left;
-    wire       step0_last_section;
-    wire       step0_section_ef;
-    wire       step0_ext_ef;
-    wire [1:0] step0_kind;
-    wire       step0_seen_weights;
-    wire       step0_seen_rbg;
-    wire       step0_take_s0;
-    wire       step0_take_s1;
-    wire       step0_take_weights;
-    wire       step0_take_rbg;
-    wire       step0_take_rbg_tail;
-    wire       step0_skip;
-    wire       step0_payload;
-    wire       step0_payload_last;
-    wire       step0_section_end;
-    wire       step0_error;
+    wire [2:0]  step0_role;
+    wire [7:0]  step0_left;
+    wire        step0_last_section;
+    wire        step0_section_ef;
+    wire        step0_ext_ef;
+    wire [1:0]  step0_kind;
+    wire        step0_seen_weights;
+    wire        step0_seen_rbg;
+    wire        step0_rem_load;
+    wire        step0_rem_step;
+    wire        step0_take_s0;
+    wire        step0_take_s1;
+    wire        step0_take_weights;
+    wire        step0_take_rbg;
+    wire        step0_take_rbg_tail;
+    wire        step0_skip;
+    wire        step0_payload;
+    wire        step0_payload_last;
+    wire        step0_section_end;
+    wire        step0_error;
 
-    wire [2:0] step1_role;
-    wire [7:0] step1_rem;
-    wire [7:0] step1_left;
-    wire       step1_last_section;
-    wire       step1_section_ef;
-    wire       step1_ext_ef;
-    wire [1:0] step1_kind;
-    wire       step1_seen_weights;
-    wire       step1_seen_rbg;
-    wire       step1_take_s0;
-    wire       step1_take_s1;
-    wire       step1_take_weights;
-    wire       step1_take_rbg;
-    wire       step1_take_rbg_tail;
-    wire       step1_skip;
-    wire       step1_payload;
-    wire       step1_payload_last;
-    wire       step1_section_end;
-    wire       step1_error;
+    wire [2:0]  step1_role;
+    wire [7:0]  step1_left;
+    wire        step1_last_section;
+    wire        step1_section_ef;
+    wire        step1_ext_ef;
+    wire [1:0]  step1_kind;
+    wire        step1_seen_weights;
+    wire        step1_seen_rbg;
+    wire        step1_rem_load;
+    wire        step1_rem_step;
+    wire        step1_take_s0;
+    wire        step1_take_s1;
+    wire        step1_take_weights;
+    wire        step1_take_rbg;
+    wire        step1_take_rbg_tail;
+    wire        step1_skip;
+    wire        step1_payload;
+    wire        step1_payload_last;
+    wire        step1_section_end;
+    wire        step1_error;
+
+    // The second word walks an extension body only if the first word was in it or opened it.
+    wire walking = (role == ROLE_EB);
+    wire step1_rem_is_one = walking ? rem_two : pre0_len_is_two;
 
     cpd_parser_word u_step0 (
         .active           (in_body & pre_ok0),
         .type3            (type3),
         .role_in          (role),
-        .rem_in           (rem),
+        .rem_is_one       (rem_one),
         .left_in          (left),
         .last_section_in  (last_section),
         .section_ef_in    (section_ef),
@@ -249,7 +284,6 @@ module cpd_parser (
         .seen_rbg_in      (seen_rbg),
         .word_ef          (pre0_word_ef),
         .section_ef       (pre0_section_ef),
-        .len_minus_one    (pre0_len_minus_one),
         .len_is_zero      (pre0_len_is_zero),
         .len_is_one       (pre0_len_is_one),
         .type_weights     (pre0_type_weights),
@@ -257,7 +291,6 @@ module cpd_parser (
         .weights_ok       (pre0_weights_ok),
         .rbg_ok           (pre0_rbg_ok),
         .role_out         (step0_role),
-        .rem_out          (step0_rem),
         .left_out         (step0_left),
         .last_section_out (step0_last_section),
         .section_ef_out   (step0_section_ef),
@@ -265,6 +298,8 @@ module cpd_parser (
         .kind_out         (step0_kind),
         .seen_weights_out (step0_seen_weights),
         .seen_rbg_out     (step0_seen_rbg),
+        .rem_load         (step0_rem_load),
+        .rem_step         (step0_rem_step),
         .take_s0          (step0_take_s0),
         .take_s1          (step0_take_s1),
         .take_weights     (step0_take_weights),
@@ -282,7 +317,7 @@ module cpd_parser (
         .active           (in_body & pre_ok1 & ~step0_error),
         .type3            (type3),
         .role_in          (step0_role),
-        .rem_in           (step0_rem),
+        .rem_is_one       (step1_rem_is_one),
         .left_in          (step0_left),
         .last_section_in  (step0_last_section),
         .section_ef_in    (step0_section_ef),
@@ -292,7 +327,6 @@ module cpd_parser (
         .seen_rbg_in      (step0_seen_rbg),
         .word_ef          (pre1_word_ef),
         .section_ef       (pre1_section_ef),
-        .len_minus_one    (pre1_len_minus_one),
         .len_is_zero      (pre1_len_is_zero),
         .len_is_one       (pre1_len_is_one),
         .type_weights     (pre1_type_weights),
@@ -300,7 +334,6 @@ module cpd_parser (
         .weights_ok       (pre1_weights_ok),
         .rbg_ok           (pre1_rbg_ok),
         .role_out         (step1_role),
-        .rem_out          (step1_rem),
         .left_out         (step1_left),
         .last_section_out (step1_last_section),
         .section_ef_out   (step1_section_ef),
@@ -308,6 +341,8 @@ module cpd_parser (
         .kind_out         (step1_kind),
         .seen_weights_out (step1_seen_weights),
         .seen_rbg_out     (step1_seen_rbg),
+        .rem_load         (step1_rem_load),
+        .rem_step         (step1_rem_step),
         .take_s0          (step1_take_s0),
         .take_s1          (step1_take_s1),
         .take_weights     (step1_take_weights),
@@ -355,13 +390,44 @@ module cpd_parser (
         end
     end
 
+    // Extension count
+    // rem counts the words of an extension body still to come, and rem_one and rem_two flag the values
+    // 1 and 2. Every candidate and its flags are formed from the registers and the predecode beside the
+    // walk, and the steps only pick one, so the count adds no arithmetic to the two-step chain.
+    wire [15:0] rem_minus_one = rem - 16'd1;
+    wire [15:0] rem_minus_two = rem - 16'd2;
+    wire        rem_three = (rem == 16'd3);
+    wire        rem_four = (rem == 16'd4);
+
+    reg [15:0] rem_next;
+    reg        rem_one_next;
+    reg        rem_two_next;
+
+    always @* begin
+        if (step1_rem_step & walking) begin
+            {rem_next, rem_one_next, rem_two_next} = {rem_minus_two, rem_three, rem_four};
+        end else if (step1_rem_step) begin
+            {rem_next, rem_one_next, rem_two_next} = {pre0_len_minus_two, pre0_len_is_three, pre0_len_is_four};
+        end else if (step1_rem_load) begin
+            {rem_next, rem_one_next, rem_two_next} = {pre1_len_minus_one, pre1_len_is_two, pre1_len_is_three};
+        end else if (step0_rem_step) begin
+            {rem_next, rem_one_next, rem_two_next} = {rem_minus_one, rem_two, rem_three};
+        end else if (step0_rem_load) begin
+            {rem_next, rem_one_next, rem_two_next} = {pre0_len_minus_one, pre0_len_is_two, pre0_len_is_three};
+        end else begin
+            {rem_next, rem_one_next, rem_two_next} = {rem, rem_one, rem_two};
+        end
+    end
+
     // Walk registers
     always @(posedge clk) begin
         if (pre_valid & (phase == PHASE_COMMON)) begin
             // The rest of the walk state is cleared too, although every role writes it before it is
-            // read: gate simulation otherwise keeps the power-up X of rem[7], whose load logic
+            // read: gate simulation otherwise keeps the power-up X of rem, whose load logic
             // reconverges on its own output.
-            rem <= 8'd0;
+            rem <= 16'd0;
+            rem_one <= 1'b0;
+            rem_two <= 1'b0;
             last_section <= 1'b0;
             section_ef <= 1'b0;
             ext_ef <= 1'b0;
@@ -379,7 +445,9 @@ module cpd_parser (
             end
         end else if (in_body) begin
             role <= step1_role;
-            rem <= step1_rem;
+            rem <= rem_next;
+            rem_one <= rem_one_next;
+            rem_two <= rem_two_next;
             left <= step1_left;
             last_section <= step1_last_section;
             section_ef <= step1_section_ef;

@@ -3,7 +3,7 @@ module cpd_parser_word (
     input  wire        active,
     input  wire        type3,
     input  wire [2:0]  role_in,
-    input  wire [7:0]  rem_in,
+    input  wire        rem_is_one,
     input  wire [7:0]  left_in,
     input  wire        last_section_in,
     input  wire        section_ef_in,
@@ -13,7 +13,6 @@ module cpd_parser_word (
     input  wire        seen_rbg_in,
     input  wire        word_ef,
     input  wire        section_ef,
-    input  wire [7:0]  len_minus_one,
     input  wire        len_is_zero,
     input  wire        len_is_one,
     input  wire        type_weights,
@@ -21,7 +20,6 @@ module cpd_parser_word (
     input  wire        weights_ok,
     input  wire        rbg_ok,
     output reg  [2:0]  role_out,
-    output reg  [7:0]  rem_out,
     output reg  [7:0]  left_out,
     output reg         last_section_out,
     output reg         section_ef_out,
@@ -29,6 +27,10 @@ module cpd_parser_word (
     output reg  [1:0]  kind_out,
     output reg         seen_weights_out,
     output reg         seen_rbg_out,
+    // The caller keeps the extension count: rem_load opens a body of extLen - 1 words, rem_step takes
+    // one word off it, and rem_is_one marks the last word of the body.
+    output reg         rem_load,
+    output reg         rem_step,
     output reg         take_s0,
     output reg         take_s1,
     output reg         take_weights,
@@ -54,11 +56,9 @@ module cpd_parser_word (
     localparam KIND_RBG     = 2'd2;
 
     wire [2:0] after_section = last_section_in ? ROLE_TAIL : ROLE_S0;
-    wire       rem_is_one = (rem_in == 8'd1);
 
     always @* begin
         role_out = role_in;
-        rem_out = rem_in;
         left_out = left_in;
         last_section_out = last_section_in;
         section_ef_out = section_ef_in;
@@ -66,6 +66,8 @@ module cpd_parser_word (
         kind_out = kind_in;
         seen_weights_out = seen_weights_in;
         seen_rbg_out = seen_rbg_in;
+        rem_load = 1'b0;
+        rem_step = 1'b0;
         take_s0 = 1'b0;
         take_s1 = 1'b0;
         take_weights = 1'b0;
@@ -143,12 +145,12 @@ module cpd_parser_word (
                         end
                     end else begin
                         role_out = ROLE_EB;
-                        rem_out = len_minus_one;
+                        rem_load = 1'b1;
                     end
                 end
 
                 ROLE_EB: begin
-                    rem_out = rem_in - 8'd1;
+                    rem_step = 1'b1;
                     payload = (kind_in == KIND_WEIGHTS);
                     take_rbg_tail = (kind_in == KIND_RBG);
                     if (rem_is_one) begin

@@ -322,11 +322,9 @@ module cpd_window (
     // Section time: slot count of the message, two stages
     reg [11:0] base_count;
     reg [5:0]  base_slot;
-    reg [3:0]  base_symbol;
     reg        base_subframe_ok;
     reg [15:0] section_count;
     reg [2:0]  section_mu;
-    reg [3:0]  section_symbol;
     reg        section_time_ok;
 
     // Before the first strobe the slot id is checked against CONTROL.mu.
@@ -335,11 +333,9 @@ module cpd_window (
     always @(posedge clk) begin
         base_count <= {par_frame, 3'b000} + {3'b000, par_frame, 1'b0} + {8'd0, par_subframe};
         base_slot <= par_slot;
-        base_symbol <= par_symbol[3:0];
         base_subframe_ok <= (par_subframe < 4'd10);
         section_count <= ({4'd0, base_count} << section_shift) | {10'd0, base_slot};
         section_mu <= section_shift;
-        section_symbol <= base_symbol;
         section_time_ok <= base_subframe_ok & ((base_slot >> section_shift) == 6'd0);
     end
 
@@ -352,6 +348,7 @@ module cpd_window (
     reg        event_fields_ok;
     reg [11:0] event_section;
     reg [5:0]  event_beam;
+    reg [3:0]  event_symbol;
     reg [3:0]  event_num_symbol;
     reg [13:0] event_symbol_mask;
     reg [8:0]  event_start_prb;
@@ -368,8 +365,28 @@ module cpd_window (
     wire [4:0] symbol_end = {1'b0, par_symbol[3:0]} + {1'b0, par_num_symbol};
     wire       beam_ok = (par_beam[14:6] == 9'd0);
     wire       prb_ok = (par_start_prb < 10'd273) & ((par_num_prb == 8'd0) | (prb_end <= 10'd273));
-    wire       count_ok = (par_num_symbol != 4'd0) & (par_num_symbol <= 4'd14);
-    wire       symbol_ok = (par_symbol < 6'd14) & count_ok & (symbol_end <= 5'd14);
+    wire       count_ok = (par_num_symbol != 4'd0) & (par_num_symbol <= 4'd14) & (symbol_end <= 5'd14);
+
+    // Symbols of extension 6, from startSymbolId on
+    reg  [13:0] rbg_symbols;
+    reg  [3:0]  rbg_first;
+    integer     first_index;
+
+    always @* begin
+        rbg_first = 4'd0;
+        for (first_index = 13; first_index >= 0; first_index = first_index - 1) begin
+            rbg_symbols[first_index] = par_symbol_mask[first_index] & (first_index >= par_symbol[3:0]);
+            if (rbg_symbols[first_index])
+                rbg_first = first_index[3:0];
+        end
+    end
+
+    // With extension 6, numSymbol is not used. A weight header met before extension 6 skips the numSymbol
+    // checks, because the extension may still follow. The section's end decides, and weights sent for a
+    // section that then fails go to a beam that nothing reads.
+    wire       rbg_any = |rbg_symbols;
+    wire       span_ok = par_has_rbg ? rbg_any : (count_ok | par_weights_header);
+    wire       symbol_ok = (par_symbol < 6'd14) & span_ok;
     wire       flags_ok = ~par_rb & ~par_sym_inc;
 
     reg  [4:0] rbg_size;
@@ -380,7 +397,8 @@ module cpd_window (
             3'd2: rbg_size = 5'd2;
             3'd3: rbg_size = 5'd3;
             3'd4: rbg_size = 5'd4;
-            3'd5: rbg_size = 5'd8;
+            3'd5: rbg_size = 5'd6;
+            3'd6: rbg_size = 5'd8;
             default: rbg_size = 5'd16;
         endcase
     end
@@ -404,8 +422,9 @@ module cpd_window (
         event_fields_ok <= beam_ok & prb_ok & symbol_ok & flags_ok;
         event_section <= par_section_id;
         event_beam <= par_beam[5:0];
+        event_symbol <= par_has_rbg ? rbg_first : par_symbol[3:0];
         event_num_symbol <= par_num_symbol;
-        event_symbol_mask <= par_has_rbg ? par_symbol_mask : 14'h3FFF;
+        event_symbol_mask <= par_has_rbg ? rbg_symbols : 14'h3FFF;
         event_start_prb <= par_start_prb[8:0];
         event_num_prb <= (par_num_prb == 8'd0) ? prb_rest : {1'b0, par_num_prb};
         event_re_mask <= par_re_mask;
@@ -462,20 +481,28 @@ module cpd_window (
     wire       before_half = (section_count < air_count_half);
     wire       front_half = air_front_whole ? (at_or_after_air & before_half) : (at_or_after_air | before_half);
     wire [4:0] air_symbol_plus3 = {1'b0, air_symbol_id} + 5'd3;
-    wire [4:0] section_symbol_plus11 = {1'b0, section_symbol} + 5'd11;
-    wire       ahead_in_slot = same_as_air & ({1'b0, section_symbol} >= air_symbol_plus3);
+    wire [4:0] section_symbol_plus11 = {1'b0, event_symbol} + 5'd11;
+    wire       ahead_in_slot = same_as_air & ({1'b0, event_symbol} >= air_symbol_plus3);
     wire       ahead_next = next_to_air & (section_symbol_plus11 >= {1'b0, air_symbol_id});
     wire       ahead_far = front_half & ~same_as_air & ~next_to_air;
-    wire       ahead_half = half_from_air & (section_symbol < air_symbol_id);
+    wire       ahead_half = half_from_air & (event_symbol < air_symbol_id);
     wire       jumped_now = section_jumped & ~(event_start & ~event_start_after_end);
     wire       time_known = air_ready & (section_mu == air_mu);
     wire       header_late = event_end & header_unready;
     wire       ahead = ahead_in_slot | ahead_next | ahead_far | ahead_half;
 
+    // A weight header met before extension 6 is judged from startSymbolId, which can be later than the
+    // set's first symbol allows. Its end must not pass rule 2 where the header failed it, or the loaded
+    // bit would be set for weights that never left.
+    reg        header_ahead;
+    wire       rule2_final;
+    wire       header_was_ahead = judge_header ? rule2_final : header_ahead;
+    wire       weights_ahead = ~(event_end & event_weights) | header_was_ahead;
+
     // A section whose weights met an O-RAN slot boundary after their header is dropped as weights late even
     // where the air has since passed its first symbol, so rules 2 and 3 let it through to rule 4.
     wire       load_cut = event_end & event_weights & boundary_passed & header_passed & ~jumped_now;
-    wire       rule2 = load_cut | (time_known & ~jumped_now & ~header_late & ahead);
+    wire       rule2 = load_cut | (time_known & ~jumped_now & ~header_late & ahead & weights_ahead);
 
     // Rule 3 and rule 4
     wire       rule3 = load_cut | same_as_air | next_to_air;
@@ -499,6 +526,20 @@ module cpd_window (
         end
     end
 
+    // Last symbol of extension 6, as a span from the first
+    reg  [3:0] rbg_last;
+    integer    last_index;
+
+    always @* begin
+        rbg_last = 4'd0;
+        for (last_index = 0; last_index < 14; last_index = last_index + 1) begin
+            if (event_symbol_mask[last_index])
+                rbg_last = last_index[3:0];
+        end
+    end
+
+    wire [3:0] rbg_span = rbg_last - event_symbol + 4'd1;
+
     always @(posedge clk) begin
         judge_rule1 <= event_fields_ok & section_time_ok;
         judge_rule2 <= rule2;
@@ -509,10 +550,10 @@ module cpd_window (
         judge_weights <= with_weights;
         judge_table <= section_table;
         judge_count_low <= section_count[1:0];
-        judge_symbol <= section_symbol;
+        judge_symbol <= event_symbol;
         judge_section <= event_section;
         judge_beam <= event_beam;
-        judge_num_symbol <= event_num_symbol;
+        judge_num_symbol <= event_rbg_en ? rbg_span : event_num_symbol;
         judge_symbol_mask <= event_symbol_mask;
         judge_start_prb <= event_start_prb;
         judge_num_prb <= event_num_prb;
@@ -558,7 +599,7 @@ module cpd_window (
 
     // A section judged in the cycle that a jump is classified would leave together with the clear. It is
     // dropped as late instead, so a descriptor never shares a cycle with dist_sym_clear.
-    wire rule2_final = judge_rule2 & ~strobe2_clear;
+    assign rule2_final = judge_rule2 & ~strobe2_clear;
     wire rules_to_5 = judge_rule1 & rule2_final & judge_rule3 & judge_rule4 & judge_rule5;
     wire entry_free = (&credit_left) & (&sts_ready);
     wire admit = judge_end & rules_to_5 & judge_rule6 & entry_free;
@@ -578,6 +619,14 @@ module cpd_window (
     end
 
     assign stranded = forward_next & (step_following != 4'd1) & (load_since_strobe | set_loaded);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            header_ahead <= 1'b0;
+        end else if (judge_header) begin
+            header_ahead <= rule2_final;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -732,7 +781,8 @@ module cpd_window (
     end
 
     // A load runs from a forwarded header to its last beat. A strobe into a new O-RAN slot or a jump ends it,
-    // and so does a parser error, each with an abort.
+    // and so does a parser error, each with an abort. A message that ends in its header's beat brings the
+    // parser's abort in the cycle of the decision, so that load never starts.
     wire load_live = load_on & ~kill_load & ~payload2_abort;
     wire beat_out = load_live & payload2_valid;
     wire load_end = load_on & (kill_load | payload2_abort);
@@ -741,7 +791,7 @@ module cpd_window (
         if (rst) begin
             load_on <= 1'b0;
         end else begin
-            if (forward & ~kill_load) begin
+            if (forward & ~kill_load & ~payload2_abort) begin
                 load_on <= 1'b1;
             end else if (load_end | (beat_out & payload2_last)) begin
                 load_on <= 1'b0;

@@ -13,7 +13,7 @@ from scenario import (AmbiguousCase, Scenario, HERE, JUMP_SETTLE, OP_CORE_RESET_
                       OP_IMAGE_ZERO, OP_REPORT, OP_RING_RESET_OFF, OP_RING_RESET_ON, RING_ANY, RING_FORWARD,
                       RING_NOT_READY, RING_RETURN, RING_SILENT, slot_fields, sym_time)
 from cpd_ref import Ext1, Ext6, ExtOther, Message, Section, parse_message
-from cpd_ref.model import CREDIT_LATEST, GUARD_AFTER, GUARD_BEFORE, REGISTER_ID
+from cpd_ref.model import CREDIT_LATEST, ENTRIES_PEAK, GUARD_AFTER, GUARD_BEFORE, REGISTER_ID
 
 MU = 3
 FAST_RING_NS = 2.9         # ring clock of the runs that are not about ring resets
@@ -21,6 +21,17 @@ FAST_RING_NS = 2.9         # ring clock of the runs that are not about ring rese
 # cycle parity. The parser and conflict runs read every counter with opposite parities, so a
 # counter bit that toggles in every cycle shows in one of them.
 LOCKED_RING_NS = 6 * 0.941
+# Sweeps of one access of slice 0 across an event, in cycles from its frame to the event, at
+# LOCKED_RING_NS. They are placed around the latencies of the RTL. A STATUS read sees the entry of a
+# one-section message whose first beat comes up to 47 cycles after its frame, and the entry freed by a
+# strobe up to 51 cycles after it, so offsets 48 and 52 put the access in the cycle of the change. A
+# read whose frame is followed 50 cycles later by rst_n is performed after the reset for a hold of up to
+# 6 cycles, as the first access after it, and answered not ready for 7. The bench checks that each sweep
+# changes exactly once, so a design with other latencies fails there instead of missing the cycle.
+ALLOC_OFFSETS = range(45, 50)
+RELEASE_OFFSETS = range(50, 55)
+RESET_START = 50
+RESET_HOLDS = range(4, 9)
 
 
 def weights(rng, width):
@@ -138,6 +149,9 @@ def run_core_reset():
     sc.walk(14 * (base + 1) + 1)
     sc.read_reg(0, 0x04)
     sc.read_reg(3, 0x00)
+    sc.write_reg(7, ENTRIES_PEAK, 0)
+    for node in (1, 7):
+        sc.read_reg(node, ENTRIES_PEAK)
 
     sc.step("rst_n in the middle of a weight message, one ring access outstanding")
     sc.ring([5, 0x00, 0x00, 0, 0, 0, 0], RING_ANY, REGISTER_ID + 5, REGISTER_ID + 5)
@@ -148,6 +162,8 @@ def run_core_reset():
     sc.send(cut[:8 * 40], modelled=False, unfinished=True)
     core_reset_with_edges(sc, rng, base + 9)
     sc.ring_sync()
+    for node in (1, 7, 8):
+        sc.read_reg(node, ENTRIES_PEAK)
 
     sc.step("after the clear: sections admitted and read")
     sc.advance(max(0, sc.model.ready_window[1] - sc.cycle + 8))
@@ -163,6 +179,7 @@ def run_core_reset():
     for node in (1, 8):
         sc.slice_counter("WEIGHT_WORDS", node)
         sc.slice_counter("DESCRIPTORS", node)
+        sc.read_reg(node, ENTRIES_PEAK)
 
     sc.step("second rst_n with a CONTROL write outstanding, ring frames during the reset")
     sc.read_reg(2, 0x00)
@@ -186,6 +203,7 @@ def run_core_reset():
     sc.deferred = []
     sc.advance(sc.model.ready_window[1] - sc.cycle + 8)
     sc.read_reg(0, 0x04)
+    sc.read_reg(8, ENTRIES_PEAK)
     sc.counters(["MESSAGES", "TIMING_ERRORS"])
     sc.strobe_to(14 * (base + 30) + 4)
     sc.advance(JUMP_SETTLE + 8)
@@ -311,6 +329,15 @@ def run_ring_reset():
     sc.advance(JUMP_SETTLE + 600)
     sc.write_reg(0, 0x44, 0)
     sc.walk(14 * (base + 1) + 12)
+
+    sc.step("ring_rst_n with ENTRIES_PEAK above the entries in use, then with a write to it outstanding")
+    sc.read_reg(4, ENTRIES_PEAK)
+    ring_reset()
+    for node in range(1, 9):
+        sc.read_reg(node, ENTRIES_PEAK)
+    ring_reset([5, 0x01, ENTRIES_PEAK, 0, 0, 0, 0], lambda: sc.model.write_maybe(5, ENTRIES_PEAK, 0))
+    sc.read_reg(5, ENTRIES_PEAK)
+    sc.read_reg(5, 0x04)
     return sc
 
 
@@ -336,7 +363,7 @@ def run_ring():
     sc.ring_sync()
 
     sc.step("unknown addresses, read-only writes, CONTROL values")
-    for node, address in ((0, 0x4C), (0, 0x80), (0, 0xFC), (4, 0x1C), (4, 0x80)):
+    for node, address in ((0, 0x4C), (0, 0x80), (0, 0xFC), (4, 0x20), (4, 0x80)):
         sc.read_reg(node, address, 0)
         sc.write_reg(node, address, 0xDEADBEEF)
         sc.read_reg(node, address, 0)
@@ -453,7 +480,7 @@ def run_parser():
     # trailing bytes keep the bad field out of the last beat, where fh_tlast would also end the message
     tail = bytes(16)
     bad = [Ext1(weights(rng, 9), comp_meth=2), Ext1(weights(rng, 9), ext_len=36), Ext6(1, 1, ext_len=3),
-           Ext6(0, 1), Ext6(7, 1), Ext6(1, 1, repetition=1), ExtOther(20, 0)]
+           Ext6(0, 1), Ext6(1, 1, repetition=1), ExtOther(20, 0)]
     for index, ext in enumerate(bad):
         sc.send(message(first + 4, [Section(section_id=0x720 + index, beam=21, start_prb=5, num_prb=1,
                                             num_symbol=1, exts=[ext])], trailer=tail))
@@ -671,10 +698,11 @@ def run_conflict():
                                      num_symbol=1)]))
     sc.step("extension 6 with every group size and a symbol mask")
     sections = []
-    for index, code in enumerate([1, 2, 3, 4, 5, 6]):
-        groups = Ext6(code, 0x9A5A5A5 >> index, symbol_mask=0x3FFF ^ (1 << (6 + index % 3)))
+    # bits 0 and 1 lie below startSymbolId and claim nothing
+    for index, code in enumerate(range(1, 8)):
+        groups = Ext6(code, 0x9A5A5A5 >> index, symbol_mask=0x01C3 ^ (1 << (6 + index % 3)))
         sections.append(Section(section_id=0x40 + index, beam=(3, 9, 12)[index % 3],
-                                start_prb=130 + 20 * index, num_prb=0 if index == 5 else 20,
+                                start_prb=130 + 20 * index, num_prb=0 if index == 6 else 20,
                                 re_mask=0x555, num_symbol=3, exts=[groups]))
     sc.send(message(target + 6, sections))
     sc.send(message(target + 8, [Section(section_id=0x50, beam=9, start_prb=272, num_prb=1, num_symbol=1),
@@ -703,7 +731,7 @@ def run_conflict():
 def run_entries():
     """DESC_DEPTH + 1 sections and a message on the next beat, credits, weights without an entry."""
     rng = random.Random(7)
-    sc = Scenario("entries", 60000)
+    sc = Scenario("entries", 90000, ring_ns=LOCKED_RING_NS)
     base = ((9 * 10 + 9) << MU) + 2
     prologue(sc, 14 * base + 2)
     depth = sc.depth
@@ -714,6 +742,11 @@ def run_entries():
                                      exts=[ext1(rng)])]))
     sc.walk(target - 1, period=150)
     credits_back(sc)
+    for node in range(1, 9):
+        sc.read_reg(node, ENTRIES_PEAK)
+    for node, value in ((2, 0), (4, 0xFFFFFFFF), (6, 0x13), (8, 0x3F)):
+        sc.write_reg(node, ENTRIES_PEAK, value)
+    sc.read_reg(2, ENTRIES_PEAK)
 
     sc.step("DESC_DEPTH + 1 one-beat sections, the next message on the very next beat")
     burst = [Section(section_id=0x100 + index, beam=0, start_prb=index, num_prb=1, num_symbol=12)
@@ -726,6 +759,8 @@ def run_entries():
     for node in (1, 8):
         sc.read_reg(node, 0x04)
         sc.slice_counter("DESCRIPTORS", node)
+    for node in range(1, 9):
+        sc.read_reg(node, ENTRIES_PEAK)
 
     sc.step("weights of a section with no free entry are loaded")
     sc.walk(target + 1, period=300)
@@ -742,8 +777,19 @@ def run_entries():
     sc.walk(target + 12)
     credits_back(sc, depth)
     sc.read_reg(3, 0x04)
+    for node in range(1, 9):
+        sc.read_reg(node, ENTRIES_PEAK)
     sc.send(message(target + 15, [Section(section_id=0x302, beam=1, start_prb=54, num_prb=2, num_symbol=1)]))
     sc.send(message(target + 16, [Section(section_id=0x303, beam=0, start_prb=56, num_prb=2, num_symbol=1)]))
+
+    sc.step("ENTRIES_PEAK of slices 2 and 5 written while messages of late sections stream")
+    late = [Section(section_id=0x310 + k, beam=0, start_prb=k, num_prb=1, num_symbol=1) for k in range(12)]
+    for node in (3, 6):
+        sc.write_reg(node, ENTRIES_PEAK, 0x5A5A5A5A, wait=False)
+        for _ in range(6):
+            sc.send(message(target + 2, late))
+        sc.ring_sync()
+        sc.read_reg(node, ENTRIES_PEAK)
     sc.walk(target + 16)
     sc.counters(["SECTIONS", "REJ_NO_ENTRY", "REJ_NO_WEIGHTS", "WEIGHT_LOADS"])
     sc.read_reg(3, 0x04)
@@ -756,9 +802,11 @@ def run_entries():
             for index in range(depth + 2)]
     sc.send(message(later, fill))
     sc.read_reg(5, 0x04)
+    sc.read_reg(6, ENTRIES_PEAK)
     sc.strobe_to(later + 20)
     credits_back(sc, depth)
     sc.read_reg(5, 0x04)
+    sc.read_reg(6, ENTRIES_PEAK)
     fresh = later + 29
     sc.send(message(fresh, [Section(section_id=0x600 + index, beam=3 + index, start_prb=index, num_prb=1,
                                     num_symbol=1, exts=[ext1(rng)]) for index in range(2)]))
@@ -767,7 +815,111 @@ def run_entries():
     sc.send(message(fresh, refill))
     sc.counters(["SECTIONS", "REJ_NO_ENTRY", "TIMING_ERRORS"])
     sc.read_reg(5, 0x04)
+    notes = peak_same_cycle(sc, rng)
+    peak_core_reset(sc, rng, notes)
     return sc
+
+
+def peak_same_cycle(sc, rng):
+    """ENTRIES_PEAK of slice 0 read and written in every cycle around a change of the entry count, each
+    beside a STATUS read at the same distance from the change."""
+    slot = sc.model.air // 14 + 3
+    nxt = 14 * (slot + 1)
+    notes = iter(range(40))
+
+    def lock():
+        sc.read_reg(1, ENTRIES_PEAK)
+
+    def entry(index, symbol):
+        def event():
+            sc.send(message(nxt + symbol, [Section(section_id=0x900 + index, beam=20 + index % 2, start_prb=index,
+                                                   num_prb=1, num_symbol=1)]))
+        return event
+
+    def release():
+        sc.strobe_to(sc.model.air + 1)
+
+    sc.step("a jump, then two loads for the next slot that hold their entries to its last symbols")
+    sc.strobe_to(14 * slot + 1)
+    sc.advance(JUMP_SETTLE + 600)
+    loads = [Section(section_id=0x800 + index, beam=20 + index, start_prb=100 + index, num_prb=1,
+                     num_symbol=13 + index, exts=[ext1(rng)]) for index in range(2)]
+    sc.send(message(nxt, loads))
+
+    # The sections of the admission sweep hold entries to symbols 0 to 11 of the next slot, so that
+    # every strobe of the release sweep below frees exactly one entry.
+    sc.step("STATUS, then ENTRIES_PEAK after a write, read in every cycle around an admission; a write "
+            "in every cycle around one")
+    status = [next(notes) for _ in ALLOC_OFFSETS]
+    after_write = [next(notes) for _ in ALLOC_OFFSETS]
+    index = 0
+    for trial, offset in enumerate(ALLOC_OFFSETS):
+        symbol = min(3 * trial, 11)
+        lock()
+        count = sc.entries()
+        sc.read_across(1, 0x04, offset, entry(index, symbol), note=status[trial], shift=8, base=count)
+        index += 1
+        sc.write_reg(1, ENTRIES_PEAK, 0)
+        count = sc.entries()
+        sc.read_across(1, ENTRIES_PEAK, offset, entry(index, min(symbol + 1, 11)), note=after_write[trial],
+                       same=status[trial], base=count)
+        index += 1
+        lock()
+        count = sc.entries()
+        sc.write_across(1, ENTRIES_PEAK, 0x3F, offset, entry(index, min(symbol + 2, 11)), (count, count + 1))
+        index += 1
+        sc.read_reg(1, ENTRIES_PEAK)
+    sc.sweep_check(status[0], status[-1])
+    sc.sweep_check(after_write[0], after_write[-1])
+
+    sc.step("STATUS read, and ENTRIES_PEAK written, in every cycle around a strobe that frees one entry")
+    sc.walk(14 * slot + 12, period=300)
+    status = [next(notes) for _ in RELEASE_OFFSETS]
+    written = [next(notes) for _ in RELEASE_OFFSETS]
+    for trial, offset in enumerate(RELEASE_OFFSETS):
+        sc.wait_written(sc.model.air + 2)
+        lock()
+        count = sc.entries()
+        sc.read_across(1, 0x04, offset, release, note=status[trial], shift=8, base=count)
+        sc.wait_written(sc.model.air + 2)
+        lock()
+        count = sc.entries()
+        sc.write_across(1, ENTRIES_PEAK, trial, offset, release, (count, count - 1))
+        sc.read_reg(1, ENTRIES_PEAK, note=written[trial], same=status[trial], base=count)
+        if trial == 1:
+            for node in range(2, 9):
+                sc.write_reg(node, ENTRIES_PEAK, node)
+    sc.sweep_check(status[0], status[-1])
+    sc.sweep_check(written[0], written[-1])
+    for node in range(1, 9):
+        sc.read_reg(node, ENTRIES_PEAK)
+    return notes
+
+
+def peak_core_reset(sc, rng, notes):
+    """rst_n alone in mid-traffic while a read of ENTRIES_PEAK crosses into the core of slice 0, released
+    in every cycle around its arrival, so that one read is the first access after the reset."""
+    notes = [next(notes) for _ in RESET_HOLDS]
+    sc.step("rst_n pulses of %d to %d cycles with a read of ENTRIES_PEAK on its way"
+            % (RESET_HOLDS[0], RESET_HOLDS[-1]))
+    for trial, hold in enumerate(RESET_HOLDS):
+        sc.read_reg(1, ENTRIES_PEAK)
+        sc.ring([1, 0x00, ENTRIES_PEAK, 0, 0, 0, 0], RING_ANY, 0, 0, note=notes[trial])
+        sc.advance(RESET_START)
+        sc.core_reset(hold)
+        sc.ring_sync()
+        sc.advance(sc.model.ready_window[1] - sc.cycle + 8)
+        if trial == 0:
+            for node in range(1, 9):
+                sc.read_reg(node, ENTRIES_PEAK)
+        slot = 14 * (200 + trial)
+        sc.strobe_to(slot + 2)
+        sc.advance(JUMP_SETTLE + 8)
+        sc.send(message(slot + 14, [Section(section_id=0xA00 + trial, beam=trial, start_prb=trial, num_prb=1,
+                                            num_symbol=1, exts=[ext1(rng)])]))
+    sc.sweep_check(notes[0], notes[-1])
+    for node in range(1, 9):
+        sc.read_reg(node, ENTRIES_PEAK)
 
 
 # ----------------------------------------------------------------------
@@ -1005,7 +1157,7 @@ def run_boundary():
     sc.send(message(14 * (base + 3) + 1, [Section(section_id=0x31, beam=30, start_prb=48, num_prb=8,
                                                   num_symbol=2, exts=[ext1(rng)])]))
     sc.send(message(14 * (base + 3) + 1, [Section(section_id=0x32, beam=31, start_prb=56, num_prb=8,
-                                                  num_symbol=2, exts=[ext1(rng), Ext6(7, 1)])]))
+                                                  num_symbol=2, exts=[ext1(rng), Ext6(0, 1)])]))
     sc.send(message(14 * (base + 3) + 2, [Section(section_id=0x33, beam=31, start_prb=64, num_prb=8,
                                                   num_symbol=2, exts=[Ext6(2, 0xFFF), ext1(rng)])]))
     sc.counters(["ERR_TRUNCATED", "ERR_MALFORMED", "WEIGHT_LOADS", "REJ_BEAM_RELOADED"])
@@ -1232,6 +1384,145 @@ def descriptor_count(sc, slot, depth):
     sc.counters(["SECTIONS", "REJ_NO_ENTRY", "TIMING_ERRORS"])
 
 
+# ----------------------------------------------------------------------
+def run_extensions():
+    """Weight loads cut in their header beat, extension 6 as O-RAN defines it, two-byte extLen."""
+    rng = random.Random(13)
+    sc = Scenario("extensions", 30000, ring_ns=FAST_RING_NS)
+    base = ((91 * 10 + 6) << MU) + 2
+    prologue(sc, 14 * base + 10)
+    slot = 14 * (base + 1)
+
+    sc.step("beams 10 to 15 loaded for the next slot, each with a claim in its symbol 0")
+    loads = [Section(section_id=0x100 + beam, beam=beam, start_prb=20 * (beam - 10), num_prb=20, num_symbol=1,
+                     exts=[ext1(rng)]) for beam in range(10, 16)]
+    sc.send(message(slot, loads))
+    sc.counters(["SECTIONS", "WEIGHT_LOADS"])
+    cut_header(sc, rng, slot)
+    wide_length(sc, slot)
+    sc.walk(slot - 1)
+    credits_back(sc)
+    rbg_sizes(sc, slot)
+    symbol_masks(sc, slot)
+    rbg_grid(sc, slot)
+    sc.walk(slot + 1)
+    first_of_mask(sc, slot)
+    symbols_walk(sc, slot)
+    sc.counters(["MESSAGES", "SECTIONS", "EXT_SKIPPED", "ERR_MALFORMED", "REJ_UNSUPPORTED", "REJ_LATE"])
+    return sc
+
+
+def load_counters(sc, nodes):
+    sc.counters(["WEIGHT_LOADS", "REJ_BEAM_RELOADED"])
+    for node in nodes:
+        sc.slice_counter("WEIGHT_WORDS", node)
+        sc.slice_counter("WEIGHT_DROPS", node)
+
+
+# Beam and length of the loads cut in their header beat: the header at byte 0 of beat 3 with fh_tkeep 0x0F
+# and 0xFF, at byte 4 behind a skipped extension, and a message that ends one beat after the header beat
+HEADER_CUTS = ((40, 28, False), (41, 32, False), (42, 32, True), (43, 40, False))
+
+
+def cut_header(sc, rng, slot):
+    """Loads that fh_tlast cuts in the beat of their extension-1 header forward nothing, so the rejected
+    reload of a loaded beam 40 cycles later leaves its weights alone."""
+    for index, (beam, cut, skip) in enumerate(HEADER_CUTS):
+        sc.step("load of beam %d cut at byte %d%s, then beam %d reloaded"
+                % (beam, cut, " behind a skipped extension" if skip else "", 10 + index))
+        exts = ([ExtOther(2, 1)] if skip else []) + [ext1(rng)]
+        sc.send(message(slot, [Section(section_id=0x200 + beam, beam=beam, start_prb=130, num_prb=4,
+                                       num_symbol=1, exts=exts)], cut=cut))
+        sc.advance(40)
+        sc.send(message(slot, [Section(section_id=0x210 + index, beam=10 + index, start_prb=140, num_prb=4,
+                                       num_symbol=1, exts=[ext1(rng)])]))
+        load_counters(sc, (1, 8))
+
+    sc.step("beams 40 to 43 load in full: the cut loads set no loaded bit")
+    sc.send(message(slot, [Section(section_id=0x220 + beam, beam=beam, start_prb=120 + 2 * (beam - 40), num_prb=2,
+                                   num_symbol=1, exts=[ext1(rng)]) for beam in range(40, 44)]))
+    load_counters(sc, range(1, 9))
+    sc.counters(["SECTIONS", "ERR_TRUNCATED"])
+
+
+def wide_length(sc, slot):
+    """Extensions 11, 19 and 20 are skipped by their two-byte extLen."""
+    sc.step("extensions 11, 19 and 20 of 3 words, each followed by an ordinary section")
+    for index, ext_type in enumerate((11, 19, 20)):
+        sc.send(message(slot, [Section(section_id=0x300 + index, beam=14, start_prb=150 + 10 * index, num_prb=5,
+                                       num_symbol=1, exts=[ExtOther(ext_type, 3)]),
+                               Section(section_id=0x310 + index, beam=15, start_prb=155 + 10 * index, num_prb=5,
+                                       num_symbol=1)]))
+    sc.counters(["MESSAGES", "EXT_SKIPPED", "SECTIONS", "ERR_MALFORMED"])
+
+    sc.step("extLen above 255 words, and one past the end of the message")
+    sc.send(message(slot, [Section(section_id=0x320, beam=14, start_prb=180, num_prb=5, num_symbol=1,
+                                   exts=[ExtOther(19, 0x100), ExtOther(12, 1)])]))
+    sc.send(message(slot, [Section(section_id=0x321, beam=15, start_prb=185, num_prb=5, num_symbol=1,
+                                   exts=[ExtOther(20, 0x102)])]))
+    sc.send(message(slot, [Section(section_id=0x322, beam=14, start_prb=190, num_prb=5, num_symbol=1,
+                                   exts=[ExtOther(11, 0x100)])], cut=200))
+    sc.counters(["MESSAGES", "EXT_SKIPPED", "SECTIONS", "ERR_MALFORMED", "ERR_TRUNCATED"])
+
+
+# With the air in symbol 13, extension 6 sections for symbols 2 to 13 of the next slot
+def rbg_sizes(sc, slot):
+    sc.step("rbgSize codes 1 to 7 over PRBs 48 to 272, each in a symbol of its own")
+    for code, symbol in zip(range(1, 8), (3, 4, 6, 7, 8, 10, 11)):
+        groups = Ext6(code, 0x5A5A5A5 ^ (code * 0x111), symbol_mask=1 << symbol)
+        sc.send(message(slot + symbol, [Section(section_id=0x400 + code, beam=14 + code % 2, start_prb=48,
+                                                num_prb=225, num_symbol=1, exts=[groups])]))
+    sc.counters(["MESSAGES", "SECTIONS", "ERR_MALFORMED"])
+
+
+def symbol_masks(sc, slot):
+    sc.step("symbolMask bits 2, 5 and 9 with numSymbol 1; numSymbol 0 and 15; bits below startSymbolId")
+    sc.send(message(slot + 2, [Section(section_id=0x410, beam=14, start_prb=40, num_prb=20, num_symbol=1,
+                                       exts=[Ext6(1, 0xFFFFFFF, symbol_mask=0x0224)])]))
+    sc.send(message(slot + 12, [Section(section_id=0x411, beam=15, start_prb=100, num_prb=10, num_symbol=0,
+                                        exts=[Ext6(1, 0xFFFFFFF, symbol_mask=0x3008)]),
+                                Section(section_id=0x412, beam=15, start_prb=110, num_prb=10, num_symbol=15,
+                                        exts=[Ext6(1, 0xFFFFFFF, symbol_mask=0x2FFF)])]))
+    sc.step("no symbolMask bit at or above startSymbolId")
+    sc.send(message(slot + 10, [Section(section_id=0x413, beam=14, start_prb=0, num_prb=4, num_symbol=1,
+                                        exts=[Ext6(1, 1, symbol_mask=0x03FF)])]))
+    sc.counters(["SECTIONS", "REJ_UNSUPPORTED"])
+
+
+def rbg_grid(sc, slot):
+    sc.step("RBG grid from PRB 0: code 2 at PRB 9, bit 27, code 7 at PRB 250, code 3 at PRB 160")
+    sc.send(message(slot + 12, [Section(section_id=0x420, beam=14, start_prb=9, num_prb=8, num_symbol=1,
+                                        exts=[Ext6(2, 0x5053565, symbol_mask=1 << 12)])]))
+    sc.send(message(slot + 13, [
+        Section(section_id=0x421, beam=15, start_prb=5, num_prb=100, num_symbol=1,
+                exts=[Ext6(2, 0x8000001, symbol_mask=1 << 13)]),
+        Section(section_id=0x422, beam=14, start_prb=250, num_prb=0, num_symbol=1,
+                exts=[Ext6(7, 0x5, symbol_mask=1 << 13)]),
+        Section(section_id=0x423, beam=15, start_prb=160, num_prb=30, num_symbol=1,
+                exts=[Ext6(3, 0x2B, symbol_mask=1 << 13)])]))
+    sc.counters(["SECTIONS", "MESSAGES"])
+
+
+def first_of_mask(sc, slot):
+    """Rule 2 judges the first symbol of the mask, not startSymbolId."""
+    sc.step("with the air in symbol 1, startSymbolId 3 and symbolMask bit 10, then startSymbolId 2 and bit 3")
+    sc.send(message(slot + 3, [Section(section_id=0x430, beam=15, start_prb=0, num_prb=4, num_symbol=1,
+                                       exts=[Ext6(1, 1, symbol_mask=1 << 10)])]))
+    sc.send(message(slot + 2, [Section(section_id=0x431, beam=14, start_prb=4, num_prb=4, num_symbol=1,
+                                       exts=[Ext6(1, 1, symbol_mask=0x000A)])]))
+    sc.counters(["SECTIONS", "REJ_LATE"])
+
+
+def symbols_walk(sc, slot):
+    """Every PRB of the slot read back, and STATUS up to symbol 9: an entry is freed at the strobe that
+    freezes the last symbol of its mask."""
+    sc.step("walk through the slot with STATUS in symbols 2 to 9")
+    for symbol in range(2, 10):
+        sc.walk(slot + symbol)
+        sc.read_reg(1, 0x04)
+    sc.walk(slot + 14)
+
+
 RUNS = {
     "workload": run_workload,
     "core_reset": run_core_reset,
@@ -1244,6 +1535,7 @@ RUNS = {
     "slots": run_slots,
     "boundary": run_boundary,
     "jobs": run_jobs,
+    "extensions": run_extensions,
 }
 
 

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from cpd_ref import CpdModel, AmbiguousCase, beats_of          # noqa: E402
 from cpd_ref.model import (COUNTER_ADDRESS, SLICE_ADDRESS, SLICE_COUNTERS, TOP_COUNTERS, PRBS, NEVER,  # noqa: E402
-                           GUARD_AFTER)
+                           GUARD_AFTER, ENTRIES_PEAK)
 
 # opcodes, as decoded by tb/cpd_tb.sv
 OP_BEAT = 0x01
@@ -31,6 +31,7 @@ OP_CORE_RESET_ON = 0x40
 OP_CORE_RESET_OFF = 0x41
 OP_MARK = 0x50
 OP_REPORT = 0x51
+OP_SWEEP = 0x52
 OP_STEP = 0x60
 OP_LIMIT = 0x70
 OP_END = 0x7F
@@ -295,25 +296,73 @@ class Scenario:
             self.advance(gap)
         self.settle()
 
-    def ring(self, frame_bytes, mode, low=0, high=0, count=7):
+    def ring(self, frame_bytes, mode, low=0, high=0, count=7, **notes):
+        self.lines.append(self._ring_line(frame_bytes, mode, low, high, count, **notes))
+
+    @staticmethod
+    def _ring_line(frame_bytes, mode, low, high, count=7, note=None, same=None, shift=0, base=0):
+        """One frame. note keeps its answer, shifted right and less base, in that note of the bench;
+        same requires the answer, taken the same way, to equal that note."""
         frame = int.from_bytes(bytes(frame_bytes), "little")
-        self.emit(OP_RING, mode | (count << 8), frame | (low << 56) | (high << 88))
+        a = mode | (count << 8) | (shift << 32) | ((base & 0xFF) << 40)
+        if note is not None:
+            a |= (note + 1) << 16
+        if same is not None:
+            a |= (same + 1) << 24
+        return encode(OP_RING, a, frame | (low << 56) | (high << 88))
+
+    def sweep_check(self, first, last):
+        """Notes first to last, of one access swept cycle by cycle against an event, change exactly once."""
+        self.emit(OP_SWEEP, first | (last << 8))
 
     def ring_sync(self):
         self.emit(OP_RING_SYNC)
         self.cycle += self.ring_access_cycles
         self.model.run_until(self.cycle)
 
-    def read_reg(self, node, address, low=None, high=None, wait=True):
+    def read_reg(self, node, address, low=None, high=None, wait=True, **notes):
         self._quiet()
         if low is None:
             low, high = self.model.read(node, address)
         elif high is None:
             high = low
         data = [0, 0, 0, 0]
-        self.ring([node, 0x00, address] + data, RING_RESPONSE, low, high)
+        self.ring([node, 0x00, address] + data, RING_RESPONSE, low, high, **notes)
         if wait:
             self.ring_sync()
+
+    def entries(self, node=1):
+        """Entries in use, as STATUS of a slice shows them now."""
+        self.model.run_until(self.cycle)
+        return self.model.read(node, 0x04)[0] >> 8
+
+    # The two calls below issue their frame at once, so that a read just before them, which ends at a
+    # fixed phase of a ring clock locked to clk, fixes the core cycle of the access.
+    def read_across(self, node, address, offset, event, **notes):
+        """A read issued offset cycles before event, which may reach the register on either side of it."""
+        self.settle()
+        before = self.model.read(node, address)
+        index = len(self.lines)
+        self.lines.append(None)
+        self.advance(offset)
+        event()
+        self.settle()
+        after = self.model.read(node, address)
+        low, high = min(before[0], after[0]), max(before[1], after[1])
+        self.lines[index] = self._ring_line([node, 0x00, address, 0, 0, 0, 0], RING_RESPONSE, low, high, **notes)
+        self.ring_sync()
+
+    def write_across(self, node, address, value, offset, event, counts):
+        """A write issued offset cycles before event, while the entry count takes the values counts."""
+        self.settle()
+        data = list(value.to_bytes(4, "little"))
+        self.ring([node, 0x01, address] + data, RING_RESPONSE, value, value)
+        self.advance(offset)
+        self.model.run_until(self.cycle)
+        self.model.write_during(node, address, value, counts)
+        event()
+        self.settle()
+        self.ring_sync()
 
     def write_reg(self, node, address, value, wait=True):
         self._quiet()
@@ -337,10 +386,10 @@ class Scenario:
             self.counter(name)
 
     def sweep(self, nodes=range(9)):
-        """Every counter of the nodes, with the background reads paused."""
+        """Every counter of the nodes and ENTRIES_PEAK of the slices, with the background reads paused."""
         self.reads(0x00)
         for node in nodes:
-            addresses = sorted(TOP_COUNTERS) if node == 0 else sorted(SLICE_COUNTERS)
+            addresses = sorted(TOP_COUNTERS) if node == 0 else sorted(SLICE_COUNTERS) + [ENTRIES_PEAK]
             for address in addresses:
                 self.read_reg(node, address)
         self.reads(0xFF)

@@ -6,7 +6,8 @@ import random
 import subprocess
 import sys
 
-from parser_messages import build_message, random_payload, random_section, walk
+from parser_messages import (LONG_LENGTH_TYPES, build_message, random_payload, random_section, skip_body_size,
+                             walk)
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
 WORK = os.path.join(ROOT, 'build', 'top_rtl_proto', 'parser')
@@ -173,6 +174,10 @@ def plain_section(rng):
             're_mask': rng.randrange(4096), 'num_symbol': rng.randrange(1, 15), 'beam': rng.randrange(64)}
 
 
+def skipped_ext(rng, kind, length):
+    return {'type': kind, 'len': length, 'body': [rng.randrange(256) for _ in range(skip_body_size(kind, length))]}
+
+
 def cases(rng):
     tests = {}
 
@@ -191,21 +196,52 @@ def cases(rng):
     for width in (1, 2, 9, 15, 0):
         sections = []
         for index in range(6):
-            rbg = [{'type': 6, 'code': rng.randrange(1, 7), 'rbg_mask': rng.randrange(1 << 28),
+            rbg = [{'type': 6, 'code': rng.randrange(1, 8), 'rbg_mask': rng.randrange(1 << 28),
                     'symbol_mask': rng.randrange(1 << 14)}] if index % 2 else []
             sections.append(weights_section(rng, width, section_type=3, extra=rbg))
             sections.append(plain_section(rng))
         stream.append((build_message(message(rng, sections, section_type=3)), {}))
     tests['type3_weights'] = stream
 
-    # skipped extensions of every length, two in one beat
+    # skipped extensions of every length, two in one beat, with one-byte and two-byte extLen
     stream = []
-    for length in (1, 1, 2, 3, 5, 64, 255):
-        section = plain_section(rng)
-        section['exts'] = [{'type': 11, 'len': length, 'body': [rng.randrange(256) for _ in range(4 * length - 2)]}
-                           for _ in range(3)]
-        stream.append((build_message(message(rng, [section, plain_section(rng)])), {}))
+    for kind in (2, 11, 19, 20):
+        lengths = [1, 1, 2, 3, 5, 64, 255]
+        if kind in LONG_LENGTH_TYPES:
+            lengths += [256, 257, 1029]
+        for length in lengths:
+            section = plain_section(rng)
+            section['exts'] = [skipped_ext(rng, kind, length) for _ in range(3)]
+            stream.append((build_message(message(rng, [section, plain_section(rng)])), {}))
     tests['skipped'] = stream
+
+    # two-byte extLen with byte 1 zero, the header in either word of a beat, then an ordinary section
+    stream = []
+    for kind in LONG_LENGTH_TYPES:
+        for lead in ([], [skipped_ext(rng, 2, 1)]):
+            for section_type in (1, 3):
+                section = plain_section(rng)
+                section['exts'] = lead + [skipped_ext(rng, kind, 3)]
+                stream.append((build_message(message(rng, [section, plain_section(rng)],
+                                                     section_type=section_type)), {}))
+    tests['long_extlen'] = stream
+
+    # two-byte extLen running past the end of the message, or cut inside the extension
+    stream = []
+    for kind in LONG_LENGTH_TYPES:
+        for length in (0x0100, 0x1234, 0xFFFF):
+            section = plain_section(rng)
+            section['exts'] = [{'type': kind, 'len': length, 'body': [rng.randrange(256) for _ in range(29)]}]
+            stream.append((build_message(message(rng, [section, plain_section(rng)])), {}))
+        section = plain_section(rng)
+        section['exts'] = [skipped_ext(rng, kind, 300)]
+        base = message(rng, [plain_section(rng), section])
+        length = len(build_message(base))
+        for cut in (36, 40, 44, 600, length - 8, length - 4, length - 1, length):
+            cut_message = dict(base)
+            cut_message['cut'] = cut
+            stream.append((build_message(cut_message), {}))
+    tests['long_truncated'] = stream
 
     # header errors and empty messages
     stream = []
@@ -242,12 +278,14 @@ def cases(rng):
     for ext in ({'type': 1, 'width': 9, 'exponent': 0, 'payload': random_payload(rng, 9), 'len': 36},
                 {'type': 1, 'width': 9, 'exponent': 0, 'payload': random_payload(rng, 9), 'method': 2},
                 {'type': 6, 'code': 0, 'rbg_mask': 1, 'symbol_mask': 1},
-                {'type': 6, 'code': 7, 'rbg_mask': 1, 'symbol_mask': 1},
                 {'type': 6, 'code': 2, 'rbg_mask': 1, 'symbol_mask': 1, 'repetition': 1},
                 {'type': 6, 'code': 2, 'rbg_mask': 1, 'symbol_mask': 1, 'len': 3},
-                {'type': 9, 'len': 0, 'body': [0, 0]}):
+                {'type': 9, 'len': 0, 'body': [0, 0]},
+                {'type': 9, 'len': 0, 'body': [3, 0]},
+                {'type': 19, 'len': 0, 'body': [0]},
+                {'type': 20, 'len': 0, 'body': [0]}):
         section = plain_section(rng)
-        section['exts'] = [{'type': 11, 'len': 1, 'body': [1, 2]}, ext, {'type': 12, 'len': 1, 'body': [3, 4]}]
+        section['exts'] = [{'type': 11, 'len': 1, 'body': [1]}, ext, {'type': 12, 'len': 1, 'body': [3, 4]}]
         stream.append((build_message(message(rng, [plain_section(rng), section, plain_section(rng)])), {}))
     twice = weights_section(rng, 2)
     twice['exts'] = twice['exts'] + [dict(twice['exts'][0])]

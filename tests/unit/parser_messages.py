@@ -2,6 +2,15 @@
 
 import random
 
+# extTypes whose extLen takes bytes 1 and 2
+LONG_LENGTH_TYPES = (11, 19, 20)
+
+
+def skip_body_size(kind, length):
+    """Bytes of a skipped extension after its type and length bytes."""
+    head = 3 if kind in LONG_LENGTH_TYPES else 2
+    return 4 * max(length, 1) - head
+
 
 def ecpri_header(payload_len, revision=1, concatenation=0, message=2):
     return [(revision << 4) | concatenation, message,
@@ -56,8 +65,10 @@ def extension_bytes(ext, more):
                 ext['symbol_mask'] >> 8, ext['symbol_mask'] & 0xFF]
         return body
     length = ext['len']
-    body = [ef | kind, length & 0xFF] + list(ext.get('body', [0] * (4 * max(length, 1) - 2)))
-    return body
+    body = list(ext.get('body', [0] * skip_body_size(kind, length)))
+    if kind in LONG_LENGTH_TYPES:
+        return [ef | kind, (length >> 8) & 0xFF, length & 0xFF] + body
+    return [ef | kind, length & 0xFF] + body
 
 
 def build_message(msg):
@@ -160,7 +171,7 @@ def walk(data):
             w = data[pos:pos + 4]
             ef = w[0] >> 7
             kind = w[0] & 0x7F
-            length = w[1]
+            length = (w[1] << 8) | w[2] if kind in LONG_LENGTH_TYPES else w[1]
             if length == 0:
                 return fail('err_malformed', beat(pos))
             if kind == 1:
@@ -191,7 +202,7 @@ def walk(data):
                         load['done'] = True
             elif kind == 6:
                 code = (w[2] >> 4) & 7
-                if seen_rbg or length != 2 or (w[2] >> 7) or code in (0, 7):
+                if seen_rbg or length != 2 or (w[2] >> 7) or code == 0:
                     return fail('err_malformed', beat(pos))
                 seen_rbg = True
                 if have(pos + 4, 4):
@@ -225,11 +236,13 @@ def random_section(rng, section_type, allow):
             exts.append({'type': 1, 'width': width, 'exponent': rng.randrange(16),
                          'payload': random_payload(rng, real_width)})
         elif kind == 6 and not any(e['type'] == 6 for e in exts):
-            exts.append({'type': 6, 'code': rng.randrange(1, 7), 'rbg_mask': rng.randrange(1 << 28),
+            exts.append({'type': 6, 'code': rng.randrange(1, 8), 'rbg_mask': rng.randrange(1 << 28),
                          'symbol_mask': rng.randrange(1 << 14)})
         elif kind not in (1, 6):
             length = rng.choice([1, 1, 2, 3, 7, 40, 255])
+            if kind in LONG_LENGTH_TYPES:
+                length = rng.choice([length, 256, 300])
             exts.append({'type': kind, 'len': length,
-                         'body': [rng.randrange(256) for _ in range(4 * length - 2)]})
+                         'body': [rng.randrange(256) for _ in range(skip_body_size(kind, length))]})
     section['exts'] = exts
     return section

@@ -155,7 +155,7 @@ module slice_tb;
             claims = 0;
             if (d_model[d] && n >= d_symbol[d] && n < d_symbol[d] + d_num_symbol[d] &&
                 ((d_symbol_mask[d] >> n) & 1) && prb >= d_start[d] && prb < d_start[d] + d_num[d]) begin
-                group = (prb - d_start[d]) / (d_rbg_en[d] ? d_rbg_size[d] : 1);
+                group = d_rbg_en[d] ? prb / d_rbg_size[d] - d_start[d] / d_rbg_size[d] : 0;
                 claims = !d_rbg_en[d] || (group < 28 && ((d_rbg_mask[d] >> group) & 1));
             end
         end
@@ -638,7 +638,10 @@ module slice_tb;
         load_beam(51, 0, 4, 1, 0, -1, 0);
         load_beam(52, 1, 2, 0, 0, -1, 1);
 
-        // Sections of slot 7, beam 9 first so that it keeps PRBs 10 to 19 of symbol 1
+        // Sections of slot 7. Beam 9 goes ahead of beam 3 so that it keeps PRBs 10 to 19 of symbol 1, and
+        // beams 52 and 63 so that their RBGs on the grid from PRB 0 show between its claims in symbol 2.
+        descriptor(52, 14 * 7 + 2, 1, 14'h3fff, 9, 8, 12'h003, 2, 28'h5053565);
+        descriptor(63, 14 * 7 + 2, 1, 14'h3fff, 130, 50, 12'h003, 6, $random(seed));
         descriptor(9, 14 * 7 + 1, 1, 14'h3fff, 10, 10, 12'h0c0, 0, 0);
         descriptor(3, 14 * 7 + 0, 3, 14'h3fff, 0, 273, 12'hf3f, 0, 0);
         descriptor(3, 14 * 7 + 1, 1, 14'h3fff, 100, 6, 12'h0c0, 0, 0);
@@ -653,7 +656,7 @@ module slice_tb;
         descriptor(52, 14 * 7 + 4, 2, 14'h3fff, 1, 271, 12'h222, 0, 0);
 
         repeat (100) @(posedge clk);
-        expect_register(8'h04, 32'h0000_0c01, "STATUS");
+        expect_register(8'h04, 32'h0000_0e01, "STATUS");
 
         // Step through slot 7 and read every air symbol
         while (air < 14 * 7 + 6) begin
@@ -662,7 +665,7 @@ module slice_tb;
                 read_air;
         end
 
-        expect_register(8'h08, 32'd12, "DESCRIPTORS");
+        expect_register(8'h08, 32'd14, "DESCRIPTORS");
         expect_register(8'h0c, model_conflicts, "CONFLICTS");
         expect_register(8'h10, 32'd0, "WRITES_DROPPED");
         expect_register(8'h14, 32'd6, "WEIGHT_WORDS");

@@ -15,7 +15,7 @@ from collections import defaultdict
 from parser_messages import build_message, random_payload, walk
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
-WORK = os.path.join(ROOT, 'build', 'top_rtl_proto', 'window')
+WORK = os.environ.get('WINDOW_WORK', os.path.join(ROOT, 'build', 'top_rtl_proto', 'window'))
 SOURCES = ['rtl/top/cpd_parser.v', 'rtl/top/cpd_parser_word.v', 'rtl/top/cpd_parser_decode.v',
            'rtl/top/cpd_window.v', 'tests/unit/window_tb.v']
 PARSER_LATENCY = 3
@@ -126,6 +126,7 @@ def reference(timeline, depth):
     boundary = False
     header_unready = False
     header_passed = False
+    header_ahead = False
     loaded = [set(), set()]
     credit = [depth] * 8
     load_on = False
@@ -205,11 +206,22 @@ def reference(timeline, depth):
             slots = 1 << mu_then
             time_ok = info['subframe'] < 10 and info['slot'] < slots
             count = slot_count(info['frame'], info['subframe'], info['slot'], mu_then)
-            symbol = info['symbol']
+            start = info['symbol']
+            rbg = info['has_rbg']
+            # extension 6 gives the symbols from startSymbolId on, and a header before it skips numSymbol
+            if rbg:
+                symbols = info['symbol_mask'] & ~((1 << start) - 1) & 0x3FFF
+                span_ok = symbols != 0
+                symbol = (symbols & -symbols).bit_length() - 1 if symbols else 0
+                num_symbol = symbols.bit_length() - symbol if symbols else 0
+            else:
+                symbols = 0x3FFF
+                span_ok = kind == 'header' or (1 <= info['num_symbol'] <= 14 and start + info['num_symbol'] <= 14)
+                symbol = start
+                num_symbol = info['num_symbol']
             num_prb = info['num_prb'] if info['num_prb'] else 273 - info['start_prb']
             rule1 = (time_ok and info['beam'] < 64 and info['start_prb'] < 273
-                     and info['start_prb'] + num_prb <= 273 and 1 <= info['num_symbol'] <= 14
-                     and symbol < 14 and symbol + info['num_symbol'] <= 14
+                     and info['start_prb'] + num_prb <= 273 and start < 14 and span_ok
                      and not info['rb'] and not info['sym_inc'])
             cycle_slots = 2560 << mu_now
             frame_cycle = 14 * cycle_slots
@@ -220,7 +232,10 @@ def reference(timeline, depth):
             with_weights = kind == 'header' or info['has_weights']
             # a load cut by a slot boundary is dropped as weights late, ahead of rules 2 and 3
             cut = kind == 'end' and with_weights and boundary and header_passed and not is_jumped
-            rule2 = cut or (time_known and not is_jumped and not unready_before and 3 <= ahead < frame_cycle // 2)
+            # the end of a section with weights passes rule 2 only where its header did
+            header_ok = kind == 'header' or not info['has_weights'] or header_ahead
+            rule2 = cut or (time_known and not is_jumped and not unready_before and header_ok
+                            and 3 <= ahead < frame_cycle // 2)
             same = count % cycle_slots == air['count']
             following = count % cycle_slots == (air['count'] + 1) % cycle_slots
             rule3 = cut or same or following
@@ -234,10 +249,9 @@ def reference(timeline, depth):
             rules = [rule1, rule2, rule3, rule4, rule5, rule6]
             event = {'kind': kind, 'rules': rules, 'weights': with_weights}
             if kind == 'end':
-                sizes = {1: 1, 2: 2, 3: 3, 4: 4, 5: 8, 6: 16}
-                rbg = info['has_rbg']
-                event['desc'] = (info['section_id'], beam, count & 3, symbol & 15, info['num_symbol'],
-                                 info['symbol_mask'] if rbg else 0x3FFF, info['start_prb'] & 511,
+                sizes = {1: 1, 2: 2, 3: 3, 4: 4, 5: 6, 6: 8, 7: 16}
+                event['desc'] = (info['section_id'], beam, count & 3, symbol & 15, num_symbol & 15,
+                                 symbols, info['start_prb'] & 511,
                                  num_prb & 511, info['re_mask'], rbg, sizes[info['rbg_code']] if rbg else 0,
                                  info['rbg_mask'] if rbg else 0)
                 if with_weights and all(rules[:5]):
@@ -247,6 +261,7 @@ def reference(timeline, depth):
                 event['load'] = (beam, table, width, info['exponent'])
                 boundary = False
                 header_unready = not time_known
+                header_ahead = rule2
             pending[cycle] = event
         if starts:
             jumped = False
@@ -665,18 +680,60 @@ def scenario_random(rng, depth, seed_messages=220):
     return t
 
 
+def scenario_symbols(rng, depth):
+    t = Timeline()
+    t.line(0)
+    t.strobe(20, BASE, 12)
+    t.cursor = 40
+    every = {'type': 6, 'code': 1, 'rbg_mask': 0xFFFFFFF}
+    # symbolMask bits 2, 5 and 9 with numSymbol 1, then numSymbol 0 and 15
+    t.message(message_at(BASE + 1, 2, [section(rng, beam=20, weights=4, num_symbol=1,
+                                               rbg=dict(every, symbol_mask=0x0224))]))
+    t.message(message_at(BASE + 1, 3, [section(rng, beam=21, weights=4, num_symbol=0,
+                                               rbg=dict(every, symbol_mask=0x3008)),
+                                       section(rng, beam=22, weights=4, num_symbol=15,
+                                               rbg=dict(every, symbol_mask=0x2FFF))]))
+    # no bit at or above startSymbolId
+    t.message(message_at(BASE + 1, 10, [section(rng, beam=23, weights=4, rbg=dict(every, symbol_mask=0x03FF))]))
+    # extension 1 ahead of extension 6: numSymbol 0 is taken at the header, and a header judged late from
+    # startSymbolId 0 keeps its end from passing on symbol 1
+    later = section(rng, beam=24, weights=4, num_symbol=0, rbg=dict(every, symbol_mask=0x0030))
+    later['exts'].reverse()
+    t.message(message_at(BASE + 1, 4, [later]))
+    corner = section(rng, beam=25, weights=4, num_symbol=1, rbg=dict(every, symbol_mask=0x0002))
+    corner['exts'].reverse()
+    t.message(message_at(BASE + 1, 0, [corner]))
+    # without extension 6 the numSymbol checks stay
+    t.message(message_at(BASE + 1, 12, [section(rng, beam=26, weights=4, num_symbol=3)]))
+    return t
+
+
+def symbols_outcome(expect):
+    """The symbols scenario's descriptors and rejects, as O-RAN gives them."""
+    found = {e[2][1]: (e[2][3], e[2][4], e[2][5]) for e in expect if e[1] == 'DESC'}
+    wanted = {20: (2, 8, 0x0224), 21: (3, 11, 0x3008), 22: (3, 11, 0x2FF8), 24: (4, 2, 0x0030)}
+    rejects = sorted(e[2] for e in expect if e[1] == 'EVT' and e[2] in ('late', 'unsupported'))
+    if found == wanted and rejects == ['late', 'unsupported', 'unsupported']:
+        return True
+    print('    symbols: descriptors %s, rejects %s' % (found, rejects))
+    return False
+
+
 def main():
     os.makedirs(WORK, exist_ok=True)
     seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
     depth = desc_depth()
     passed = True
     scenarios = [('rules', scenario_rules), ('credits', scenario_credits), ('strobes', scenario_strobes),
-                 ('edges', scenario_edges), ('weights_drop', scenario_weights_drop)]
+                 ('edges', scenario_edges), ('weights_drop', scenario_weights_drop),
+                 ('symbols', scenario_symbols)]
     scenarios += [('random_%d' % n, scenario_random) for n in range(4)]
     for name, build in scenarios:
         rng = random.Random(seed * 100 + len(name) + sum(map(ord, name)))
         timeline = build(rng, depth)
         expect = reference(timeline, depth)
+        if name == 'symbols':
+            passed &= symbols_outcome(expect)
         path = os.path.join(WORK, name + '.hex')
         write_stimulus(timeline, path)
         seen = parse_output(run_bench(path))
