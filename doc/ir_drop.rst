@@ -1,11 +1,11 @@
 Static IR drop
 ==============
 
-Every cell draws its supply from the bump array of its rail, through the top's M9, M8 and M7
+Every cell draws its supply from the bumps of its rail, through the top's M9, M8 and M7
 straps. A cell in a slice is fed on from there through the slice's M6 supply pins, its M5
 straps and its M1 and M2 rails. We analyze the two levels apart and add their drops for each
-slice instance. The top is fed only at the points of the bump pads on M9 (1,260 for VDD and
-1,170 for VSS, the ``power.sources`` of its sign-off configuration). The slice is fed at its
+slice instance. The top is fed only at points on M9 under its bump pads, 15 under each (the
+``power.sources`` of its sign-off configuration). The slice is fed at its
 42 M6 pins of each rail. Both analyses are static, on the routed grid, at the 0.7 V of the
 typical corner and with the kit's layer and via resistances. The grid itself is laid out in
 "Bump and strap map of cpd_top", and its sizing in "Power grid sizing".
@@ -30,8 +30,11 @@ Power
 
 Peak power is the testbench's sustained workload (``test=workload``): the 64-beam weight
 burst into every slice while all eight read ports read in every cycle. Sign-off takes the
-activity of the final netlist from that run and computes power at TT with the extracted
-parasitics.
+activity of the final netlist from that run, between the ``burst_start_ns`` and
+``burst_end_ns`` that it prints, and computes power at TT with the extracted parasitics. Both
+levels' configurations set this window. The top counts each slice instance at the power of the
+slice's own sign-off run, and our probe run and the own check take the slice's currents and
+drop from that run's IR results, so every figure of a slice rests on its power over the burst.
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +389,9 @@ Runs
 Not covered
 -----------
 
-* The slice's sign-off counts its activity over the whole workload (18.2 us), while the top
-  counts its own over the burst. The slice's cells draw 4.03 mW of its 43.97 mW, and its
-  SRAMs count at one access per cycle whatever the window, so the burst can move the slice
-  little, but its power over the burst alone has not been measured.
+* The slice figures above are release 1.2's, whose slice sign-off counted the activity over
+  the whole workload (18.2 us). The slice's cells draw 4.03 mW of its 43.97 mW, and its SRAMs
+  count at one access per cycle whatever the window, so the burst can move the slice little.
 * The two levels are never solved as one network. The probes draw the currents that the
   slice's run finds with ideal M6 pins, so in a joint solution some current would shift to
   other pins through the slice's M5 straps, and the drop over the SRAMs would be a little lower.

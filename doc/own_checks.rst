@@ -337,7 +337,9 @@ which is how the bad inputs are given.
   of the typical corner. Sign-off holds each level to its own share (1.9%
   and 0.5% at the measured power). This check adds the two for each slice
   instance. The slice's drop comes from one run at the power of
-  ``u_slice_0``, and it is added to every instance.
+  ``u_slice_0`` over the weight burst, and it is added to every instance.
+  The top's run counts its own cells over the same burst and each slice
+  instance at the power of that slice run.
 
 Kit cell models
 ---------------

@@ -3,12 +3,13 @@ Power grid sizing
 
 The grid has two levels. The slice carries M1 and M2 rails on its rows, M5 straps and M6
 straps, and its M6 straps are its supply pins. The top adds its own rails and M5 and M6
-straps in the strips and channels, M7 strap pairs over the whole die, and M8 and M9 rails
-under its bump arrays, one array for each rail. This record gives the current that the grid
-carries, how the drop budget is shared, what was built and why, and the margin left. The
-currents and drops come from release 1.2 (commit b6514c3), the build of run record "Release 1.2:
-both levels built by make signoff, with ring_clk's register branch at its root", from its sign-off
-of each level and from our own IR run of the top on its final databases.
+straps in the strips and channels, M7 strap pairs over the whole die, and M8 and M9 straps
+fed from one bump array of both rails on a 50 um pitch. This record gives the current that the
+grid carries, how the drop budget is shared, what was built and why, and the margin left. The
+currents come from release 1.2 (commit b6514c3), the build of run record "Release 1.2: both
+levels built by make signoff, with ring_clk's register branch at its root", from its sign-off
+of each level. The drops on the present bump array are our own runs of the top on its grid
+database, with the slices drawing release 1.2's power (see "Drop on the grid database" below).
 
 Current
 -------
@@ -31,9 +32,9 @@ Currents are at the 0.7 V of the typical corner, where IR is analyzed. Power is 
    * - One slice (43.97 mW), of which SRAMs 57.1 and cells 5.8
      - 62.8
      - 78.5
-   * - One VDD bump (84) and one VSS bump (78)
-     - 6.5 and 7.0
-     - 8.2 and 8.8
+   * - One bump (42 a rail)
+     - 13.1
+     - 16.3
    * - One M7 strap over a slice, 8 of each rail across its width (a slice's current / 8)
      - 7.85
      - 9.81
@@ -51,7 +52,8 @@ The specification allows 3% per rail at 1.25 times peak power, 2.4% at peak. The
 the two levels add, so we share the 2.4% as 1.9% in the top and 0.5% in each slice, since the
 top's current comes from all eight slices through the upper layers. Sign-off holds each
 level to its share at the workload's power. "Static IR drop" adds the two for every instance
-from our own run of the top, which feeds each slice's current in where the slice draws it.
+from our own run of the top, which feeds each slice's current in where the slice draws it. The
+figures found here are those of the grid database (see "Drop on the grid database").
 
 .. list-table::
    :header-rows: 1
@@ -60,29 +62,29 @@ from our own run of the top, which feeds each slice's current in where the slice
      - Share at peak
      - At 1.25 x peak
      - Found at peak, VDD and VSS
-   * - Top, bumps to its cells
+   * - Top, bumps to the M6 straps of its rows
      - 1.9%, 13.3 mV
      - 2.375%, 16.6 mV
-     - 5.33 and 5.35 mV (top sign-off)
+     - 4.21 and 5.77 mV (slices as blocks)
    * - Top, bumps to the slice pins
      - 1.9%, 13.3 mV
      - 2.375%, 16.6 mV
-     - 7.92 and 11.08 mV (our probe run)
+     - 12.09 and 12.92 mV (probe run)
    * - Slice, M6 pins to its cells
      - 0.5%, 3.5 mV
      - 0.625%, 4.4 mV
-     - 2.75 and 2.63 mV (slice sign-off)
+     - 2.75 and 2.63 mV (slice sign-off, release 1.2)
    * - Sum in the worst instance
      - 2.4%, 16.8 mV
      - 3%, 21.0 mV
-     - 10.67 and 13.72 mV
+     - 14.84 (``u_slice_7``) and 15.55 mV (``u_slice_0``)
 
 Straps and vias as built
 ------------------------
 
 Queried from ``build/cpd_slice/final.odb`` and ``build/cpd_top/final.odb`` by
-``scripts/ir/grid_summary.py``. Sizes are in um, and each row holds for both rails, the two
-rails side by side.
+``scripts/ir/grid_summary.py``. Sizes are in um, and each row holds for both rails. M8 and M9
+are not touched after the grid stage, so their rows hold from ``2_2_pdn.odb`` on.
 
 .. list-table::
    :header-rows: 1
@@ -125,19 +127,19 @@ rails side by side.
      - 3 x 2 cuts (0.544 x 0.288) onto each slice M6 pin, 1,050 VDD and 1,008 VSS a slice
    * - Top
      - M8
-     - 5 wires of 1.6 on 2.6 (12, 8 of metal)
-     - 50
-     - 6
-     - 21 x 7 cuts (0.544 x 1.6) at every wire crossing, 6,505 a rail
+     - 4 wires of 1.6 on 2.6 (9.4, 6.4 of metal)
+     - 25, the two rails alternating
+     - 12
+     - 21 x 7 cuts (0.544 x 1.6) at every wire crossing, 10,408 a rail
    * - Top
      - M9
-     - 5 wires of 1.6 on 2.6 (12, 8 of metal)
-     - 50
-     - 14 VDD, 13 VSS
-     - 14 x 14 cuts (1.6 x 1.6), 2,100 VDD and 1,950 VSS
+     - 9 wires of 1.6 on 2.6 (22.4, 14.4 of metal), under each bump column
+     - 100, the two rails alternating by column
+     - 7
+     - 14 x 14 cuts (1.6 x 1.6), 3,024 a rail
 
 The widths are the widest that the technology LEF allows on one wire (0.544 um on M7, 2 um
-on M8 and M9), so the plan's straps of about 2 um and 8 um are groups of wires. The M7 pitch
+on M8 and M9), so the straps are groups of wires. The M7 pitch
 is a ninth of the slice pitch, so every slice meets the same straps. "Bump and strap map of
 cpd_top" gives the straps, the bumps and the landing in each slice.
 
@@ -146,10 +148,11 @@ How the straps follow from the current
 
 The resistances are the kit's, as sign-off uses them: 0.401 ohm a square on M7 to M9, and
 11.8 ohm a cut on V5, 8.2 on V6 and V7 and 6.3 on V8. An M7 strap of one rail (1.632 um of
-metal) is then 0.246 ohm/um, and an M8 or M9 rail (8 um of metal) 0.050 ohm/um. The via
-arrays between M7, M8 and M9 (147 and 196 cuts) are 0.06 and 0.03 ohm, and the 1,050 M6 to
-M7 vias of a slice take 60 uA each through 1.4 ohm. Neither matters. The drop builds up along
-three wires in turn, and for a load spread evenly over a slice it goes as follows.
+metal) is then 0.246 ohm/um, an M8 strap (6.4 um of metal) 0.063 ohm/um and an M9 strap
+(14.4 um) 0.028 ohm/um. The via arrays between M7, M8 and M9 (147 and 196 cuts) are 0.06 and
+0.03 ohm, and the 1,050 M6 to M7 vias of a slice take 60 uA each through 1.4 ohm. Neither
+matters. The drop builds up along four wires in turn, and for a load spread evenly over a
+slice (3.4 uA/um2) it goes as follows.
 
 .. list-table::
    :header-rows: 1
@@ -158,30 +161,38 @@ three wires in turn, and for a load spread evenly over a slice it goes as follow
      - Load
      - Fed
      - Drop
-   * - M8 rail over the slices
-     - about 160 uA/um (a 50 um band of slice)
+   * - M9 strap over the slices
+     - about 340 uA/um (a 100 um band of slice)
      - at the bumps, every 50 um
-     - 160 uA/um x 0.050 ohm/um x (50 um)^2 / 8 = 2.5 mV at mid-span
-   * - M8 VSS rail beyond the outermost VSS column
+     - 340 uA/um x 0.028 ohm/um x (50 um)^2 / 8 = 3.0 mV at mid-span
+   * - M8 strap over the slices
+     - about 85 uA/um (a 25 um band)
+     - at the M9 straps of its net, every 100 um
+     - 85 x 0.063 x 100^2 / 8 = 6.7 mV at mid-span
+   * - M8 strap beyond the outermost column of its net
      - the same
-     - from one end, over 34 um
-     - 160 x 0.050 x 34^2 / 2 = 4.6 mV
+     - from one end, over 59.4 um (VSS at the west edge of ``u_slice_0``, VDD at the east
+       edge of ``u_slice_7``)
+     - 85 x 0.063 x 59.4^2 / 2 = 9.4 mV
    * - M7 strap over a slice
      - 7.85 mA over 242 um, 32 uA/um
-     - at the M8 rails of its net, every 50 um
-     - 32 x 0.246 x 50^2 / 8 = 2.5 mV at mid-span
-   * - M7 VSS strap below the lowest VSS rail
-     - the same
-     - from one end, over 30.3 um
-     - 32 x 0.246 x 30.3^2 / 2 = 3.6 mV (VDD 5.3 um, 0.1 mV)
+     - at the M8 straps of its net, every 25 um
+     - 32 x 0.246 x 25^2 / 8 = 0.6 mV at mid-span
+
+Both rails share one bump lattice, so each rail has a bump column only every 100 um, and M8
+has to carry the current across half that distance, or 59.4 um at the outer edges, where the
+14 columns of the lattice leave each rail one edge without a column nearby. That is why the
+M8 straps of a rail repeat every 25 um and fill half of the layer with the other rail's, and
+why M8 takes the largest part of the top's drop. M8 wires of 1.6 um at 1 um spacing cannot be
+packed closer. Each M9 strap carries the current of a 100 um band, so it is wider than the
+16 um pad (22.4 um), which took 0.5 mV off the worst drop against a strap of 17.2 um.
 
 Over the SRAMs the load is not even. A schedule macro draws 8.6 mA on 16.7 x 42 um, 3.6
 times the slice's mean density, and the slice's M6 pins (1.32 ohm/um) carry it sideways to
-the nearest M7 wire of the rail, a few microns away. That adds up to about 2 mV. Together
-this gives the 11.08 mV that our run finds on VSS over the east schedule macros of
-``u_slice_7``, where all three add, and the 6.0 to 7.9 mV on VDD, whose outermost bump
-columns lie 9 um inside the outer slice edges. M8, M7 and the slice's M6 pins each take a
-similar part of the top's drop, so widening one of them alone gains little.
+the nearest M7 wire of the rail, a few microns away. That adds up to about 2 mV. Our run on
+the grid database puts the top's worst drop at the slice pins at the outer edges, 12.9 mV on
+VSS over the west schedule macros of ``u_slice_0`` and 12.1 mV on VDD over the east ones of
+``u_slice_7``, where the M8 overhang, M9, M7 and the M6 pins add.
 
 In the slice the drop gathers at the SRAMs too. Each M5 strap over a macro takes the macro's
 current from its M4 bars to the M6 pins through vias of two V5 cuts, 5.9 ohm each. A
@@ -207,6 +218,12 @@ Changes
        1.9% and 0.5%. Model 1.2 to 1.7%. Our run on release 1.2 finds 1.13% VDD and 1.58% VSS
        at the slice pins.
      - "Design review of the C-plane section decoder", R8, and "Static IR drop"
+   * - Bump pitch
+     - An array for each rail on 50 um, VSS 25 um off VDD in x and y, so a VDD and a VSS bump
+       stood 35.4 um apart, 162 bumps
+     - One lattice of both rails on 50 um, rails alternating by column, 84 bumps. M9 straps of
+       22.4 um under the columns, M8 straps of 9.4 um every 25 um a rail
+     - "Drop on the grid database" below
    * - Slice pitch
      - 85 um, so no M7 pitch met every instance alike
      - 84.672 um, M7 pairs on 9.408 um, all eight slices alike
@@ -236,30 +253,96 @@ Changes
 The grid was analyzed for IR only once it was routed, so the model figures of the design
 review are the only ones from before the change.
 
+Drop on the grid database
+-------------------------
+
+We solved the top on its grid database (``2_2_pdn.odb``) for both bump arrays, on the same
+floorplan, with ``scripts/ir/top_ir.tcl``'s method and release 1.2's power as the load: each
+slice 44.0 mW, the top's own cells 32.7 mW (384.7 mW in all). The top's cells are not placed
+at that stage, so their power is drawn evenly at the top's M5 to M6 vias outside the slices,
+and their figure leaves out the drop from M6 down to the cells' rails. Each slice's current
+leaves through its 588 M5 to M6 vias a rail, each SRAM's power through the vias over it and
+the cells' power spread evenly. The probe run gives the top's drop at those vias, and a second
+run with the slices as blocks, as sign-off sees them, gives the drop at each slice's one pin
+node. On the earlier array this setup reads within 0.1 mV of release 1.2's sign-off at every
+slice's node, and its probe run 0.1 mV above release 1.2's own probe run on VDD and 0.9 mV
+above it on VSS. The slice's own worst drop is release 1.2's sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Figure
+     - Earlier array (mV)
+     - Present array (mV)
+     - Present, at 1.25 x peak
+   * - VDD
+     - Top at its M6 straps, slices as blocks
+     - 2.49
+     - 4.21
+     - 0.75%
+   * - VDD
+     - Top at the slice pin nodes, worst instance
+     - 2.79 (``u_slice_7``)
+     - 4.19 (``u_slice_7``)
+     - 0.75%
+   * - VDD
+     - Top at the slice pins, probe run, worst instance
+     - 7.99 (``u_slice_2``)
+     - 12.09 (``u_slice_7``)
+     - 2.16%
+   * - VDD
+     - Probe run plus the slice's own 2.75 mV
+     - 10.74
+     - 14.84
+     - 2.65%
+   * - VSS
+     - Top at its M6 straps, slices as blocks
+     - 3.69
+     - 5.77
+     - 1.03%
+   * - VSS
+     - Top at the slice pin nodes, worst instance
+     - 4.17 (``u_slice_2``)
+     - 6.38 (``u_slice_0``)
+     - 1.14%
+   * - VSS
+     - Top at the slice pins, probe run, worst instance
+     - 12.03 (``u_slice_7``)
+     - 12.92 (``u_slice_0``)
+     - 2.31%
+   * - VSS
+     - Probe run plus the slice's own 2.63 mV
+     - 14.66
+     - 15.55
+     - **2.78%**
+
 Margin
 ------
 
-At 1.25 times peak the worst drop is 2.45% (VSS, ``u_slice_7``), 0.55 points under the 3%
-limit, so the grid would carry 1.22 times that current before the limit. This figure adds
-the top's worst drop at the slice's pins to the slice's own worst, which lie in different
-places, and the worst point of the VSS map reads 1.98%. The top's own cells read at most 0.96%.
-Each share holds at peak: the top's drop at the slice pins is 1.58% of 1.9%, and the slice's
-own drop 0.39% of 0.5%. Both rest on the SRAMs counted with their Liberty power and the
-specification's estimate, 1.8 times the estimate alone. If more room is needed, the VSS feed
-at the outer edges of ``u_slice_0`` and ``u_slice_7`` is the first place to look, then a
-fourth M5 strap over the east schedule macros in the slice.
+At 1.25 times peak the worst drop on the grid database is 2.78% (VSS, ``u_slice_0``), 0.22
+points under the 3% limit, so the grid would carry 1.08 times that current before the limit.
+This figure adds the top's worst drop at the slice's pins to the slice's own worst, which lie
+in different places. Each share holds at peak: the top's drop at the slice pins is 1.85% of
+1.9%, and the slice's own drop 0.38% of 0.5%. Sign-off's view, with each slice as one node,
+reads at most 0.91% at the top.
+These figures rest on the SRAMs counted with their Liberty power and the specification's
+estimate, 1.8 times the estimate alone, and on release 1.2's power of the slice over the whole
+workload. The bump lattice is the specification's and cannot be made denser, so more room
+would have to come from M8, whose wires are at the minimum spacing, or from the slice's M6
+pins and M5 straps over the outer schedule macros.
 
 Open
 ----
 
-* The M8 rails are centred 0.27 um north of the bump rows, because pdngen counts their
-  offset from the core, which starts one row above the die's edge. Each 12 um rail still lies
-  under its 16 um pad, and the source points are on M9.
 * In every slice 42 of the VDD vias onto the M6 pins are slivers 0.04 um wide at the slice's
   east edge, where the first wire of the next VDD strap overhangs the outline. No deck has
   judged them on their own.
-* Sign-off's top run ties each slice's pins into one node and reads 2.2 to 4.1 mV there,
-  against 6.0 to 11.1 mV in our probe run. The own targets script still adds sign-off's
-  figure.
-* The slice's power is counted over the whole workload and not over the burst, as "Static IR
-  drop" says.
+* Sign-off's top run ties each slice's pins into one node. On the grid database that view
+  reads 3.1 to 6.4 mV there, against 7.4 to 12.9 mV in our probe run. The own targets script
+  still adds sign-off's figure.
+* The drops above take release 1.2's slice power, counted over the whole workload. Both
+  levels' sign-off now count the activity over the weight burst, and the grid has not been
+  solved at that power yet.
+* One M7 to M8 via of VSS at the west edge is 0.288 um tall, where the single M7 wire that
+  pdngen keeps there overlaps the lowest VSS M8 wire by that much. No deck has judged it yet.

@@ -30,65 +30,86 @@ set slice_top [um [$first yMax]]
 
 # Bump lattice
 #
-# Each rail has its own array on a 50 um pitch, and VSS sits 25 um off VDD in x and in
-# y, so the columns and rows of the two rails alternate every 25 um. The lattice is
-# centred on the die and as large as the 16 um pads allow.
+# Both rails share one lattice on a 50 um pitch, centred on the die and as large as the
+# 16 um pads allow. The rails alternate by column, VDD in the first, so that each M9
+# strap, which runs the height of the die, carries the bumps of one rail only.
 set bump_pitch 50.0
-set half_pitch [expr {$bump_pitch / 2}]
 set pad_size 16.0
-set columns [expr {int(floor(($die_width - $pad_size) / $half_pitch)) + 1}]
-set rows [expr {int(floor(($die_height - $pad_size) / $half_pitch)) + 1}]
-set x_first [expr {$die_width / 2 - $half_pitch * ($columns - 1) / 2.0}]
-set y_first [expr {$die_height / 2 - $half_pitch * ($rows - 1) / 2.0}]
+set columns [expr {int(floor(($die_width - $pad_size) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $pad_size) / $bump_pitch)) + 1}]
+set x_first [expr {$die_width / 2 - $bump_pitch * ($columns - 1) / 2.0}]
+set y_first [expr {$die_height / 2 - $bump_pitch * ($rows - 1) / 2.0}]
 
-# VDD takes the first column and the first row.
 set net_of_parity {0 VDD 1 VSS}
 foreach net {VDD VSS} {
     set bump_columns($net) {}
-    set bump_rows($net) {}
 }
 for {set column 0} {$column < $columns} {incr column} {
     lappend bump_columns([dict get $net_of_parity [expr {$column % 2}]]) \
-        [format %.3f [expr {$x_first + $column * $half_pitch}]]
+        [format %.3f [expr {$x_first + $column * $bump_pitch}]]
 }
+set bump_rows {}
 for {set row 0} {$row < $rows} {incr row} {
-    lappend bump_rows([dict get $net_of_parity [expr {$row % 2}]]) \
-        [format %.3f [expr {$y_first + $row * $half_pitch}]]
+    lappend bump_rows [format %.3f [expr {$y_first + $row * $bump_pitch}]]
 }
 
 # Straps
 #
-# M8 and M9 allow wires of 2 um at most, so each rail's strap of about 8 um is five
-# wires of 1.6 um at 1 um spacing (12 um overall). M7 allows 0.544 um at most, so each
-# M7 strap of about 2 um is three wires at the minimum spacing, and a VDD and a VSS
-# strap stand side by side on a ninth of the slice pitch, so every slice meets the
-# same straps at the same offsets.
-set rail_wires 5
+# M8 and M9 allow wires of 2 um at most, so each strap is a group of 1.6 um wires at
+# 1 um spacing. An M9 strap of nine wires (22.4 um) lies under each bump column, so
+# each rail has one every two bump pitches. M8 carries the current across to the next
+# column of the same rail, so its straps of four wires (9.4 um) repeat for each rail
+# every half bump pitch, VDD 6.25 um below each bump row and VSS 6.25 um above it.
+# M7 allows 0.544 um at most, so each M7 strap of about 2 um is three wires at the
+# minimum spacing, and a VDD and a VSS strap stand side by side on a ninth of the slice
+# pitch, so every slice meets the same straps at the same offsets.
 set rail_wire_width 1.6
 set rail_wire_pitch 2.6
+set m9_wires 9
+set m9_pitch [expr {2 * $bump_pitch}]
+set m8_wires 4
+set m8_pitch [expr {$bump_pitch / 2}]
 set m7_wires 3
 set m7_wire_width 0.544
 set m7_wire_pitch 0.616
 set m7_pitch [expr {$slice_pitch / 9}]
 set m7_offset [expr {fmod([um [$first xMin]], $m7_pitch) + 1.0}]
 
+# M8 strap centres of each rail, every strap that fits on the core
+set core [$block getCoreArea]
+set m8_half [expr {(($m8_wires - 1) * $rail_wire_pitch + $rail_wire_width) / 2}]
+set m8_shift [dict create VDD [expr {-$m8_pitch / 4}] VSS [expr {$m8_pitch / 4}]]
+foreach net {VDD VSS} {
+    set centre [expr {$y_first + [dict get $m8_shift $net]}]
+    while {$centre - $m8_pitch - $m8_half >= [um [$core yMin]]} {
+        set centre [expr {$centre - $m8_pitch}]
+    }
+    set m8_rows($net) {}
+    while {$centre + $m8_half <= [um [$core yMax]]} {
+        lappend m8_rows($net) [format %.3f $centre]
+        set centre [expr {$centre + $m8_pitch}]
+    }
+}
+
 # Strap plan for the grid stage
 set plan [open $out_dir/strap_plan.tcl w]
 puts $plan "# Written by scripts/bump_map.tcl from 2_1_floorplan.odb"
-foreach name {bump_pitch pad_size rail_wires rail_wire_width rail_wire_pitch
+foreach name {bump_pitch pad_size rail_wire_width rail_wire_pitch m9_wires m9_pitch m8_wires m8_pitch
               m7_wires m7_wire_width m7_wire_pitch m7_pitch m7_offset} {
     puts $plan [format "set %s %s" $name [format %.4g [set $name]]]
 }
+puts $plan "set bump_rows {$bump_rows}"
 foreach net {VDD VSS} {
     puts $plan "set bump_columns($net) {$bump_columns($net)}"
-    puts $plan "set bump_rows($net) {$bump_rows($net)}"
+    puts $plan "set m8_rows($net) {$m8_rows($net)}"
 }
 close $plan
 
 # Bumps and their source points
 #
-# Each bump feeds the grid at points on the five M9 wires under its pad, three along
-# each wire, never along a whole strap.
+# Each bump feeds the grid at points on the five middle M9 wires of its strap, which lie
+# under its pad, three along each wire, never along a whole strap.
+set source_wires 5
 set csv [open $out_dir/bumps.csv w]
 puts $csv "net,column,row,x,y"
 set toml [open $out_dir/power_sources.toml w]
@@ -100,11 +121,11 @@ foreach net {VDD VSS} {
     set column_index 0
     foreach x $bump_columns($net) {
         set row_index 0
-        foreach y $bump_rows($net) {
+        foreach y $bump_rows {
             puts $csv "$net,$column_index,$row_index,$x,$y"
             incr count($net)
-            for {set wire 0} {$wire < $rail_wires} {incr wire} {
-                set point_x [expr {$x + ($wire - ($rail_wires - 1) / 2.0) * $rail_wire_pitch}]
+            for {set wire 0} {$wire < $source_wires} {incr wire} {
+                set point_x [expr {$x + ($wire - ($source_wires - 1) / 2.0) * $rail_wire_pitch}]
                 foreach step {-5.0 0.0 5.0} {
                     lappend points [format {["M9", %.3f, %.3f]} $point_x [expr {$y + $step}]]
                 }
@@ -131,4 +152,7 @@ foreach slice $slices {
 close $outline
 
 puts "bumps: $count(VDD) VDD and $count(VSS) VSS on $columns columns and $rows rows from ($x_first, $y_first) um"
+foreach net {VDD VSS} {
+    puts "$net: M9 straps at x = $bump_columns($net), M8 straps at y = $m8_rows($net)"
+}
 puts "M7 straps every $m7_pitch um from $m7_offset um"

@@ -103,6 +103,12 @@ output_ns = [0.0, 5.5]
 name = ["slice_id*"]
 input_ns = [0.0, 0.1]
 
+# Power and IR from the sustained workload, over the weight burst, as at the top
+[power]
+workload = "test=workload"
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
+
 # Clock-domain crossings of the ring node and the resets
 [[crossing]]
 scheme = "reset"

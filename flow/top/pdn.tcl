@@ -34,19 +34,22 @@ set m7_nets [concat [lrepeat $m7_wires VDD] [lrepeat $m7_wires VSS]]
 add_pdn_stripe -grid top -layer M7 -nets $m7_nets -width $m7_wire_width \
     -spacing [expr {$m7_wire_pitch - $m7_wire_width}] -pitch $m7_pitch -offset $m7_offset
 
-# M8 and M9 rails under the bumps
+# M8 and M9 straps
 #
-# Each rail is a group of wires centred on its bump row (M8) or bump column (M9),
-# repeated on the bump pitch from the first bump of its net. Offsets are wire centres.
+# Each M9 strap is centred on a bump column of its net and repeats every other column,
+# and each M8 strap on a centre of the plan, repeating every half bump pitch. pdngen
+# counts offsets from the core's corner to the first wire's centre.
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set rail_spacing [expr {$rail_wire_pitch - $rail_wire_width}]
 foreach net {VDD VSS} {
-    set first_wire [expr {-($rail_wires - 1) / 2.0 * $rail_wire_pitch}]
-    set rail_spacing [expr {$rail_wire_pitch - $rail_wire_width}]
-    set column [lindex $bump_columns($net) 0]
-    set row [lindex $bump_rows($net) 0]
-    add_pdn_stripe -grid top -layer M9 -nets [lrepeat $rail_wires $net] -width $rail_wire_width \
-        -spacing $rail_spacing -pitch $bump_pitch -offset [expr {$column + $first_wire}]
-    add_pdn_stripe -grid top -layer M8 -nets [lrepeat $rail_wires $net] -width $rail_wire_width \
-        -spacing $rail_spacing -pitch $bump_pitch -offset [expr {$row + $first_wire}]
+    set m9_first [expr {[lindex $bump_columns($net) 0] - $core_x - ($m9_wires - 1) / 2.0 * $rail_wire_pitch}]
+    add_pdn_stripe -grid top -layer M9 -nets [lrepeat $m9_wires $net] -width $rail_wire_width \
+        -spacing $rail_spacing -pitch $m9_pitch -offset $m9_first
+    set m8_first [expr {[lindex $m8_rows($net) 0] - $core_y - ($m8_wires - 1) / 2.0 * $rail_wire_pitch}]
+    add_pdn_stripe -grid top -layer M8 -nets [lrepeat $m8_wires $net] -width $rail_wire_width \
+        -spacing $rail_spacing -pitch $m8_pitch -offset $m8_first
 }
 
 # Vias
