@@ -665,27 +665,33 @@ ring node, is the figure to watch when the
 Supply
 ------
 
-Each rail is fed from its own bump array on a 50 um pitch, with the VSS
-array offset from the VDD array by 25 um in x and y. Under each bump column
-runs an M9 rail of its net and along each bump row an M8 rail, each of five
-1.6 um wires (12 um overall), and the M7 strap pairs carry the supply down to
-the top's rows and to the slices' M6 pins. Every bump, rail and strap is
-listed in the `Bump and strap map of cpd_top <bump_map.rst>`_, which is
-generated from ``build/cpd_top/final.odb``.
+Both rails are fed from one bump lattice on a 50 um pitch, 14 columns by 6
+rows, with the rails alternating by column, so a VDD and a VSS bump stand
+50 um apart. Under each bump column runs an M9 strap of its net, nine
+1.6 um wires (22.4 um overall), so each rail has an M9 strap every 100 um.
+M8 straps of four 1.6 um wires (9.4 um overall) cross the die every 25 um
+for each rail, the two rails alternating, and the M7 strap pairs carry the
+supply down to the top's rows and to the slices' M6 pins. Every bump, strap
+and via is listed in the `Bump and strap map of cpd_top <bump_map.rst>`_,
+which is generated from the top's database.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
+   * - Bump lattice
+     - 84 bumps (14 columns x 6 rows) on 50 um, first at (14.552, 26.200) um
    * - VDD bumps
-     - 84 (14 columns x 6 rows), first at (14.552, 13.700) um
+     - 42, in the 7 columns from x = 14.552 um, every 100 um
    * - VSS bumps
-     - 78 (13 columns x 6 rows), first at (39.552, 38.700) um
+     - 42, in the 7 columns from x = 64.552 um, every 100 um
    * - Bump pad
      - 16 um octagon
-   * - M9 and M8 rails
-     - 5 wires of 1.6 um on 2.6 um for each rail, 50 um apart
+   * - M9 straps
+     - 9 wires of 1.6 um on 2.6 um, one under each bump column of its net
+   * - M8 straps
+     - 4 wires of 1.6 um on 2.6 um, every 25 um for each rail
    * - M7 strap pairs
      - 3 wires of 0.544 um for each net, a pair every 9.408 um
    * - IR drop allowed

@@ -884,14 +884,14 @@ Layers, power grid and IR drop
    * - ``cpd_top``
      - M1 to M7. Over the slices M7 carries only straps, in the top strip
        also vertical signals.
-     - M7 strap pairs about 2 um wide on 9.408 um, M8 straps along the bump
-       rows and M9 straps under the bump columns, about 8 um for each rail.
-       M8 and M9 carry nothing else.
+     - M7 strap pairs about 2 um wide on 9.408 um, M8 straps about 9 um wide
+       every 25 um for each rail and M9 straps about 22 um wide under the
+       bump columns. M8 and M9 carry nothing else.
 
 The M7 pitch of 9.408 um is one ninth of the slice pitch, so each slice
-meets the same straps. Each rail is fed from a separate bump array on a
-50 um pitch, and the VSS array is offset from the VDD array by 25 um in x
-and y, about 80 bumps a rail over the die. IR drop is analyzed with the
+meets the same straps. Both rails are fed from one bump lattice on a 50 um
+pitch, the rails alternating by column, which gives 84 bumps over the die,
+42 a rail. IR drop is analyzed with the
 bumps as the only sources, each bump given as the points of its pad on the
 M9 strap, not with straps fed along their whole length.
 
@@ -930,7 +930,7 @@ figures are estimates until the workload's activity gives the power.
 About 91% of the logic and all SRAMs are in the slices, about 45 mW a slice
 or 2.35 W/mm2 over the slice area, against about 1.8 W/mm2 over the die.
 At 0.7 V (the typical corner, where IR is analyzed) the block draws about
-540 mA, about 7 mA a bump.
+540 mA, about 13 mA a bump.
 
 IR budget
 ~~~~~~~~~

@@ -113,8 +113,9 @@ Runs
 
 Each run is named by its plusargs, and ``+period_ns=0.941`` is added to
 each. The times were taken on the shared build machine by the sign-off
-command's Verilator build of the RTL, ``test=jobs`` in a later run than
-the others, and they add up to 24.5 s. Over
+command's Verilator build of the RTL, ``test=jobs`` and ``test=extensions``
+each in a later run than the others, the last on a loaded machine, and they
+add up to 27.5 s. Over
 99.5% of the responses in each run are compared, and the rest fall in the
 windows after jumps and strobes listed below.
 
@@ -280,6 +281,23 @@ windows after jumps and strobes listed below.
      -
      - 17,579
      - 2.1
+   * - ``test=extensions``
+     - Weight loads whose message ends in the beat of their extension-1
+       header (the header at byte 0 with ``fh_tkeep`` 0x0F and 0xFF, at
+       byte 4 with 0xFF) and one beat later, each followed by a rejected
+       reload of a loaded beam, and the beams loaded afterwards in full.
+       Extensions 11, 19 and 20 with a two-byte ``extLen``, lengths of 256
+       words and more, and one that runs past the end of its message.
+       Extension 6 with every ``rbgSize`` code over PRBs 48 to 272,
+       ``symbolMask`` sets with ``numSymbol`` 0 and 15, bits below
+       ``startSymbolId`` and an empty set, groups on the grid from PRB 0
+       (``startPrbc`` 9 with groups of 2, bit 27, groups of 16 and of 3),
+       and rule 2 on the first symbol of the set. Every PRB read back.
+       Ring clock 2.9 ns.
+     -
+     -
+     - 13,807
+     - 3.0
 
 The pass-through latency is checked in every cycle of every run. The
 sign-off command repeats these runs on the netlists and with mutants.
