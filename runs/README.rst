@@ -382,6 +382,14 @@ The releases, with the build that made each and its verdict, are listed in `rele
      - 0
      - 0 (router), deck clean
      - 52.5% slice (own targets)
+   * - Release 1.4 from an empty folder, ``make signoff`` at f00a40d, stopped (`release_1_4.rst`_)
+     - slice sign-off: SIGNOFF FAIL (slack, clocks); top at its clock tree
+     - slice -19.3 (sign-off)
+     - -22.1
+     - slice +0.7 FF (sign-off)
+     - 0
+     - slice 2 (router)
+     - not run
    * - Boundary hold, the top's view of the slice pins against flat timing, run E (`boundary_hold.rst`_)
      - own check on sign-off's databases
      - not run
@@ -420,3 +428,4 @@ The releases, with the build that made each and its verdict, are listed in `rele
 .. _release_1_2_clean.rst: release_1_2_clean.rst
 .. _releases.rst: releases.rst
 .. _release_1_3.rst: release_1_3.rst
+.. _release_1_4.rst: release_1_4.rst

@@ -71,6 +71,13 @@ UTC, and every build ran its stages at 8 threads.
        Every own check passed on the ECO's databases, with ``synthesis_cells_eco``, ``fourstate_eco``,
        ``ir_drop_eco``, utilization and SLVT run again after a fix (see the record).
 
+   * - 1.4
+     - f00a40d (RTL, bench, flow and configurations; later commits change documents)
+     - `release_1_4.rst`_. ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty build
+       folder, from 06:59, stopped at about 12:20 at the session's landing, after the slice's sign-off and
+       with the top at its clock-tree stage.
+     - SIGNOFF FAIL ``cpd_slice`` (26 passed; slack -19.3 ps at SS and clock slew 64.4 ps). No top verdict.
+
 In every SIGNOFF PASS above, the checks not counted as passed had nothing to judge: frozen, antenna,
 rebuilt, levels and faults for the slice, and frozen, antenna and faults for the top. Every ``record`` check
 that passed found the figures within 2% of runs/signoff.csv.
@@ -179,3 +186,4 @@ as release 1.2's (the top's final Verilog is the same file).
 .. _fourstate_netlist.rst: fourstate_netlist.rst
 .. _rtl_freeze.rst: rtl_freeze.rst
 .. _release_1_3.rst: release_1_3.rst
+.. _release_1_4.rst: release_1_4.rst

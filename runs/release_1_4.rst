@@ -1,0 +1,198 @@
+Release 1.4: faults at the ports mended, one bump lattice, slice power at peak
+===========================================================================
+
+Release 1.4 is a new layout run of both levels from the RTL. It holds release 1.3's register
+``ENTRIES_PEAK`` in the sources, mends three faults at the ports that lose or corrupt data, feeds both
+rails from one bump lattice on a 50 um pitch, and takes the slice's power over the weight burst. The
+ECO of release 1.3 (eco/entries_peak, flow/eco, scripts/eco_src.py, scripts/eco_patch.py and the
+``_eco`` sign-off configurations) is no longer part of the build or of CI. It runs at commit 6ddf889.
+
+Faults and their bench cases
+----------------------------
+
+A weight load whose message ends in the beat of its extension-1 header left the weight path armed. The
+parser raises its abort in the same cycle as the header, so the abort reaches the window checker in the
+cycle of the forwarding decision, while ``load_on`` is still low. ``load_end`` never rose, ``load_on``
+stayed set, and the beats of the next extension 1 went into its beam's table even when that load was
+rejected. ``load_on`` is now not set when the abort arrives in the cycle of the decision. The other
+state that a header opens (``header_passed``, ``boundary_passed``, the weight beam and table registers)
+is cleared by the next section's start or is read only while ``load_on`` is set.
+
+Extension 6 departed from O-RAN CUS in three places. The rbgSize codes 5 to 7 gave 8, 16 and a
+malformed extension where O-RAN gives 6, 8 and 16 PRBs (``rbg_ok`` in the parser's predecode and the
+size table in the window). The section's symbols were symbolMask ANDed with the ``numSymbol`` range;
+they are now the symbolMask bits from ``startSymbolId`` on, with ``numSymbol`` unused, and rule 1, the
+first symbol that rule 2 judges and the symbol whose freeze frees the entry follow from that set (the
+window sends the set, its first symbol and the span to its last, so the slice's entry logic is
+unchanged). rbgMask was counted from ``startPrbc``; the slice now keeps ``startPrbc mod rbgSize`` in
+each descriptor entry (mod 3 from a sum of 2-bit digits, mod 6 from mod 3 and bit 0, ahead of the
+slice's input register) and starts the mask walk at that offset, which puts bit ``k`` on group
+``floor(startPrbc / rbgSize) + k`` of the grid from PRB 0.
+
+Extensions 11, 19 and 20 carry a two-byte ``extLen``. The parser read byte 1 alone, so these
+extensions read as length 0 and malformed. The predecode now takes bytes 1 and 2 for these types, and
+the walk counter ``rem`` is 16 bits. To keep the two-word step of the parser as short as before, every
+next value of the counter and its flags (``rem - 1``, ``rem - 2``, the length minus one and two of
+either word) is formed from registers and the predecode, and the two steps only choose among them. In a
+synthesis of the parser alone (yosys and ABC on the SS corner, then ``repair_timing`` without wires),
+the walk loop's worst arrival is 550.9 ps against 548.2 ps before.
+
+Two choices follow from the extension 6 fix and are in the interface. An extension-1 header judged
+before the section's extension 6 is read is judged with ``startSymbolId`` and without the ``numSymbol``
+checks, because extension 6 may still follow. The section's end then passes rule 2 only if its header
+did, so that no loaded bit is set for weights that were never sent.
+
+The new bench run ``test=extensions`` holds a case for each fault, with the issue's inputs and the
+outputs it names. On release 1.3's RTL (a copy of the repository at this release with rtl/ replaced by
+release 1.3's) the bench fails in four runs, and on release 1.4's RTL all twelve runs pass::
+
+    $ signoff run signoff/cpd_top.toml --only design,bench -j 3    # release 1.3's RTL
+    FAIL  bench        12 of 16 items passed, 138 s
+        fail run/test=core_reset: ... step 3: node 0 register 10 reads 00000001, expected 00000002
+        fail run/test=parser: ... step 6: node 0 register 10 reads 00000008, expected 00000009
+        fail run/test=conflict: ... step 5: slice 0 entry cc045555, expected 00000000
+        fail run/test=extensions: ... step 2: node 1 register 14 reads 00000007, expected 00000006
+
+    $ signoff run signoff/cpd_top.toml --only lock,design,bench -j 4    # release 1.4's RTL
+    PASS  bench        16 of 16 items passed
+
+Register 10 of node 0 is ``MESSAGES`` (the parser and core-reset runs carry a two-byte ``extLen``),
+register 14 of node 1 is ``WEIGHT_WORDS`` (the load cut in its header beat), and the conflict run's
+entry is an extension 6 claim on the old grid. Each part of ``test=extensions`` was also run alone on
+release 1.3's RTL from case files cut out of the run: the three header-beat cuts, the two-byte
+``extLen``, the rbgSize codes, the symbol set, the grid and the first symbol of rule 2 each fail there.
+The load cut one beat after its header passes on both, as the check that nothing is written. Those
+cut-out case files were made by scratch scripts that are not in the repository.
+
+Supply
+------
+
+The bump map and the grid of release 1.4 follow one lattice of both rails on 50 um (14 columns by 6
+rows, the rails alternating by column). The layout run's grid stage reports::
+
+    bumps: 42 VDD and 42 VSS on 14 columns and 6 rows from (14.552, 26.2) um
+    slices: 8 alike, each with 2058 M6 to M7 vias on its supply pins
+    VDD: 630 source points, each on an M9 wire of VDD
+    VSS: 630 source points, each on an M9 wire of VSS
+
+An IR estimate on the grid database, before any routing, with release 1.2's power over the whole run
+(44.0 mW a slice, 32.7 mW in the top's cells spread over the top's M5 to M6 vias) and release 1.2's drop
+inside the slice added, reads at 1.25 x that power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Earlier arrays (162 bumps)
+     - Lattice of release 1.4 (84 bumps)
+   * - VDD, worst slice instance, top's drop at the slice pins plus the slice's own
+     - 10.74 mV
+     - 14.84 mV (2.65%, ``u_slice_7``)
+   * - VSS, the same
+     - 14.66 mV
+     - 15.55 mV (2.78%, ``u_slice_0``)
+
+The worst instances lie at the die's west and east ends, where each rail's outermost M9 strap leaves
+about 60 um of M8 fed from one side. The same method on the earlier arrays reads release 1.2's pin
+nodes within 0.1 mV. The estimate's scripts were copies of the flow's IR run adapted to the grid stage
+and are not in the repository, so it is not a figure of any committed run. The slice's power over the
+weight burst is higher than its whole-run power, so the peak figures will be larger; they come from
+sign-off of release 1.4, which has not run.
+
+How it ran
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` started at 06:59 in a clean clone of commit f00a40d (the RTL,
+bench, flow and sign-off configuration of this release; later commits change documents only), with
+``build`` a link to an empty folder, at 8 threads. ``--record`` because the slice's power window moves
+its power and, through it, the top's power by far more than 2%, so a release run could only fail
+``record`` until runs/signoff.csv is renewed. Beside it ran the CI of f00a40d (07:00 to 07:23, at a nice
+level of 10, status 0), the bench on release 1.3's RTL given above, and an analysis of the slice's
+router markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Slice synthesis and placement (worst slack 6.9 ps at placement)
+     - 07:08
+   * - Slice clock tree; global route (worst slack -15.0 ps after its repair)
+     - 07:24; 07:29
+   * - Top synthesis to scan stitching (worst slack 11.1 ps at placement)
+     - 07:48
+   * - Slice detailed route (4 router violations)
+     - 08:16
+   * - Slice ECO repair on the routed wires' extraction (setup +25.2 ps SS, hold +8.5 ps FF)
+     - 08:19
+   * - Slice ECO reroute: 43 violations after 16 passes, then 242 and 391 after its two cleanup rounds
+     - 09:52
+   * - Slice cleanup stage: 2 violations left after each of its four rounds (24 passes on 1,575 nets,
+       then 16 passes on 115 nets three times)
+     - 11:33
+   * - Slice clock slew stage, fill, GDS and views
+     - 11:37
+
+The slice's sign-off (with ``--record``) ended at about 12:15 with a failure, and the run was stopped
+there at the session's landing, with the top in its clock-tree stage (its tree is balanced on the routed
+slice's measured insertion delay, so it waits for the slice's views)::
+
+    FAIL  slack   setup/func/SS: -0.019314 ns, u_slot_state.air_slot[0]$_SDFFE_PN0P_/QN to
+                  u_desc_buffer.candidates[7]$_SDFF_PN0_/D; 2 of 8879 endpoints miss, by 0.02206 ns in all
+    FAIL  clocks  slew/func/TT: 64.438 ps (at most 60), u_desc_buffer.g_entry[16].u_entry.fields[29]$_DFF_P_/CLK;
+                  20 of 4004 pins over
+    PASS  routing, drc, lvs, power (45.091 mW over the burst), ir (VDD 0.381%, VSS 0.405%, limit 0.5%)
+    SIGNOFF FAIL cpd_slice (not signed off): 26 passed; failed: slack, clocks
+
+Hold is +0.7 ps at FF. The slice's power over the weight burst, 45.1 mW, is 2.6% above release 1.2's
+44.0 mW over the whole run, so the record moves by more than 2%. No top sign-off, hand-off or own
+check of release 1.4 exists, and runs/signoff.csv is unchanged.
+
+The slice's final database carries two faults found before sign-off:
+
+- Two router markers, both one short on M4 between ``u_wt_1.rdata[98]`` and a pin of ``u_wt_0`` at
+  (33.2, 34.9) um, which all four cleanup rounds left in place (``router_violations 2`` in
+  build/cpd_slice/reports/5_4_cleanup.summary).
+- Clock slew over the 60 ps limit: the clock slew stage reports ``clock_slew_worst_tt_ps 64.44`` and
+  ``clock_pins_over_60_ps_after 20``, all on the gated clock of one descriptor entry
+  (``u_desc_buffer.g_entry[8].u_entry.entry_clock``), which drives 92 field flops where release 1.3's
+  entries had 88. Release 1.2's slice ended at 59.88 ps.
+
+Sign-off's routing and DRC checks passed on this database, so the router's two markers did not show as
+a rule violation there. The setup miss of 19.3 ps is on the candidate search of the descriptor buffer,
+whose entries are wider by the stored RBG offset.
+
+The ECO reroute is where the time went. In release 1.2's build from an empty folder the slice's ECO,
+fill and GDS took 59 minutes in all; here the ECO stage alone took 93 minutes. The stage destroys every
+wire and routes again, and its 16 passes ended with 43 markers. Each cleanup round then destroys the
+wires of every net within 1.5 um of a marker and routes them in 8 passes, and both rounds left more
+markers than they started with. The two markers that the cleanup stage keeps are shorts on M4 at the
+east face of ``u_wt_0``, between the macro and the net ``u_wt_1.rdata[98]``, the same pin face that
+release 1.2's run records name as the slice's routing hotspot.
+
+The markers were analysed on copies of the run's databases. Every marker of the ECO's reroute lies in
+the field of write-data buffers in front of ``u_wt_0``'s pin face (x 35 to 41 um, y 40 to 55 um), where
+206 of 389 cells are the buffers from ``u_bfp_unpack.word`` to the tables' ``wd_in`` pins, or on that
+face itself. The field is as dense in release 1.3's placement (a cell area share of 0.84 and 1.02 in its
+two bands against 0.78 and 1.00 here), so release 1.4's RTL did not make it worse. The reroute's 16 passes
+were still converging (51, 43, 43). Each cleanup round of the ECO stage destroys every net within 1.5 um
+of a marker (1,115, then 1,571 nets) and starts them again from pass 0 (about 4,000 markers), and 8
+passes bring them only to 242 and 391. Letting the router continue on the existing wires from 391 markers
+(``detailed_route`` with 24 passes, no wires destroyed, 4 threads) reached 87 markers after 37 minutes and
+was stopped, so it is slower than the cleanup stage's 24-pass round (3,620 markers after pass 0, 2 after
+1,593 s).
+
+For the next run: drop the ECO stage's two 8-pass rounds and hand its 16-pass result to the cleanup
+stage, which saves about 39 minutes here; keep ``u_wt_1``'s southbound read nets off the M4 track at
+``u_wt_0``'s face, which the window rounds never clear; and give the descriptor entries' gated clocks
+the drive or the split that 92 flops need. None of these was run.
+
+Not run
+-------
+
+- Sign-off of either level, the hand-off views, the own checks, the IR drop at peak power on the new
+  lattice, the layout pictures and the record renewal: all wait for a layout run that finishes.
+- One ``make signoff`` from a clean checkout through sign-off, the item of the release issue's "done
+  when", is therefore not met.
+- The bench's mutants and coverage on the slice were not run on release 1.4 (CI runs them on the top:
+  100% and 95% in control, 100% of lines and 99.8% of branches).

@@ -8,40 +8,46 @@ partition `cpd_slice` and 48 SRAMs.
 
 ![cpd_top, release 1.3, from its final GDS: the eight slices along the south edge and the top strip to the north, cells coloured by unit, SRAMs outlined (runs/release_1_3.rst)](runs/release_1_3_top.png)
 
-The current release is 1.3 (run record runs/release_1_3.rst): release 1.2 with the slice register `ENTRIES_PEAK`
-added as an ECO on release 1.2's routed slice. The change is four patches in eco/entries_peak (RTL, interface and
-specification text, model, bench) that make applies to a copy in build/eco/src; the repository's RTL, model and
-bench stay release 1.2's, and `make signoff` still builds release 1.2 (commit b6514c3, runs/release_1_2.rst) and
-then the ECO on its databases. runs/releases.rst lists every release with its commit, build and verdict.
+The last release signed off is 1.3 (run record runs/release_1_3.rst): release 1.2 with the slice register
+`ENTRIES_PEAK` added as an ECO on release 1.2's routed slice. Its ECO (eco/entries_peak, flow/eco,
+scripts/eco_src.py, scripts/eco_patch.py, `signoff/cpd_slice_eco.toml`, `signoff/cpd_top_eco.toml`) stays in the
+tree outside the build and CI, and runs at commit 6ddf889. runs/releases.rst lists every release with its commit,
+build and verdict.
 
-## Release 1.3
+The sources at this commit are release 1.4, which is not yet signed off. `make signoff` builds it from the RTL as a
+new layout run of both levels (runs/release_1_4.rst).
 
-Release 1.3 signs off at both levels with the release bars on its ECO configurations, and release 1.2's
-configurations are unchanged (runs/release_1_3.rst):
+## Release 1.4
 
-| Check | Release 1.3 | Release 1.2 |
+Release 1.4 holds `ENTRIES_PEAK` in the sources and mends three faults at the ports. Each fault has a case in the
+bench run `test=extensions` that fails on release 1.3's RTL and passes on release 1.4's (runs/release_1_4.rst):
+
+| Fault in release 1.3 | Mend | Interface text |
 |---|---|---|
-| Sign-off, slice (`signoff/cpd_slice_eco.toml`) | SIGNOFF PASS, 30 passed, `frozen` included | SIGNOFF PASS, 29 passed |
-| Sign-off, top (`signoff/cpd_top_eco.toml`) | SIGNOFF PASS, 32 passed, `frozen` and `levels` included | SIGNOFF PASS, 31 passed |
-| ECO in the slice (frozen figures against their goals) | 152 cells added (at most 152), 35 removed (35), 0 resized or moved, 305 nets rerouted (320) | |
-| Top (frozen) | nothing added, removed, moved or rerouted; the same database | |
-| Setup `func` SS, slice and top | +7.0 ps, +24.4 ps | +6.6 ps, +24.4 ps |
-| Hold FF, slice and top | +1.5 ps, +5.2 ps | the same |
-| Slice clock slew, limit 60 ps | 59.88 ps | 59.88 ps |
-| Flat `ring_clk` port register skew at FF, limit 47 ps | 46 ps | 46 ps |
-| Own checks on the ECO (`make own-eco`) | all pass; 36 chains in 1,717 shift cycles, flat timing +7.0 / +1.5 ps | all pass |
+| A weight load whose message ends in the beat of its extension-1 header left the weight path armed, so a later rejected reload wrote its beam | `load_on` is not set when the parser's abort arrives in the cycle of the forwarding decision | none (the admission rule already says so) |
+| Extension 6: rbgSize codes 5 to 7 gave 8, 16 and malformed | codes 1 to 7 give 1, 2, 3, 4, 6, 8 and 16 PRBs | the extension 6 table, `dist_desc_rbg_size` |
+| Extension 6: the symbols were symbolMask ANDed with the numSymbol range | the symbolMask bits from startSymbolId on, numSymbol unused; rule 1, rule 2's first symbol and the freeing symbol follow that set | "Decoded section", rule 1, `dist_desc_symbol*` |
+| Extension 6: rbgMask groups were counted from startPrbc | groups on the grid from PRB 0; the slice keeps startPrbc mod rbgSize in each entry | "Decoded section", `dist_desc_rbg_mask` |
+| Extensions 11, 19 and 20 read a one-byte extLen and were malformed | their two-byte extLen is read and the walk counter is 16 bits | the extension chain sentence |
 
-The ECO is a script on release 1.2's final slice (`flow/eco/slice_eco.tcl`): the changed registers' cones come
-from the patched slice synthesized by the release's script, are placed in free sites beside the register block
-with no existing cell moved, and their nets are routed incrementally. The new flops join scan chain 2. The top
-keeps release 1.2's database and is signed off again on the new slice's views and GDS. One `make signoff` from a
-clean checkout through both releases has not yet been run; each stage and sign-off run of release 1.3 was started
-by hand in one checkout (runs/release_1_3.rst).
+The supply changes with it. Both rails are fed from one bump lattice on a 50 um pitch (84 bumps, the rails
+alternating by column, a VDD and a VSS bump 50 um apart), where releases 1.0 to 1.3 were analysed on a separate
+50 um array for each rail with VSS 25 um off VDD in x and y (162 bumps, the two rails 35.36 um apart), which the
+requirements do not allow. The M8 and M9 straps follow the new lattice (doc/bump_map.rst, doc/power_grid.rst). The
+slice's sign-off takes its power over the weight burst of `test=workload`, as the top's does, so every IR figure
+of release 1.4 is at peak power, where release 1.3's slice figures were over the whole run.
+
+The layout run of release 1.4 did not finish in the session that started it (runs/release_1_4.rst). The slice
+reached sign-off and failed on setup and clock slew; the top has no sign-off figures. An estimate on the grid database, with release 1.2's power over the whole run,
+gives a worst static drop at 1.25 x peak of 2.65% on VDD (`u_slice_7`) and 2.78% on VSS (`u_slice_0`) on the new
+lattice, against 3% per rail (doc/power_grid.rst). The power over the burst is higher, so this is not a result.
 
 ## Targets and results
 
-The results are those of release 1.2: sign-off of both levels with the release bars by `make signoff`, and the
-hand-off views and the own checks on the same databases.
+The results are those of release 1.2, whose layout release 1.3 keeps but for the ECO (runs/release_1_3.rst gives
+the few figures that moved): sign-off of both levels with the release bars by `make signoff`, and the hand-off views
+and the own checks on the same databases. Every IR figure below was taken on the earlier bump arrays, a separate
+50 um array for each rail with the rails 35.36 um apart, and with the slice's power over the whole bench run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -53,7 +59,7 @@ hand-off views and the own checks on the same databases.
 | Port register clock skew | within 47 ps of the mean | slice 27.9 ps; top 37.2 ps; flat over both levels 34 ps at SS and 46 ps at FF (`ring_clk`, 1 ps under the limit) | release 1.2 sign-off; own targets `port_clock_skew` |
 | Clock slew | 60 ps | slice 59.88 ps; top 36.4 ps | release 1.2 sign-off |
 | Scan shift, mode `shift` | 100 MHz | all 36 chains (72 to 1,621 flops) flush in 1,717 shift cycles on sign-off's final netlists | own scan shift of release 1.2 |
-| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.39% at 44.0 mW, top 0.76% at 384.2 mW (sign-off, at peak); VDD 0.98% at `u_slice_7`, VSS 1.21% at `u_slice_2` at 1.25 x peak (own check) | release 1.2 sign-off; own targets `ir_drop` |
+| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.39% at 44.0 mW (over the whole run), top 0.76% at 384.2 mW (its own cells over the burst, each slice at 44.0 mW), both on the earlier arrays; VDD 0.98% at `u_slice_7`, VSS 1.21% at `u_slice_2` at 1.25 x that power (own check) | release 1.2 sign-off; own targets `ir_drop` |
 | Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (1,050 VDD and 1,008 VSS M6-M7 vias each) | doc/bump_map.rst, made again on release 1.2's top database with no change |
 | Slice utilization | 54% | 52.4% | own targets of release 1.2 |
 | Channel between slices | at most 10 um | 8.64 um | own targets of release 1.2 |
@@ -65,9 +71,9 @@ hand-off views and the own checks on the same databases.
 | Read rate per slice | one PRB per cycle | 1.0 | bench, `test=workload` |
 | Read latency | at most 5 cycles | 4 | bench, `test=workload` |
 | Pass-through latency | 2 cycles | 2, checked in every cycle of every run | bench |
-| Testbench | every run passes | 15 of 15 bench items pass | CI; release 1.2 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | top 100% and 95% in control; slice 93.3% and 80% in control (survivors listed in doc/verification.rst) | CI (top); release 1.2 sign-off |
-| Coverage (from RTL freeze) | 90% of lines and branches | top 100% of lines, 99.8% of branches; slice 100% of both | CI (top); release 1.2 sign-off |
+| Testbench | every run passes | 16 of 16 bench items pass, with `test=extensions` | CI of release 1.4's sources |
+| Mutants | 26 of 30, 14 of 20 in control | top 100% and 95% in control (CI of release 1.4's sources); slice 93.3% and 80% in control (release 1.2 sign-off); survivors listed in doc/verification.rst | CI (top); release 1.2 sign-off |
+| Coverage (from RTL freeze) | 90% of lines and branches | top 100% of lines, 99.8% of branches (CI of release 1.4's sources); slice 100% of both (release 1.2 sign-off) | CI (top); release 1.2 sign-off |
 
 Sign-off of release 1.2, in both modes at SS, TT and FF, passes 29 checks of the slice and 31 of the top, and the
 rest have nothing to judge (frozen, antenna, rebuilt, levels and faults for the slice; frozen, antenna and faults
@@ -80,16 +86,16 @@ targets that sign-off does not measure.
 
 | Criterion | State | Run |
 |---|---|---|
-| Static IR drop at 1.25 x peak within 3% per rail in every slice instance and in the top | met: VDD 0.98% at `u_slice_7`, VSS 1.21% at `u_slice_2` (own check on release 1.2's sign-off); the drop maps, which add the top's and the slice's own drop, read at worst VSS 2.45% in `u_slice_7` | own targets `ir_drop` of release 1.2; release 1.2 sign-off (slice 0.39%, top 0.76% at peak); `make top-ir-maps` on release 1.2's final databases, doc/ir_drop.rst |
+| Static IR drop at 1.25 x peak within 3% per rail in every slice instance and in the top, fed from bumps on a 50 um pitch | not shown. Release 1.2's figures (VDD 0.98% at `u_slice_7`, VSS 1.21% at `u_slice_2` by the own check; the drop maps at worst VSS 2.45% in `u_slice_7`) were taken on a separate 50 um array for each rail, 162 bumps with the rails 35.36 um apart, and with the slice's power over the whole run. On release 1.4's lattice of both rails on 50 um the grid-stage estimate gives 2.65% VDD and 2.78% VSS at release 1.2's whole-run power; the sign-off figures at peak power wait for release 1.4's layout run | own targets `ir_drop` and `make top-ir-maps` of release 1.2; doc/power_grid.rst for the estimate |
 | Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | met at both levels in sign-off and in flat timing | release 1.2 sign-off and own flat timing |
-| The same grid in all eight instances, meeting the top's straps at the bump pitch | met: all eight slices meet the M7 straps alike (1,050 VDD and 1,008 VSS M6-M7 vias each); sign-off's grid check passes on release 1.2 at both levels | doc/bump_map.rst (queried from release 1.2's top database), doc/power_grid.rst |
+| The same grid in all eight instances, meeting the top's straps at the bump pitch | met on release 1.4's grid database: all eight slices meet the M7 straps alike (2,058 M6-M7 vias each), every bump on an M9 strap of its own rail; sign-off's grid check waits for the final layout | the grid stage of release 1.4's layout run (runs/release_1_4.rst), doc/bump_map.rst |
 
 ## Closed and open
 
 RTL freeze is declared (runs/rtl_freeze.rst): from here on an RTL change needs a reason from a report, a review
-finding or a failing test. The one RTL change since, to the parser, has its reason in the four-state run on the
-final netlists (runs/fourstate_netlist.rst), and that run passes on release 1.2's final netlists with 3,320
-responses (runs/release_1_2.rst).
+finding or a failing test. The parser change of release 1.2 has its reason in the four-state run on the final
+netlists (runs/fourstate_netlist.rst), and the changes of release 1.4 in the failing bench cases of
+`test=extensions` (runs/release_1_4.rst).
 
 Closed: the specification (doc/spec.rst), the interface (doc/interface.rst), the design review table
 (doc/design_review.rst), the RTL, the reference model and testbench (doc/verification.rst), constraints by mode,
@@ -99,8 +105,15 @@ mutant bars, coverage in CI, the beam-load figure as the specification counts it
 
 Open (nothing is in signoff/pending):
 
-- Release 1.3 has not been built by one `make signoff` from a clean checkout; its stages ran through make and its
-  four sign-off runs were started by hand (runs/release_1_3.rst, section "Not run").
+- Release 1.4 is not signed off. Its layout run from a clean checkout with an empty build folder did not finish
+  in the session (runs/release_1_4.rst), so none of its sign-off, hand-off or own-check figures exist, and the
+  IR drop on the 50 um lattice at peak power is not known.
+- Release 1.3 was never built by one `make signoff` from a clean checkout; release 1.4 takes its place.
+- Release 1.4's slice fails sign-off (SIGNOFF FAIL, 26 passed): setup -19.3 ps at SS on 2 endpoints of the
+  descriptor buffer's candidate search, and clock slew 64.4 ps at TT on 20 pins of a descriptor entry's gated
+  clock, which now drives 92 flops (limit 60 ps). Its routing, DRC, LVS and IR checks pass (IR 0.38% VDD and
+  0.40% VSS at 45.1 mW over the burst). The cleanup stage also leaves one router short at `u_wt_0`'s pin face.
+  runs/release_1_4.rst gives the analysis and the changes proposed for the next run, none of which has run.
 
 - Flat port register skew of `ring_clk` at FF, 46 ps against 47 ps, on `u_ring_node.ring_out_data[0]`, which
   hangs alone on a buffer of its own (runs/ring_clk_branch.rst).
@@ -123,7 +136,6 @@ Open (nothing is in signoff/pending):
 | rumur (Debian package) | the protocol model check |
 | KLayout | layout pictures and GDS |
 | Python 3 | reference model, case generator, bump map and scripts |
-| GNU patch (Debian package) | the ECO's patches, applied to a copy of the sources |
 
 The ASAP7 platform is taken from the installed OpenROAD-flow-scripts, and no kit file is kept in this repository.
 
@@ -135,14 +147,13 @@ The ASAP7 platform is taken from the installed OpenROAD-flow-scripts, and no kit
     make coverage  # testbench, then sign-off's coverage on the top
     make model     # protocol model check (outside CI)
     make slice-place top-place   # both levels through detailed placement
-    make signoff   # release 1.2 and the ECO of release 1.3: both levels to GDS, sign-off of all four configurations with the release bars, the hand-off, the own checks on both
-    make handoff   # the hand-off views from the final databases (doc/integration.rst), release 1.3's in build/handoff/release_1_3
-    make eco-src eco-slice   # the patched copy, then the ECO on release 1.2's final slice
-    make own-eco   # the own checks on the ECO's databases
+    make signoff   # both levels to GDS, sign-off of both with the release bars, the hand-off, the own checks
+    make signoff SIGNOFF_FLAGS=--record   # the same, renewing runs/signoff.csv instead of the release bars
+    make handoff   # the hand-off views from the final databases (doc/integration.rst)
+    make own       # the own checks on sign-off's results (doc/own_checks.rst)
     make top-picture slice-picture   # layout pictures by unit from the final GDS
 
-`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the top, the slice's bench on the release
-and on the ECO's patched copy (`signoff/cpd_slice_eco.toml`), places the
+`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the top and the slice's bench, places the
 slice with its constraint, macro and supply checks, runs `signoff run --early` on the placed slice and on the top's
 netlist, and holds the placed slice to its floorplan and scan targets with `scripts/check_floorplan.tcl`, which is
 also run once on a deliberately broken copy and must fail.
