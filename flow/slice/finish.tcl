@@ -4,7 +4,7 @@ source flow/common/report.tcl
 source flow/slice/geometry.tcl
 source flow/slice/corners.tcl
 
-load_corner_stage cpd_slice $::env(STAGE_DIR)/5_5_clock_slew.odb 1
+load_corner_stage cpd_slice $::env(STAGE_DIR)/5_6_setup.odb 1
 set block [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)
 set reports $stage_dir/reports

@@ -6,10 +6,12 @@
 #   build/cpd_slice/5_2_route.odb      detailed route
 #   build/cpd_slice/5_3_eco.odb        ECO on the routed wires: far clock sinks, repair at both corners, reroute
 #   build/cpd_slice/5_4_cleanup.odb    the nets around the last router markers routed again
-#   build/cpd_slice/5_5_clock_slew.odb clock buffers over the clock slew limit at TT in SLVT
+#   build/cpd_slice/5_5_clock_slew.odb clock pins over the clock slew limit at TT: SLVT drivers, then
+#                                      nearer leaves and their nets rerouted
+#   build/cpd_slice/5_6_setup.odb      paths that miss setup at the slow corner: SLVT, then repair and reroute
 #   build/cpd_slice/6_final.*          fill, final odb, def, v, spef and gds; final.odb and final.gds beside them
 
-.PHONY: slice-stitch slice-cts slice-grt slice-route slice-eco slice-cleanup slice-clock-slew slice-final slice-gds
+.PHONY: slice-stitch slice-cts slice-grt slice-route slice-eco slice-cleanup slice-clock-slew slice-setup slice-final slice-gds
 slice-stitch: $(SLICE_BUILD)/4_1_stitch.odb
 slice-cts: $(SLICE_BUILD)/4_2_cts.odb
 slice-grt: $(SLICE_BUILD)/5_1_grt.odb
@@ -17,6 +19,7 @@ slice-route: $(SLICE_BUILD)/5_2_route.odb
 slice-eco: $(SLICE_BUILD)/5_3_eco.odb
 slice-cleanup: $(SLICE_BUILD)/5_4_cleanup.odb
 slice-clock-slew: $(SLICE_BUILD)/5_5_clock_slew.odb
+slice-setup: $(SLICE_BUILD)/5_6_setup.odb
 slice-final: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
 
@@ -45,12 +48,20 @@ $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/slice/eco.tcl flow
 $(SLICE_BUILD)/5_4_cleanup.odb: $(SLICE_BUILD)/5_3_eco.odb flow/slice/cleanup.tcl flow/common/eco.tcl $(SLICE_BACKEND)
 	$(call SLICE_STAGE,cleanup,5_4_cleanup)
 
-# Clock buffers over sign-off's clock slew at TT take their SLVT twin, no wire changed
-$(SLICE_BUILD)/5_5_clock_slew.odb: $(SLICE_BUILD)/5_4_cleanup.odb flow/slice/clock_slew.tcl flow/common/eco.tcl $(SLICE_BACKEND)
+# Clock pins over sign-off's clock slew at TT: their drivers take the SLVT twin, and pins still over move to
+# a nearer leaf of their gated clock, whose nets are routed again
+$(SLICE_BUILD)/5_5_clock_slew.odb: $(SLICE_BUILD)/5_4_cleanup.odb flow/slice/clock_slew.tcl flow/slice/reroute.tcl \
+		flow/common/eco.tcl $(SLICE_BACKEND)
 	$(call SLICE_STAGE,clock_slew,5_5_clock_slew_extract,CLOCK_STEP=extract)
 	$(call SLICE_STAGE,clock_slew,5_5_clock_slew,CLOCK_STEP=swap)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_5_clock_slew.odb flow/slice/finish.tcl $(SLICE_BACKEND)
+# Setup misses left after the cleanup and the clock slew stage: SLVT on their logic cells, then repair and
+# an incremental route if that does not suffice
+$(SLICE_BUILD)/5_6_setup.odb: $(SLICE_BUILD)/5_5_clock_slew.odb flow/slice/setup_repair.tcl flow/slice/reroute.tcl \
+		flow/common/eco.tcl $(SLICE_BACKEND)
+	$(call SLICE_STAGE,setup_repair,5_6_setup)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_6_setup.odb flow/slice/finish.tcl $(SLICE_BACKEND)
 	$(call SLICE_STAGE,finish,6_final)
 	cp $(SLICE_BUILD)/6_final.odb $@
 
