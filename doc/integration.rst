@@ -8,53 +8,22 @@ its bump arrays, and times it with the slice's Liberty views or flat with
 the slice's netlist and parasitics. What the ports do cycle by cycle is
 given in *Interface of the C-plane section decoder*.
 
-Every measured figure in this document comes from the final databases of
-release 1.2 (run record "Release 1.2: both levels built by make signoff,
-with ring_clk's register branch at its root"), unless a table names an
-earlier run. The slice has the same layout and netlist as in releases 1.0
-and 1.1. The clock tables and port bounds below were measured
-on them by ``make handoff``; the floorplan, pin and supply tables come from
-their generators as the section names, run again on these databases by
-``make handoff-doc``. Both levels are signed off, and every own check
-passes.
+The placement, pin and supply pin tables are generated from the final
+databases of release 1.4 (run record "Release 1.4: faults at the ports
+mended, one bump lattice, slice power at peak") by ``make handoff-doc``.
+The clock tables, port bounds, scan chain and estimate figures further on
+are release 1.2's, measured by ``make handoff`` on its databases, and were
+not measured again on release 1.4's. Release 1.4's slice is signed off; its
+top is not (run record "Release 1.4", one slew miss on the scan-enable tree).
 
-Release 1.3
------------
-
-Release 1.3 adds the slice register ``ENTRIES_PEAK`` (0x1C of nodes 1 to 8)
-as an ECO on release 1.2's final slice (run record "Release 1.3: ENTRIES_PEAK
-as an ECO on release 1.2", which gives the figures below). The register and its corner cases
-are given in the interface document of the patched copy,
-``build/eco/src/doc/interface.rst``, which ``make eco-src`` writes from
-``eco/entries_peak``. For integration only the slice's layout, netlist,
-parasitics and Liberty views change:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Release 1.3 against release 1.2
-   * - Slice GDS, netlist, SPEF
-     - 152 cells added beside the register block (146 gates and 6 scan
-       flops) and 35 gates removed, no other cell moved or resized
-   * - Slice Liberty views
-     - new files. The clock insertion delay changes by at most 0.52 ps
-       (``ring_clk`` at SS, 147.64 to 148.16 ps), ``clk`` by at most 0.16 ps
-   * - Slice LEF
-     - the same pins, obstructions and outline (the files differ in their
-       header lines only)
-   * - Slice scan chain 2
-     - 1,286 flops (was 1,280), so it now returns the data as shifted in;
-       the longest chain is still the top's 1,621
-   * - Top
-     - the same database, netlist, placement, pins and wiring. Its GDS is
-       streamed again around the new slice, and its hand-off SDC is resolved
-       again with the new slice views.
-
-``make handoff`` writes release 1.3's files into
-``build/handoff/release_1_3`` beside release 1.2's, under the same names.
-The top's netlist and SPEF there are release 1.2's.
+Release 1.4 holds the slice register ``ENTRIES_PEAK`` (0x1C of nodes 1 to
+8) in its sources, which release 1.3 added as an ECO on release 1.2's
+slice; that ECO and its hand-off (``make eco-src``, ``build/handoff/release_1_3``)
+are not part of this build and run at commit 6ddf889. Against release 1.3,
+the ports are the same, the interface changes as *Interface of the C-plane
+section decoder* gives it (extension 6 and the two-byte ``extLen``), both
+levels are laid out anew, and the supply comes from one bump lattice of both
+rails (section "Supply").
 
 Hand-off files
 --------------

@@ -84,13 +84,9 @@ the script does not understand. A crash of the script itself writes the
 same reason into the rows of every key it judges. ``make own`` runs all
 six targets and fails if any of them missed.
 
-``make own-eco`` runs the same six on release 1.3, the ECO on release 1.2's
-databases: sign-off's runs of ``cpd_slice_eco`` and ``cpd_top_eco``
-(``build/signoff/eco``), the ECO's slice build, chains and views
-(``build/eco/cpd_slice``), its top synthesis and the patched RTL
-(``build/eco/src``). Its rows carry the suffix ``_eco`` (for example
-``flat_timing_eco``), so that the two releases keep rows of their own.
-``make signoff`` runs both.
+Release 1.3's own checks on its ECO databases (``make own-eco``, rows with
+the suffix ``_eco``) are not part of this build; they run at commit 6ddf889
+with the ECO. ``make signoff`` runs ``make own`` on the databases it built.
 
 Four-state simulation
 ---------------------

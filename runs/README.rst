@@ -390,6 +390,14 @@ The releases, with the build that made each and its verdict, are listed in `rele
      - 0
      - slice 2 (router)
      - not run
+   * - Release 1.4, second run: the slice's clock slew and setup stages at cebc5b1, the top from its clock tree (`release_1_4.rst`_)
+     - sign-off with ``--record``: SIGNOFF PASS ``cpd_slice``; top SIGNOFF not reached at landing, ``electrical`` failed (one scan-enable pin at 330.2 ps against 320)
+     - slice +12.5, top +12.3 (sign-off)
+     - 0
+     - slice +2.8 FF, top +4.8 FF
+     - 0
+     - 0 (router), deck clean
+     - 52.9% slice (sign-off)
    * - Boundary hold, the top's view of the slice pins against flat timing, run E (`boundary_hold.rst`_)
      - own check on sign-off's databases
      - not run

@@ -182,17 +182,136 @@ passes bring them only to 242 and 391. Letting the router continue on the existi
 was stopped, so it is slower than the cleanup stage's 24-pass round (3,620 markers after pass 0, 2 after
 1,593 s).
 
-For the next run: drop the ECO stage's two 8-pass rounds and hand its 16-pass result to the cleanup
-stage, which saves about 39 minutes here; keep ``u_wt_1``'s southbound read nets off the M4 track at
-``u_wt_0``'s face, which the window rounds never clear; and give the descriptor entries' gated clocks
-the drive or the split that 92 flops need. None of these was run.
+For the next run the record named three changes: drop the ECO stage's two 8-pass rounds, keep
+``u_wt_1``'s southbound read nets off the M4 track at ``u_wt_0``'s face, and give the descriptor entries'
+gated clocks the drive or the split that 92 flops need. The second run below took none of the first two,
+because either would change the ECO stage and so run the slice's ECO and cleanup again (about three hours).
+The third became the new clock slew stage.
+
+The slice's last two faults
+---------------------------
+
+Both faults of the slice's sign-off came from the stages after the ECO's repair, which nothing checked.
+
+Clock slew. The clock slew stage found each driver by its name in the database. A descriptor entry's
+leaf buffers have brackets in their names (``clkbuf_3_5_0_u_desc_buffer.g_entry[16].u_entry.entry_clock``),
+which the database holds escaped, so ``findInst`` returned nothing and the stage skipped every one of them
+without a word: ``clock_buffers_to_slvt 0``. The stage now takes each instance from the timing graph's
+own object and fails where it finds none. With that, SLVT on the four leaves took the worst pin only from
+64.44 to 62.97 ps at TT, with 15 pins still over: the leaves are BUFx12 cells over up to 17 registers,
+and two entries (13 and 14) have five and four field registers placed 63 to 68 um from their leaf, with no
+other leaf of the same clock nearer. The stage now has two more steps. A pin still over 57 ps moves to
+the nearest other leaf of its gated clock within 30 um whose own worst pin is under 40 ps, at most four
+pins to a leaf; where none takes it, the leaf's pins beyond 30 um get a BUFx12 in SLVT at their centre.
+The changed nets are routed again in the same session by an incremental global route and the detailed
+router, everything else kept, and the stage then extracts its database and fails if a clock pin is over
+60 ps.
+
+Setup. The miss is in the candidate search of the descriptor buffer, from ``u_slot_state.air_slot[0]``
+to ``u_desc_buffer.candidates[7]`` and ``[17]``. The last gate of each path, an AOI211x1 in SLVT, drives
+58 um of wire to its register: 14 fF and 246 ps of slew at SS, 90 ps of delay and 70 ps of setup time at
+the register. The ECO's repair read this path with margin on its estimates, and the cleanup's reroutes
+and the clock's arrivals moved it afterwards. A new stage, ``5_6_setup``, acts on every path under 10 ps at
+the slow corner on the extraction of the clock slew stage's database. It first gives the paths' logic
+cells SLVT (the Vt flavours share footprint and pins, so no wire changes and the slack it reads is exact),
+in rounds until no path is under the margin or no cell is left. Where that does not suffice, it puts a
+BUFx4f in SLVT at the driver of each path's slowest transition, legalizes it with every other cell
+locked, and routes the changed nets again incrementally. It then extracts its database and fails on a
+setup miss at the slow corner, or on hold at the fast corner under 8 ps and worse than where it started.
+``repair_timing`` was tried first for that step and stopped with RSZ-0074: with the incremental global
+route open, it builds its wire estimates from global routes, which nets with detailed wires do not have.
+
+Both stages were tried on a copy of the first run's databases before the second run, with the same
+results as in the second run to the last digit.
+
+Second run
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` started at 16:06 in a clean clone of commit cebc5b1, with
+``build`` a link to a copy of the first run's build folder. Not from an empty folder: make redid only
+the stages whose inputs changed, which were the slice's clock slew stage and everything after it, the
+top from its clock-tree stage on (its tree is balanced on the routed slice's insertion delay), both
+sign-offs, the hand-off and the own checks. Every earlier stage is the first run's, from an empty folder
+at f00a40d, whose RTL, bench, constraints and flow up to the slice's cleanup stage are the same as
+cebc5b1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Slice clock slew stage: 4 leaves to SLVT (worst 62.97 ps at TT, 15 pins over 60), 11 pins moved,
+       2 buffers, 10 nets rerouted in 503 s with no router violation; worst 50.26 ps, none over 60
+     - 16:18
+   * - Slice setup stage: -19.26 ps at slow before; 37 cells to SLVT (-5.39 ps); 2 buffers
+       (``setup_buf_1`` on the AOI211x1 at 246.1 ps to ``candidates[7]``, ``setup_buf_2`` at 234.0 ps
+       to ``candidates[17]``), 4 nets rerouted in 493 s; +12.46 ps at slow, hold +1.90 ps at fast
+     - 16:31
+   * - Slice fill, views and GDS
+     - 16:40
+   * - Slice sign-off with ``--record``: SIGNOFF PASS (58 minutes, beside the top's stages)
+     - 17:34
+
+The slice's sign-off::
+
+    SIGNOFF PASS cpd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slack   setup/func/SS 0.012459 ns, u_slot_state.air_slot[0]$_SDFFE_PN0P_/QN to
+            u_sched_writer.stale_symbols[3]$_DFFE_PP_/D; hold/func/FF 0.002792 ns,
+            dist_desc_rbg_mask[25] to desc_rbg_mask[25]$_DFF_P_/D; setup/shift/SS 0.23234 ns
+    clocks  slew/func/TT 49.126 ps (at most 60), desc_section[8]$_DFF_P_/CLK; 0 of 4004 pins over;
+            port_skew/func/SS/clk 0.027255 ns (at most 0.04705)
+    power   45.091 mW, counted from 9563.48 to 10737.9 ns of test=workload
+    ir      drop/VDD 0.38043 %, drop/VSS 0.40429 % (at most 0.5), at clkbuf_sram_u_sched_2_u_ram
+    routing 0 opens, 0 shorts, 0 violations; drc deck of 258 rules and lvs pass
+    mutants 28 of 30 caught (93.3%), control 16 of 20 (80%); coverage 100% of lines and branches
+
+``record`` has nothing to judge with ``--record``: the run renewed the slice's rows of runs/signoff.csv
+(setup +12.5 ps, hold +2.8 ps, power 45.09 mW, 22,271 cells at synthesis, 25,505 placed, 3,722 um2 of
+cells, 52.9% utilization).
+
+With the renewed rows, the slice's sign-off with the release bars ran by hand in the same checkout, beside
+the top's stages, from 17:37 to 18:37 (``signoff run signoff/cpd_slice.toml -j 4 --release --out
+build/signoff/release/cpd_slice``)::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS cpd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's stages ran from 16:40: clock tree, global and detailed route, three ECO rounds, fill and GDS
+by 18:48. Its sign-off with ``--record`` started then, and at this landing (about 20:30) it had::
+
+    PASS  lock, size, structure, design, bench, gatesim, rtl, coverage, mutants, lvs, placement,
+          parasitics, slack, corners, power, crossings, grid, constrained, sdc, macros, ir, drc
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 1 pins over; worst scan_en_trunk_35/A 0.3302 ns (at most 0.32)
+          (the same pin at TT 0.3268 ns and FF 0.3282 ns, in both modes)
+
+``slack`` reads, from its reports, setup +12.3 ps and hold +4.8 ps at FF in ``func``. ``ir`` then passed
+(VDD 0.78%, VSS 0.97% at peak, against 1.9%) and ``drc`` passed; ``routing``, ``clocks`` and ``record``
+had not ended, and the hand-off and own checks had not started, so the run was left running
+when the landing was made and none of their figures is given here.
+
+The failing pin is the input of one of the top's scan-enable trunk buffers. Its net, ``net15177``, is
+driven by the repair buffer ``wire15178`` (BUFx16f in RVT, at (421.1, 221.7) um) and reaches
+``scan_en_trunk_37`` at (384.0, 257.0) and ``scan_en_trunk_35`` at (338.5, 132.0), 172 um away. The
+top's ECO rounds repair slew on their estimates and do not meet the 320 ps at this far end on the
+extracted wires. A scripted stage on the top's routed database, SLVT on the driver or a buffer on the far
+branch with an incremental reroute as the slice's new stages do, followed by the top's sign-off, is the
+next step; neither has run.
+
+``--record`` wrote the top's rows of runs/signoff.csv as its checks ended (setup +12.3 ps, hold +4.75
+ps, 393.35 mW, 17,358 cells at synthesis), although that sign-off fails ``electrical``; they are
+committed as the record of this run, and the top has no sign-off with the release bars.
+
+A partial sign-off of the first run's top (``--only slack,ir,power``, on the first run's slice views),
+run beside the second run to see the top's IR on the lattice early, read setup +13.3 ps, hold +4.5 ps,
+393.36 mW, and IR 0.78% on VDD and 0.97% on VSS against 1.9%.
 
 Not run
 -------
 
-- Sign-off of either level, the hand-off views, the own checks, the IR drop at peak power on the new
-  lattice, the layout pictures and the record renewal: all wait for a layout run that finishes.
-- One ``make signoff`` from a clean checkout through sign-off, the item of the release issue's "done
-  when", is therefore not met.
-- The bench's mutants and coverage on the slice were not run on release 1.4 (CI runs them on the top:
-  100% and 95% in control, 100% of lines and 99.8% of branches).
+- The top's sign-off to its end, the mend of its one slew miss, the hand-off views, the own checks and the
+  IR drop maps (doc/ir_drop.rst) of release 1.4. doc/bump_map.rst was generated again on the top's final
+  database, and doc/integration.rst's generated tables on both final databases (no table changed).
+- One ``make signoff`` from a clean checkout and an empty folder through both levels (the release issue's
+  "done when"): the two runs together took about ten hours.
+- The top's sign-off with the release bars.

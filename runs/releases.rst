@@ -72,19 +72,26 @@ UTC, and every build ran its stages at 8 threads.
        ``ir_drop_eco``, utilization and SLVT run again after a fix (see the record).
 
    * - 1.4
-     - f00a40d (RTL, bench, flow and configurations; later commits change documents)
-     - `release_1_4.rst`_. ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone with an empty build
-       folder, from 06:59, stopped at about 12:20 at the session's landing, after the slice's sign-off and
-       with the top at its clock-tree stage.
-     - SIGNOFF FAIL ``cpd_slice`` (26 passed; slack -19.3 ps at SS and clock slew 64.4 ps). No top verdict.
+     - cebc5b1 (RTL, bench, constraints and flow; later commits change documents)
+     - `release_1_4.rst`_. Two runs of ``make signoff SIGNOFF_FLAGS=--record`` in clean clones. The first,
+       at f00a40d with an empty build folder, from 06:59, was stopped at about 12:20 after the slice's
+       sign-off had failed (26 passed; setup -19.3 ps at SS, clock slew 64.4 ps at TT). The second, at
+       cebc5b1 in a copy of the first's build folder, from 16:06 to past 20:40 (still in the top's sign-off at landing), redid the slice from its clock
+       slew stage and the top from its clock-tree stage, both sign-offs, the hand-off and the own checks.
+       Not one ``make signoff``, and not from an empty folder. The slice's sign-off with the release bars ran by hand from 17:37 to 18:37 in the same checkout.
+     - SIGNOFF PASS ``cpd_slice`` (28 passed) and no verdict for ``cpd_top`` at landing (``electrical`` failed on one pin: 330.2 ps of slew at ``scan_en_trunk_35/A`` against 320 ps), with ``--record``. With the release bars: SIGNOFF PASS ``cpd_slice`` (29 passed). Hand-off and own checks had not run at landing. Release 1.4 is not signed off at the top.
 
 In every SIGNOFF PASS above, the checks not counted as passed had nothing to judge: frozen, antenna,
-rebuilt, levels and faults for the slice, and frozen, antenna and faults for the top. Every ``record`` check
-that passed found the figures within 2% of runs/signoff.csv.
+rebuilt, levels and faults for the slice, and frozen, antenna and faults for the top, and ``record`` in a
+run with ``--record``, which renews runs/signoff.csv. Every ``record`` check that passed found the figures
+within 2% of runs/signoff.csv.
 
-The slice's sign-off figures are the same in every build: setup +6.6 ps at SS, hold +1.5 ps at FF,
-``shift`` setup +187.4 ps, port register skew 27.9 ps, clock slew 59.88 ps, static IR drop 0.39% at
-44.0 mW (`release_1_2.rst`_). The top's figures moved as follows.
+The slice's sign-off figures are the same in every build of releases 1.0 to 1.2: setup +6.6 ps at SS, hold
++1.5 ps at FF, ``shift`` setup +187.4 ps, port register skew 27.9 ps, clock slew 59.88 ps, static IR drop
+0.39% at 44.0 mW over the whole run (`release_1_2.rst`_). Release 1.4's slice is a new layout: setup
++12.5 ps, hold +2.8 ps at FF, ``shift`` setup +232.3 ps, port register skew 27.3 ps, clock slew 49.1 ps,
+static IR drop 0.40% at 45.09 mW over the weight burst, on the 50 um lattice (`release_1_4.rst`_). The
+top's figures moved as follows; release 1.4's IR drop is on the lattice and at the burst's power.
 
 .. list-table::
    :header-rows: 1
@@ -93,34 +100,42 @@ The slice's sign-off figures are the same in every build: setup +6.6 ps at SS, h
      - 1.0 (`release_1_0.rst`_)
      - 1.1 (`strobe_fence_build.rst`_)
      - 1.2 (`release_1_2.rst`_)
+     - 1.4 (`release_1_4.rst`_)
    * - Setup, ``func`` at SS
      - +12.2 ps
      - +23.9 ps
      - +24.4 ps
+     - +12.3 ps
    * - Hold at FF
      - +5.1 ps
      - +4.9 ps
      - +5.2 ps
+     - +4.8 ps
    * - Setup, ``shift`` at SS
      - +323.8 ps
      - +338.7 ps
      - +259.8 ps
+     - +380.2 ps
    * - Port register skew, clock slew
      - 28.2 and 48.3 ps
      - 35.8 and 32.8 ps
      - 37.2 and 36.4 ps
+     - not read at landing
    * - Power, static IR drop at peak
      - 384.7 mW, 0.93%
      - 384.3 mW, 0.77%
      - 384.2 mW, 0.76%
+     - 393.35 mW, 0.78% VDD and 0.97% VSS
    * - ``clk`` between the levels, SS and FF (own check, limit 15 ps)
      - 17.5 and 19.0 ps (miss)
      - 11.1 and 10.6 ps
      - 10.5 and 10.7 ps
+     - not run
    * - ``ring_clk`` between the levels, SS and FF
      - not reported
      - 14.7 and 16.8 ps (miss)
      - 5.9 and 6.8 ps
+     - not run
 
 Release 1.0
 -----------

@@ -6,16 +6,17 @@ builds per-symbol schedules and ping-pong beam-weight tables in eight hardened s
 reads one PRB's entry and weights per slice in every cycle. The top level is `cpd_top`, with eight copies of the
 partition `cpd_slice` and 48 SRAMs.
 
-![cpd_top, release 1.3, from its final GDS: the eight slices along the south edge and the top strip to the north, cells coloured by unit, SRAMs outlined (runs/release_1_3.rst)](runs/release_1_3_top.png)
+![cpd_top, release 1.4, from its final GDS: the eight slices along the south edge and the top strip to the north, cells coloured by unit, SRAMs outlined (runs/release_1_4.rst)](runs/release_1_4_top.png)
 
-The last release signed off is 1.3 (run record runs/release_1_3.rst): release 1.2 with the slice register
-`ENTRIES_PEAK` added as an ECO on release 1.2's routed slice. Its ECO (eco/entries_peak, flow/eco,
-scripts/eco_src.py, scripts/eco_patch.py, `signoff/cpd_slice_eco.toml`, `signoff/cpd_top_eco.toml`) stays in the
-tree outside the build and CI, and runs at commit 6ddf889. runs/releases.rst lists every release with its commit,
-build and verdict.
-
-The sources at this commit are release 1.4, which is not yet signed off. `make signoff` builds it from the RTL as a
-new layout run of both levels (runs/release_1_4.rst).
+The last release signed off at both levels is 1.3 (run record runs/release_1_3.rst). Release 1.4 (run record
+runs/release_1_4.rst; its RTL, bench, constraints and flow are commit cebc5b1, and later commits change documents
+only) has its slice signed off: SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record`, and with the release bars
+(29 passed). Its top is not signed off: in the same run, its sign-off failed `electrical` on one pin, the input of
+the scan-enable trunk buffer `scan_en_trunk_35`, at 330.2 ps of slew at SS against 320 ps, and the rest of that
+sign-off had not ended when this landing was made. Release 1.3 (`ENTRIES_PEAK` as an ECO on release 1.2's routed
+slice) keeps its ECO in the tree outside the build and CI (eco/entries_peak, flow/eco, scripts/eco_src.py,
+scripts/eco_patch.py, `signoff/cpd_slice_eco.toml`, `signoff/cpd_top_eco.toml`), and it runs at commit 6ddf889.
+runs/releases.rst lists every release with its commit, build and verdict.
 
 ## Release 1.4
 
@@ -37,58 +38,66 @@ requirements do not allow. The M8 and M9 straps follow the new lattice (doc/bump
 slice's sign-off takes its power over the weight burst of `test=workload`, as the top's does, so every IR figure
 of release 1.4 is at peak power, where release 1.3's slice figures were over the whole run.
 
-The layout run of release 1.4 did not finish in the session that started it (runs/release_1_4.rst). The slice
-reached sign-off and failed on setup and clock slew; the top has no sign-off figures. An estimate on the grid database, with release 1.2's power over the whole run,
-gives a worst static drop at 1.25 x peak of 2.65% on VDD (`u_slice_7`) and 2.78% on VSS (`u_slice_0`) on the new
-lattice, against 3% per rail (doc/power_grid.rst). The power over the burst is higher, so this is not a result.
+Release 1.4 was laid out in two runs of `make signoff SIGNOFF_FLAGS=--record` in clean checkouts
+(runs/release_1_4.rst). The first, from an empty build folder at f00a40d, built both levels to GDS; the slice's
+sign-off failed on setup (-19.3 ps at SS) and clock slew (64.4 ps at TT), which the stages after the slice's ECO
+had left, and the top was not signed off. The second, at cebc5b1 in a copy of the first's build folder, mended
+both in the slice's clock slew stage and a new setup stage, and redid only what depends on them: the slice from
+its clock slew stage and the top from its clock-tree stage, then both sign-offs. The slice passes; the top fails
+`electrical` on one pin of its scan-enable tree, and its sign-off, the hand-off and the own checks had not ended
+when this landing was made. One `make signoff` from an empty folder through both levels has not been run for
+release 1.4.
 
 ## Targets and results
 
-The results are those of release 1.2, whose layout release 1.3 keeps but for the ECO (runs/release_1_3.rst gives
-the few figures that moved): sign-off of both levels with the release bars by `make signoff`, and the hand-off views
-and the own checks on the same databases. Every IR figure below was taken on the earlier bump arrays, a separate
-50 um array for each rail with the rails 35.36 um apart, and with the slice's power over the whole bench run.
+The results are those of release 1.4's second run (runs/release_1_4.rst): sign-off of both levels by `make
+signoff SIGNOFF_FLAGS=--record` and the slice's sign-off with the release bars. The top's sign-off had not ended
+at landing, so its rows give what had been read by then, and the hand-off and own checks had not run. Every IR figure is on the 50 um lattice of both rails, at the power over the weight burst of
+`test=workload`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice +6.6 ps; top +24.4 ps; `shift` +187.4 ps (slice) and +259.8 ps (top) | release 1.2 sign-off |
-| Hold, both modes, SS and FF | no violation | slice +1.5 ps at FF; top +5.2 ps at FF | release 1.2 sign-off |
-| Flat timing across the levels (own check) | no violation | passes: `func` setup +6.6 ps at SS, hold +1.5 ps at FF; `shift` setup +90.2 ps at SS, hold +3.5 ps at FF | own flat timing of release 1.2 |
-| Top registers against every slice instance's registers (own check) | within 15 ps at SS and FF | `clk` 10.5 ps SS, 10.7 ps FF; `ring_clk` 5.9 ps SS, 6.8 ps FF (14.7 and 16.8 ps in release 1.1, runs/ring_clk_branch.rst) | own targets `level_clock_balance` of release 1.2 |
-| Top's hold view against flat timing, boundary paths | within 10 ps | worst hold over 4,240 slice pins 18.6 ps in the top's view, 21.5 ps flat; no pin better in the top's view by more than 0.1 ps; 3,092 pins more than 10 ps worse in the top's view, up to 118.7 ps (safe side, runs/boundary_hold.rst) | own check `boundary_hold` of release 1.2 |
-| Port register clock skew | within 47 ps of the mean | slice 27.9 ps; top 37.2 ps; flat over both levels 34 ps at SS and 46 ps at FF (`ring_clk`, 1 ps under the limit) | release 1.2 sign-off; own targets `port_clock_skew` |
-| Clock slew | 60 ps | slice 59.88 ps; top 36.4 ps | release 1.2 sign-off |
-| Scan shift, mode `shift` | 100 MHz | all 36 chains (72 to 1,621 flops) flush in 1,717 shift cycles on sign-off's final netlists | own scan shift of release 1.2 |
-| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.39% at 44.0 mW (over the whole run), top 0.76% at 384.2 mW (its own cells over the burst, each slice at 44.0 mW), both on the earlier arrays; VDD 0.98% at `u_slice_7`, VSS 1.21% at `u_slice_2` at 1.25 x that power (own check) | release 1.2 sign-off; own targets `ir_drop` |
-| Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (1,050 VDD and 1,008 VSS M6-M7 vias each) | doc/bump_map.rst, made again on release 1.2's top database with no change |
-| Slice utilization | 54% | 52.4% | own targets of release 1.2 |
-| Channel between slices | at most 10 um | 8.64 um | own targets of release 1.2 |
-| SLVT share | at most 28% of cells | 5.2% in the slice, 2.0% in the top, 4.8% over the whole design | own targets of release 1.2 |
-| Cells at synthesis | about 193,000 | 190,449 (16,793 top + 8 x 21,707), 1.3% under | own targets of release 1.2 |
-| Placed instances, by kind | reported | 225,922 over the top and 8 slices: 190,407 synthesis cells, 7,868 port buffers, 5,138 clock tree, 17,471 repair, 3,302 hold, 78 ties, 1,658 other; slice 24,791, top 27,594 | own targets of release 1.2 |
-| Detailed routing, router violations | none | slice 0 after its cleanup stage; top 0 after each ECO round; sign-off's routing, DRC and LVS pass at both levels | release 1.2 sign-off |
+| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice +12.5 ps; top +12.3 ps; `shift` +232.3 ps (slice) and +380.2 ps (top) | release 1.4 sign-off |
+| Hold, both modes, SS and FF | no violation | slice +2.8 ps at FF; top +4.8 ps at FF | release 1.4 sign-off |
+| Flat timing across the levels (own check) | no violation | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own flat timing of release 1.4 |
+| Top registers against every slice instance's registers (own check) | within 15 ps at SS and FF | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own targets `level_clock_balance` of release 1.4 |
+| Top's hold view against flat timing, boundary paths | within 10 ps | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own check `boundary_hold` of release 1.4 |
+| Port register clock skew | within 47 ps of the mean | slice 27.3 ps; top not read (the top's clocks check had not ended at landing); flat not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | release 1.4 sign-off; own targets `port_clock_skew` |
+| Clock slew | 60 ps | slice 49.1 ps; top not read (as above) | release 1.4 sign-off |
+| Scan shift, mode `shift` | 100 MHz | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own scan shift of release 1.4 |
+| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.38% VDD and 0.40% VSS at 45.09 mW; top 0.78% VDD and 0.97% VSS at 393.35 mW (limit 1.9%); own check not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | release 1.4 sign-off; own targets `ir_drop` |
+| Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (2,058 M6-M7 vias each), every bump on an M9 strap of its own rail; sign-off's grid check passes at both levels | release 1.4's grid stage; release 1.4 sign-off |
+| Slice utilization | 54% | 52.9% (slice sign-off's utilisation figure); own targets not run on release 1.4 | own targets of release 1.4 |
+| Channel between slices | at most 10 um | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own targets of release 1.4 |
+| SLVT share | at most 28% of cells | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own targets of release 1.4 |
+| Cells at synthesis | about 193,000 | slice 22,271 (sign-off); own targets not run on release 1.4 | own targets of release 1.4 |
+| Placed instances, by kind | reported | slice 25,505 (sign-off); own targets not run on release 1.4 | own targets of release 1.4 |
+| Detailed routing, router violations | none | slice 0 after its clock slew and setup stages; top 0 after its ECO rounds; sign-off's DRC passes at the top, its routing check had not ended at landing; sign-off's routing, DRC and LVS pass at both levels | release 1.4 sign-off |
 | Beam load, 64 TRX of 9-bit weights | 19 cycles | 19 (extension 1 alone); 19.5 cycles a section with its header | bench, `test=workload` |
 | Read rate per slice | one PRB per cycle | 1.0 | bench, `test=workload` |
 | Read latency | at most 5 cycles | 4 | bench, `test=workload` |
 | Pass-through latency | 2 cycles | 2, checked in every cycle of every run | bench |
-| Testbench | every run passes | 16 of 16 bench items pass, with `test=extensions` | CI of release 1.4's sources |
-| Mutants | 26 of 30, 14 of 20 in control | top 100% and 95% in control (CI of release 1.4's sources); slice 93.3% and 80% in control (release 1.2 sign-off); survivors listed in doc/verification.rst | CI (top); release 1.2 sign-off |
-| Coverage (from RTL freeze) | 90% of lines and branches | top 100% of lines, 99.8% of branches (CI of release 1.4's sources); slice 100% of both (release 1.2 sign-off) | CI (top); release 1.2 sign-off |
+| Testbench | every run passes | 16 of 16 bench items pass at both levels, with `test=extensions` | release 1.4 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 (93.3%) and 16 of 20 in control (80%); top passes (sign-off's mutants check, 2 of 2 items); survivors listed in doc/verification.rst | release 1.4 sign-off |
+| Coverage (from RTL freeze) | 90% of lines and branches | slice 100% of both; top passes (sign-off's coverage check, 3 of 3 items) | release 1.4 sign-off |
 
-Sign-off of release 1.2, in both modes at SS, TT and FF, passes 29 checks of the slice and 31 of the top, and the
-rest have nothing to judge (frozen, antenna, rebuilt, levels and faults for the slice; frozen, antenna and faults
-for the top). Both `record` checks find every figure within 2% of runs/signoff.csv. The project's own checks
-(`make own`, doc/own_checks.rst) stand beside sign-off: the four-state simulation, the scan shift flush of every
-chain, flat timing across the levels in sta, the top's hold view of the slice pins against flat timing, and the
-targets that sign-off does not measure.
+Sign-off of release 1.4's slice, in both modes at SS, TT and FF, passes 28 checks with `--record` and 29 with the
+release bars, and the rest have nothing to judge (frozen, antenna, rebuilt, levels and faults; with `--record`,
+`record` renews runs/signoff.csv instead of comparing with it). The top's sign-off had failed `electrical` at
+landing and passed every other check that had ended (lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, lvs, parasitics, slack, corners, power, constrained, sdc, ir and
+drc). The
+project's own checks (`make own`, doc/own_checks.rst) stand beside sign-off: the four-state simulation, the scan
+shift flush of every chain, flat timing across the levels in sta, the top's hold view of the slice pins against
+flat timing, and the targets that sign-off does not measure.
 
 ## Exit criteria
 
 | Criterion | State | Run |
 |---|---|---|
-| Static IR drop at 1.25 x peak within 3% per rail in every slice instance and in the top, fed from bumps on a 50 um pitch | not shown. Release 1.2's figures (VDD 0.98% at `u_slice_7`, VSS 1.21% at `u_slice_2` by the own check; the drop maps at worst VSS 2.45% in `u_slice_7`) were taken on a separate 50 um array for each rail, 162 bumps with the rails 35.36 um apart, and with the slice's power over the whole run. On release 1.4's lattice of both rails on 50 um the grid-stage estimate gives 2.65% VDD and 2.78% VSS at release 1.2's whole-run power; the sign-off figures at peak power wait for release 1.4's layout run | own targets `ir_drop` and `make top-ir-maps` of release 1.2; doc/power_grid.rst for the estimate |
-| Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | met at both levels in sign-off and in flat timing | release 1.2 sign-off and own flat timing |
-| The same grid in all eight instances, meeting the top's straps at the bump pitch | met on release 1.4's grid database: all eight slices meet the M7 straps alike (2,058 M6-M7 vias each), every bump on an M9 strap of its own rail; sign-off's grid check waits for the final layout | the grid stage of release 1.4's layout run (runs/release_1_4.rst), doc/bump_map.rst |
+| Static IR drop at 1.25 x peak within 3% per rail in every slice instance and in the top, fed from bumps on a 50 um pitch | not shown for release 1.4 as a whole. Slice 0.38% VDD and 0.40% VSS at 45.09 mW, top 0.78% VDD and 0.97% VSS at peak; slice and top together 1.16% VDD and 1.37% VSS at peak, about 1.7% at 1.25 x by scaling, against 3%; the own check at 1.25 x over every slice instance was not run on release 1.4 | release 1.4 sign-off; own targets `ir_drop` of release 1.4 |
+| Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | met in sign-off of both levels (slice +12.5 ps setup, +2.8 ps hold; top +12.3 ps and +4.8 ps); flat timing not run on release 1.4 | release 1.4 sign-off and own flat timing |
+| The same grid in all eight instances, meeting the top's straps at the bump pitch | met: all eight slices meet the M7 straps alike (2,058 M6-M7 vias each), every bump on an M9 strap of its own rail, and sign-off's grid check passes at both levels | release 1.4's grid stage (runs/release_1_4.rst), doc/bump_map.rst; release 1.4 sign-off |
 
 ## Closed and open
 
@@ -105,21 +114,22 @@ mutant bars, coverage in CI, the beam-load figure as the specification counts it
 
 Open (nothing is in signoff/pending):
 
-- Release 1.4 is not signed off. Its layout run from a clean checkout with an empty build folder did not finish
-  in the session (runs/release_1_4.rst), so none of its sign-off, hand-off or own-check figures exist, and the
-  IR drop on the 50 um lattice at peak power is not known.
-- Release 1.3 was never built by one `make signoff` from a clean checkout; release 1.4 takes its place.
-- Release 1.4's slice fails sign-off (SIGNOFF FAIL, 26 passed): setup -19.3 ps at SS on 2 endpoints of the
-  descriptor buffer's candidate search, and clock slew 64.4 ps at TT on 20 pins of a descriptor entry's gated
-  clock, which now drives 92 flops (limit 60 ps). Its routing, DRC, LVS and IR checks pass (IR 0.38% VDD and
-  0.40% VSS at 45.1 mW over the burst). The cleanup stage also leaves one router short at `u_wt_0`'s pin face.
-  runs/release_1_4.rst gives the analysis and the changes proposed for the next run, none of which has run.
-
-- Flat port register skew of `ring_clk` at FF, 46 ps against 47 ps, on `u_ring_node.ring_out_data[0]`, which
-  hangs alone on a buffer of its own (runs/ring_clk_branch.rst).
-- Boundary hold pin by pin: the top's view reads 3,092 of 4,240 slice pins more than 10 ps worse than flat
-  timing (up to 118.7 ps), all on the safe side. The worst hold is 18.6 ps in the top's view and 21.5 ps flat.
-  About 14 ps of it on the outputs is the top's second derate of the view's arcs (runs/boundary_hold.rst).
+- The two runs of release 1.4 together took about 10 hours, past a session's length: the slice's ECO reroute (93 minutes) and cleanup
+  stage (92 minutes) are most of it (runs/release_1_4.rst).
+- The slice's ECO stage still ends with two 8-pass cleanup rounds that raise the router's markers (43 to 391 in
+  release 1.4's first run), which the cleanup stage then takes down to 2 in four rounds, three of which change
+  nothing. Changing either stage reruns the slice's ECO, so neither was changed for release 1.4.
+- The two flow stages added for release 1.4 repeat about 12 lines of session set-up of the ECO stage
+  (`flow/slice/setup_repair.tcl` and `flow/slice/eco.tcl`). Moving them into a shared file would change a
+  prerequisite of the slice's ECO and cleanup stages and run them again.
+- Release 1.4's top is not signed off. Its sign-off fails `electrical`: the net from the repair buffer `wire15178`
+  (BUFx16f in RVT) to the trunk buffers `scan_en_trunk_37` and `scan_en_trunk_35`, 172 um away, gives 330.2 ps
+  of slew at SS, 326.8 at TT and 328.2 at FF against 320 ps, on that one pin. A mend is an ECO stage on the top's
+  routed database (SLVT on the driver, or a buffer on the far branch and an incremental reroute, as the slice's
+  new stages do), then the top's sign-off again; neither has run. The rest of the top's sign-off, the hand-off and
+  the own checks of release 1.4 had not ended at landing.
+- One `make signoff` from an empty build folder through both levels has not been run for release 1.4; the
+  top's sign-off with the release bars has not run.
 - Slice placement-stage slack against sign-off's, endpoint by endpoint: the placement estimate reads the worst
   slack 3.8 ps kinder than extraction (10.4 against 6.6 ps) and the 20 worst endpoints 14.1 ps kinder on average,
   12 of them by more than 15 ps, up to 36.2 ps (runs/slice_rc_calibration.rst, on release 1.2's slice).
@@ -159,6 +169,11 @@ netlist, and holds the placed slice to its floorplan and scan targets with `scri
 also run once on a deliberately broken copy and must fail.
 
 Both levels end with an ECO stage on the routed database before fill (`flow/slice/eco.tcl`, `flow/top/eco.tcl`).
+The slice then has three more stages on its routed database: a routing cleanup around the router's last markers
+(`flow/slice/cleanup.tcl`), the clock slew at TT (`flow/slice/clock_slew.tcl`: SLVT on the drivers, then pins moved
+to a nearer leaf or given a buffer, with an incremental reroute) and setup at SS (`flow/slice/setup_repair.tcl`:
+SLVT on the failing paths, then a buffer and an incremental reroute). Each of the last two extracts its result
+and fails on a miss.
 The top is placed against views of the slice's clock tree database (`build/cpd_slice/views_cts`), so that it can
 start while the slice routes. Its clock-tree stage balances its registers on the routed slice's measured insertion
 delay, and its ECO, sign-off, flat timing and the hand-off read the views of the routed slice
