@@ -252,12 +252,10 @@ symbol. ``copy`` is the parity of the section's O-RAN slot count.
 
 Without extension 6 the section's symbols are ``startSymbolId`` to
 ``startSymbolId + numSymbol - 1`` of its O-RAN slot. With extension 6 they
-are the symbols at or above ``startSymbolId`` whose ``symbolMask`` bit is
-set (bit ``n`` is symbol ``n`` of the slot), and ``numSymbol`` is not used
-(any value). Bits below ``startSymbolId`` are ignored, since O-RAN CUS
-times a section from its ``startSymbolId``. Rule 2 of admission judges the
-first of the section's symbols, and its entry is freed at the freeze of the
-last.
+are the symbols whose ``symbolMask`` bit is set (bit ``n`` is symbol ``n``
+of the slot), and ``startSymbolId`` and ``numSymbol`` do not select them
+(``numSymbol`` may have any value). Rule 2 of admission judges the first of
+the section's symbols, and its entry is freed at the freeze of the last.
 
 An extension-1 header that is judged before the section's extension 6 is
 read is judged with ``startSymbolId`` as its first symbol and without the
@@ -849,8 +847,7 @@ arrival. All ``dist_*`` fields are valid with their own valid bit:
      - Symbols from the first to the last of the section, both included
    * - ``dist_desc_symbol_mask``
      - 14
-     - With extension 6, ``symbolMask`` with the bits below
-       ``startSymbolId`` cleared; all ones without it
+     - ``symbolMask`` with extension 6, all ones without it
    * - ``dist_desc_start_prb``
      - 9
      - ``startPrbc``

@@ -367,7 +367,7 @@ module cpd_window (
     wire       prb_ok = (par_start_prb < 10'd273) & ((par_num_prb == 8'd0) | (prb_end <= 10'd273));
     wire       count_ok = (par_num_symbol != 4'd0) & (par_num_symbol <= 4'd14) & (symbol_end <= 5'd14);
 
-    // Symbols of extension 6, from startSymbolId on
+    // Symbols of extension 6: every symbolMask bit (bit n is symbol n of the slot)
     reg  [13:0] rbg_symbols;
     reg  [3:0]  rbg_first;
     integer     first_index;
@@ -375,7 +375,7 @@ module cpd_window (
     always @* begin
         rbg_first = 4'd0;
         for (first_index = 13; first_index >= 0; first_index = first_index - 1) begin
-            rbg_symbols[first_index] = par_symbol_mask[first_index] & (first_index >= par_symbol[3:0]);
+            rbg_symbols[first_index] = par_symbol_mask[first_index];
             if (rbg_symbols[first_index])
                 rbg_first = first_index[3:0];
         end
