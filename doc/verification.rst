@@ -113,9 +113,10 @@ Runs
 
 Each run is named by its plusargs, and ``+period_ns=0.941`` is added to
 each. The times were taken on the shared build machine by the sign-off
-command's Verilator build of the RTL, ``test=jobs`` and ``test=extensions``
-each in a later run than the others, the last on a loaded machine, and they
-add up to 27.5 s. Over
+command's Verilator build of the RTL. ``test=jobs`` was timed in a later
+run than most, and ``test=parser``, ``test=conflict`` and
+``test=extensions`` in a run on a loaded machine in which all twelve runs
+took 61 s. The times add up to 34.8 s. Over
 99.5% of the responses in each run are compared, and the rest fall in the
 windows after jumps and strobes listed below.
 
@@ -192,8 +193,8 @@ windows after jumps and strobes listed below.
        counter of every node. Ring clock 5.646 ns, one core cycle late.
      -
      - S4
-     - 16,571
-     - 1.7
+     - 17,963
+     - 4.0
    * - ``test=window``
      - Every reject cause and the rule order, sections with
        ``subframeId`` 10 or more or ``slotId`` of ``2^mu`` or more,
@@ -213,14 +214,14 @@ windows after jumps and strobes listed below.
    * - ``test=conflict``
      - PDSCH on beam 3 (``reMask`` 0xF3F) and CSI-RS on beam 9 (0x0C0) in
        one PRB range, the same beam with disjoint and with overlapping
-       masks, extension 6 with every group size and a symbol mask, a full
-       band from ``startPrbc`` 0, reads of PRBs 273 to 511 in all four
-       slots of every slice, and every counter of every node. Ring clock
-       5.646 ns.
+       masks, extension 6 with every group size and a symbol mask with
+       bits below ``startSymbolId``, a full band from ``startPrbc`` 0,
+       reads of PRBs 273 to 511 in all four slots of every slice, and
+       every counter of every node. Ring clock 5.646 ns.
      - R3
      -
-     - 15,910
-     - 2.0
+     - 17,254
+     - 4.0
    * - ``test=entries``
      - ``DESC_DEPTH`` + 1 one-beat sections followed on the very next beat
        by another message, the entries held until the strobe that freezes
@@ -289,15 +290,20 @@ windows after jumps and strobes listed below.
        Extensions 11, 19 and 20 with a two-byte ``extLen``, lengths of 256
        words and more, and one that runs past the end of its message.
        Extension 6 with every ``rbgSize`` code over PRBs 48 to 272,
-       ``symbolMask`` sets with ``numSymbol`` 0 and 15, bits below
-       ``startSymbolId`` and an empty set, groups on the grid from PRB 0
-       (``startPrbc`` 9 with groups of 2, bit 27, groups of 16 and of 3),
-       and rule 2 on the first symbol of the set. Every PRB read back.
-       Ring clock 2.9 ns.
+       ``symbolMask`` sets with ``numSymbol`` 0 and 15 and bits below
+       ``startSymbolId``, an empty set and ``startSymbolId`` 14 (both
+       unsupported), groups on the grid from PRB 0 (``startPrbc`` 9 with
+       groups of 2, bit 27, groups of 16 and of 3), and rule 2 on the
+       first symbol of the set, also where that symbol lies below
+       ``startSymbolId``. Then, with the air in symbol 1, two sections on
+       beam 3 for the next slot (``startSymbolId`` 12 with bits 0 and 13
+       on PRBs 200 to 207, ``startSymbolId`` 6 with bits 3 and 8 on PRBs
+       60 to 79), read in every symbol of that slot, with ``STATUS`` read
+       as their entries are freed. Every PRB read back. Ring clock 2.9 ns.
      -
      -
-     - 13,807
-     - 3.0
+     - 22,796
+     - 5.1
 
 The pass-through latency is checked in every cycle of every run. The
 sign-off command repeats these runs on the netlists and with mutants.

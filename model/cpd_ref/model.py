@@ -109,7 +109,7 @@ class SectionState:
 def section_symbols(fields, start_symbol, ext6=True):
     """Symbols of the slot that a section applies to; ext6 False judges it as if it had no extension 6."""
     if fields.ext6 is not None and ext6:
-        return [symbol for symbol in range(start_symbol, 14) if (fields.ext6["symbol_mask"] >> symbol) & 1]
+        return [symbol for symbol in range(14) if (fields.ext6["symbol_mask"] >> symbol) & 1]
     return list(range(start_symbol, start_symbol + max(fields.num_symbol, 1)))
 
 

@@ -290,10 +290,16 @@ class Extension6Test(AirInSlot, unittest.TestCase):
         for index, num_symbol in enumerate((0, 15, 1)):
             outcome, claims = self.claimed(4, Section(3 + index, beam=7, start_prb=index, num_symbol=num_symbol,
                                                       exts=[Ext6(1, 1, symbol_mask=0x1053)]))
-            self.assertEqual((outcome, sorted(claims)), ("admitted", [4, 6, 12]))
+            self.assertEqual((outcome, sorted(claims)), ("admitted", [0, 1, 4, 6, 12]))
+        outcome, claims = self.claimed(12, Section(2, beam=7, start_prb=200, num_prb=8, num_symbol=2,
+                                                   exts=[Ext6(2, 0xFFFFFFF, symbol_mask=0x2001)]))
+        self.assertEqual((outcome, claims), ("admitted", {0: list(range(200, 208)), 13: list(range(200, 208))}))
         outcome, claims = self.claimed(10, Section(9, beam=7, exts=[Ext6(1, 1, symbol_mask=0x03FF)]))
+        self.assertEqual((outcome, sorted(claims)), ("admitted", list(range(10))))
+        self.assertEqual(self.model.in_flight[-1], 14 * (self.slot + 1) + 9)
+        outcome, claims = self.claimed(10, Section(10, beam=7, exts=[Ext6(1, 1, symbol_mask=0)]))
         self.assertEqual((outcome, claims), ("unsupported", {}))
-        outcome, _ = self.claimed(14, Section(10, beam=7, exts=[Ext6(1, 1, symbol_mask=0x3FFF)]))
+        outcome, _ = self.claimed(14, Section(11, beam=7, exts=[Ext6(1, 1, symbol_mask=0x3FFF)]))
         self.assertEqual(outcome, "unsupported")
 
     def test_first_symbol_of_the_mask_is_judged(self):
@@ -308,6 +314,9 @@ class Extension6Test(AirInSlot, unittest.TestCase):
         outcome, claims = self.claimed(6, Section(11, beam=7, exts=[Ext6(1, 1, symbol_mask=0x0500)]))
         self.assertEqual((outcome, sorted(claims)), ("admitted", [8, 10]))
         outcome, _ = self.claimed(6, Section(12, beam=7, exts=[Ext6(1, 1, symbol_mask=0x0040)]))
+        self.assertEqual(outcome, "late")
+        # startSymbolId 9 would pass, but bit 7 below it is the first symbol
+        outcome, _ = self.claimed(9, Section(13, beam=7, exts=[Ext6(1, 1, symbol_mask=0x0180)]))
         self.assertEqual(outcome, "late")
 
     def test_weights_ahead_of_extension_6(self):

@@ -698,7 +698,7 @@ def run_conflict():
                                      num_symbol=1)]))
     sc.step("extension 6 with every group size and a symbol mask")
     sections = []
-    # bits 0 and 1 lie below startSymbolId and claim nothing
+    # bits 0 and 1 lie below startSymbolId and claim symbols 0 and 1
     for index, code in enumerate(range(1, 8)):
         groups = Ext6(code, 0x9A5A5A5 >> index, symbol_mask=0x01C3 ^ (1 << (6 + index % 3)))
         sections.append(Section(section_id=0x40 + index, beam=(3, 9, 12)[index % 3],
@@ -1408,6 +1408,7 @@ def run_extensions():
     sc.walk(slot + 1)
     first_of_mask(sc, slot)
     symbols_walk(sc, slot)
+    symbols_below_start(sc, rng, slot + 14)
     sc.counters(["MESSAGES", "SECTIONS", "EXT_SKIPPED", "ERR_MALFORMED", "REJ_UNSUPPORTED", "REJ_LATE"])
     return sc
 
@@ -1476,16 +1477,19 @@ def rbg_sizes(sc, slot):
 
 
 def symbol_masks(sc, slot):
-    sc.step("symbolMask bits 2, 5 and 9 with numSymbol 1; numSymbol 0 and 15; bits below startSymbolId")
+    sc.step("symbolMask bits 2, 5 and 9 with numSymbol 1; numSymbol 0 and 15 with bits below startSymbolId 12")
     sc.send(message(slot + 2, [Section(section_id=0x410, beam=14, start_prb=40, num_prb=20, num_symbol=1,
                                        exts=[Ext6(1, 0xFFFFFFF, symbol_mask=0x0224)])]))
     sc.send(message(slot + 12, [Section(section_id=0x411, beam=15, start_prb=100, num_prb=10, num_symbol=0,
                                         exts=[Ext6(1, 0xFFFFFFF, symbol_mask=0x3008)]),
                                 Section(section_id=0x412, beam=15, start_prb=110, num_prb=10, num_symbol=15,
-                                        exts=[Ext6(1, 0xFFFFFFF, symbol_mask=0x2FFF)])]))
-    sc.step("no symbolMask bit at or above startSymbolId")
+                                        exts=[Ext6(1, 0xFFFFFFF, symbol_mask=0x2FFC)])]))
+    sc.step("an empty symbolMask, and startSymbolId 14 with every bit set")
     sc.send(message(slot + 10, [Section(section_id=0x413, beam=14, start_prb=0, num_prb=4, num_symbol=1,
-                                        exts=[Ext6(1, 1, symbol_mask=0x03FF)])]))
+                                        exts=[Ext6(1, 1, symbol_mask=0x0000)])]))
+    sc.send(Message(start_symbol=14, **slot_fields(slot // 14),
+                    sections=[Section(section_id=0x414, beam=14, start_prb=4, num_prb=4, num_symbol=1,
+                                      exts=[Ext6(1, 1, symbol_mask=0x3FFF)])]).to_bytes())
     sc.counters(["SECTIONS", "REJ_UNSUPPORTED"])
 
 
@@ -1505,11 +1509,11 @@ def rbg_grid(sc, slot):
 
 def first_of_mask(sc, slot):
     """Rule 2 judges the first symbol of the mask, not startSymbolId."""
-    sc.step("with the air in symbol 1, startSymbolId 3 and symbolMask bit 10, then startSymbolId 2 and bit 3")
+    sc.step("with the air in symbol 1, startSymbolId 3 and symbolMask bit 10, then startSymbolId 4 and bit 3")
     sc.send(message(slot + 3, [Section(section_id=0x430, beam=15, start_prb=0, num_prb=4, num_symbol=1,
                                        exts=[Ext6(1, 1, symbol_mask=1 << 10)])]))
-    sc.send(message(slot + 2, [Section(section_id=0x431, beam=14, start_prb=4, num_prb=4, num_symbol=1,
-                                       exts=[Ext6(1, 1, symbol_mask=0x000A)])]))
+    sc.send(message(slot + 4, [Section(section_id=0x431, beam=14, start_prb=4, num_prb=4, num_symbol=1,
+                                       exts=[Ext6(1, 1, symbol_mask=1 << 3)])]))
     sc.counters(["SECTIONS", "REJ_LATE"])
 
 
@@ -1521,6 +1525,26 @@ def symbols_walk(sc, slot):
         sc.walk(slot + symbol)
         sc.read_reg(1, 0x04)
     sc.walk(slot + 14)
+
+
+def symbols_below_start(sc, rng, slot):
+    """Sections of the next slot whose symbolMask bits lie on both sides of startSymbolId, read back in
+    every symbol, with STATUS as their entries are freed."""
+    sc.walk(slot + 1)
+    following = slot + 14
+    sc.step("beam 3 loaded for the next slot, with the air in symbol 1")
+    sc.send(message(following + 13, [Section(section_id=0x440, beam=3, start_prb=272, num_prb=1, num_symbol=1,
+                                             exts=[ext1(rng)])]))
+    sc.step("startSymbolId 12 with symbolMask bits 0 and 13, startSymbolId 6 with bits 3 and 8")
+    sc.send(message(following + 12, [Section(section_id=2, beam=3, start_prb=200, num_prb=8, re_mask=0x229,
+                                             num_symbol=2, exts=[Ext6(2, 0xFFFFFFF, symbol_mask=0x2001)])]))
+    sc.send(message(following + 6, [Section(section_id=0x441, beam=3, start_prb=60, num_prb=20, num_symbol=1,
+                                            exts=[Ext6(1, 0xFFFFFFF, symbol_mask=0x0108)])]))
+    sc.counters(["SECTIONS", "WEIGHT_LOADS"])
+    sc.step("walk through the next slot with STATUS in symbols 8, 9, 13 and after")
+    for symbol in (8, 9, 13, 14):
+        sc.walk(following + symbol)
+        sc.read_reg(1, 0x04)
 
 
 RUNS = {

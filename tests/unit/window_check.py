@@ -208,9 +208,9 @@ def reference(timeline, depth):
             count = slot_count(info['frame'], info['subframe'], info['slot'], mu_then)
             start = info['symbol']
             rbg = info['has_rbg']
-            # extension 6 gives the symbols from startSymbolId on, and a header before it skips numSymbol
+            # extension 6 gives the symbols of symbolMask, and a header before it skips numSymbol
             if rbg:
-                symbols = info['symbol_mask'] & ~((1 << start) - 1) & 0x3FFF
+                symbols = info['symbol_mask'] & 0x3FFF
                 span_ok = symbols != 0
                 symbol = (symbols & -symbols).bit_length() - 1 if symbols else 0
                 num_symbol = symbols.bit_length() - symbol if symbols else 0
@@ -686,15 +686,17 @@ def scenario_symbols(rng, depth):
     t.strobe(20, BASE, 12)
     t.cursor = 40
     every = {'type': 6, 'code': 1, 'rbg_mask': 0xFFFFFFF}
-    # symbolMask bits 2, 5 and 9 with numSymbol 1, then numSymbol 0 and 15
+    # symbolMask bits 2, 5 and 9 with numSymbol 1, then numSymbol 0 and 15 with bits below startSymbolId
     t.message(message_at(BASE + 1, 2, [section(rng, beam=20, weights=4, num_symbol=1,
                                                rbg=dict(every, symbol_mask=0x0224))]))
     t.message(message_at(BASE + 1, 3, [section(rng, beam=21, weights=4, num_symbol=0,
                                                rbg=dict(every, symbol_mask=0x3008)),
                                        section(rng, beam=22, weights=4, num_symbol=15,
-                                               rbg=dict(every, symbol_mask=0x2FFF))]))
-    # no bit at or above startSymbolId
-    t.message(message_at(BASE + 1, 10, [section(rng, beam=23, weights=4, rbg=dict(every, symbol_mask=0x03FF))]))
+                                               rbg=dict(every, symbol_mask=0x2FFE))]))
+    # every bit below startSymbolId, an empty mask, and startSymbolId 14
+    t.message(message_at(BASE + 1, 10, [section(rng, beam=23, weights=4, rbg=dict(every, symbol_mask=0x03FE))]))
+    t.message(message_at(BASE + 1, 10, [section(rng, beam=27, weights=4, rbg=dict(every, symbol_mask=0x0000))]))
+    t.message(message_at(BASE + 1, 14, [section(rng, beam=28, weights=4, rbg=dict(every, symbol_mask=0x3FFE))]))
     # extension 1 ahead of extension 6: numSymbol 0 is taken at the header, and a header judged late from
     # startSymbolId 0 keeps its end from passing on symbol 1
     later = section(rng, beam=24, weights=4, num_symbol=0, rbg=dict(every, symbol_mask=0x0030))
@@ -711,9 +713,10 @@ def scenario_symbols(rng, depth):
 def symbols_outcome(expect):
     """The symbols scenario's descriptors and rejects, as O-RAN gives them."""
     found = {e[2][1]: (e[2][3], e[2][4], e[2][5]) for e in expect if e[1] == 'DESC'}
-    wanted = {20: (2, 8, 0x0224), 21: (3, 11, 0x3008), 22: (3, 11, 0x2FF8), 24: (4, 2, 0x0030)}
+    wanted = {20: (2, 8, 0x0224), 21: (3, 11, 0x3008), 22: (1, 13, 0x2FFE), 23: (1, 9, 0x03FE),
+              24: (4, 2, 0x0030)}
     rejects = sorted(e[2] for e in expect if e[1] == 'EVT' and e[2] in ('late', 'unsupported'))
-    if found == wanted and rejects == ['late', 'unsupported', 'unsupported']:
+    if found == wanted and rejects == ['late', 'unsupported', 'unsupported', 'unsupported']:
         return True
     print('    symbols: descriptors %s, rejects %s' % (found, rejects))
     return False
