@@ -60,7 +60,7 @@ proc slack_figures {out tag} {
 }
 
 
-# The routed wire of a two-pin net as a list of points from its driver's pin to its load's, in dbu, or
+# The routed wire of a net as a list of points from its driver's pin to one load's, in dbu, or
 # empty where the wire does not form one path between them. Vias join the points that they stand on.
 proc routed_path {net driver load} {
     set wire [$net getWire]
@@ -83,15 +83,40 @@ proc routed_path {net driver load} {
         } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
             set point [lrange [$decoder getPoint] 0 1]
             if {$previous ne "" && $previous ne $point} {
-                dict lappend neighbours $previous $point
-                dict lappend neighbours $point $previous
+                lappend segments [list $previous $point]
             }
             set previous $point
         }
     }
-    if {[dict size $neighbours] == 0} {
+    if {![info exists segments]} {
         return ""
     }
+
+    # A branch can end in the middle of another segment, so each segment joins every point on it
+    set points [lsort -unique [concat {*}$segments]]
+    foreach segment $segments {
+        lassign $segment a b
+        lassign $a ax ay
+        lassign $b bx by
+        set on {}
+        foreach point $points {
+            lassign $point px py
+            if {$ax == $bx && $px == $ax && $py >= min($ay, $by) && $py <= max($ay, $by)} {
+                lappend on [list $py $point]
+            } elseif {$ay == $by && $py == $ay && $px >= min($ax, $bx) && $px <= max($ax, $bx)} {
+                lappend on [list $px $point]
+            }
+        }
+        if {[llength $on] < 2} {
+            set on [list [list 0 $a] [list 1 $b]]
+        }
+        set on [lmap item [lsort -integer -index 0 $on] {lindex $item 1}]
+        foreach from [lrange $on 0 end-1] to [lrange $on 1 end] {
+            dict lappend neighbours $from $to
+            dict lappend neighbours $to $from
+        }
+    }
+
     # The wire's points nearest each pin
     set ends {}
     foreach iterm [list $driver $load] {
@@ -184,8 +209,10 @@ if {$step eq "extract"} {
         puts "moved to a nearer leaf: $move"
     }
 
-    # Two-pin nets over the slew limit on the extracted wires get a chain of buffers, one every 60 um
-    # of their routed length, ahead of any repair. At one every 40 um, the 290 um from wire13790 to
+    # Loads over the slew limit on the extracted wires get a chain of buffers, one every 60 um of the
+    # routed path from their driver, ahead of any repair. On a net with more loads the first buffer
+    # drives the far load alone: repair_design left scan_en_trunk_35/A at 330 ps of slew at SS, 172 um
+    # from a repeater that also fed a near trunk buffer, because RSZ-0074 stopped it in that round. At one every 40 um, the 290 um from wire13790 to
     # wire13789 on the way from bf_sym_time to the window checker took 7 buffers, the path 62 ps more
     # than before, and setup missed by 15.4 ps at SS, which no later repair could take back.
     # repair_design judges a wire by its own estimate: the extracted 148 um from wire13496 to wire13495,
@@ -207,25 +234,31 @@ if {$step eq "extract"} {
         }
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         set driver [$net getFirstOutput]
-        set iterms [$net getITerms]
-        if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0 || [$net isSpecial] || $driver eq "NULL"
-                || [[[$driver getInst] getMaster] isBlock]} {
-            puts "slew miss at $pin_name left to repair_design: its net is not a two-pin net driven by a cell"
+        set load [sta::sta_to_db_pin $pin]
+        if {[llength [$net getBTerms]] != 0 || [$net isSpecial] || $driver eq "NULL" || $load eq "NULL"
+                || $load eq $driver || [[[$driver getInst] getMaster] isBlock]} {
+            puts "slew miss at $pin_name left to repair_design: its net is not driven by a cell inside the top"
             continue
         }
-        set load [lindex [lmap iterm $iterms {expr {$iterm eq $driver ? [continue] : $iterm}}] 0]
         set path [routed_path $net $driver $load]
         if {$path eq ""} {
-            puts "slew miss at $pin_name left to repair_design: the route of [$net getName] is not one path"
+            puts "slew miss at $pin_name left to repair_design: no routed path of [$net getName] reaches it"
             continue
         }
         set length [ord::dbu_to_microns [path_length $path]]
         set count [expr {max(1, int(ceil($length / 60.0)) - 1)}]
         set name [$net getName]
+        set shared [expr {[llength [$net getITerms]] > 2}]
         for {set k 1} {$k <= $count} {incr k} {
             lassign [path_point $path [expr {double($k) / ($count + 1)}]] x y
-            insert_buffer -net $name -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name long_wire_buffer_$index \
-                -net_name long_wire_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            if {$k == 1 && $shared} {
+                insert_buffer -load_pins $pin -buffer_cell BUFx12f_ASAP7_75t_R \
+                    -buffer_name long_wire_buffer_$index -net_name long_wire_$index -location $location
+            } else {
+                insert_buffer -net [[$load getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_R \
+                    -buffer_name long_wire_buffer_$index -net_name long_wire_$index -location $location
+            }
             incr index
         }
         puts "[format %.0f $length] um of routed wire of $name cut by $count buffers for the slew at $pin_name"
