@@ -473,6 +473,14 @@ passed, and ``fourstate_netlist`` too:
   on VSS.
 * ``fourstate_netlist``: the same 3,320 responses on the final netlists.
 
+On release 1.4 (run record "Release 1.4: faults at the ports mended, one
+bump lattice, slice power at peak", third run), ``fourstate`` and
+``fourstate_netlist`` passed with the same 3,320 responses. ``scan_shift``
+missed, because its simulation of both final netlists reached the 1,800 s
+time-out after 1,639 of its 1,732 shift cycles on a loaded machine.
+Flat timing, ``boundary_hold`` and the targets had not ended when that run
+was recorded.
+
 .. list-table::
    :header-rows: 1
 

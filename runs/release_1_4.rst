@@ -20,11 +20,11 @@ is cleared by the next section's start or is read only while ``load_on`` is set.
 
 Extension 6 departed from O-RAN CUS in three places. The rbgSize codes 5 to 7 gave 8, 16 and a
 malformed extension where O-RAN gives 6, 8 and 16 PRBs (``rbg_ok`` in the parser's predecode and the
-size table in the window). The section's symbols were symbolMask ANDed with the ``numSymbol`` range;
-they are now the symbolMask bits from ``startSymbolId`` on, with ``numSymbol`` unused, and rule 1, the
-first symbol that rule 2 judges and the symbol whose freeze frees the entry follow from that set (the
-window sends the set, its first symbol and the span to its last, so the slice's entry logic is
-unchanged). rbgMask was counted from ``startPrbc``; the slice now keeps ``startPrbc mod rbgSize`` in
+size table in the window). The section's symbols were symbolMask ANDed with the ``numSymbol`` range.
+The first two runs took the symbolMask bits from ``startSymbolId`` on, and the third run takes every
+bit (below). ``numSymbol`` is unused, and rule 1, the first symbol that rule 2 judges and the symbol
+whose freeze frees the entry follow from that set (the window sends the set, its first symbol and the
+span to its last, so the slice's entry logic is unchanged). rbgMask was counted from ``startPrbc``; the slice now keeps ``startPrbc mod rbgSize`` in
 each descriptor entry (mod 3 from a sum of 2-bit digits, mod 6 from mod 3 and bit 0, ahead of the
 slice's input register) and starts the mask walk at that offset, which puts bit ``k`` on group
 ``floor(startPrbc / rbgSize) + k`` of the grid from PRB 0.
@@ -306,12 +306,144 @@ A partial sign-off of the first run's top (``--only slack,ir,power``, on the fir
 run beside the second run to see the top's IR on the lattice early, read setup +13.3 ps, hold +4.5 ps,
 393.36 mW, and IR 0.78% on VDD and 0.97% on VSS against 1.9%.
 
+Third run: every symbolMask bit, and the top's slew
+----------------------------------------------------
+
+Extension 6 still dropped the symbolMask bits below ``startSymbolId``. O-RAN CUS says that with extension
+6, ``startSymbolId``, ``rb``, ``symInc`` and ``numSymbol`` shall not identify the section's symbols, so
+bit ``n`` is symbol ``n`` of the slot whatever ``startSymbolId`` is. ``rbg_symbols`` in the window
+checker kept a bit only at or above ``startSymbolId``. A section with ``startSymbolId`` 12 and symbolMask
+0x2001 claimed symbol 13 alone, and a read of PRBs 200 to 207 in symbol 0 returned entry 0. The window
+now takes every bit. The first symbol, the span and the freeing symbol follow the whole set with no other
+change, because the window already sent them from that set. The reference model, the window's unit bench
+and the case generator take the same rule, and the steps that had tested the old one now test bits below
+``startSymbolId``, an empty mask and ``startSymbolId`` 14.
+
+``test=extensions`` gains the issue's case: beam 3 loaded for the next slot with the air in symbol 1,
+``startSymbolId`` 12 with bits 0 and 13 over PRBs 200 to 207 (entry 0xC3002229), ``startSymbolId`` 6
+with bits 3 and 8 over PRBs 60 to 79, every PRB read in each symbol of the next slot, and ``STATUS``
+read as the entries are freed. On commit 30e07a5 with only that step added to its case file, the bench
+fails there, and on this release's RTL it passes::
+
+    $ signoff run signoff/cpd_top.toml --only design,bench -j 4    # 30e07a5, new step only
+    FAIL  bench        15 of 16 items passed
+        fail run/test=extensions: ERROR cycle 17267 step 14: slice 3 entry 00000000, expected c3002229
+
+    $ signoff run signoff/cpd_top.toml --only design,bench -j 4    # this release
+    PASS  bench        16 of 16 items passed
+
+With the whole of the new case files, 30e07a5 also fails ``test=parser`` and ``test=conflict``, whose
+sections have mask bits below ``startSymbolId`` (``CONFLICTS`` of node 5 reads 8 against 38, and a
+conflict entry of slice 1 reads 0).
+
+The top's slew miss of the second run was a load on a net with two loads. The ECO's long-wire step gave
+buffers only to two-pin nets, and ``repair_design`` had stopped with RSZ-0074 in the last round. The step
+now takes any load over the limit on the extracted wires: its first buffer drives that load alone
+(``insert_buffer -load_pins``), and the chain follows the routed path, one buffer every 60 um.
+``routed_path`` had also failed on that net, because a branch of its route ends in the middle of another
+segment; each segment now joins every point that lies on it. On a copy of the second run's ``5_4_eco``
+database, the third round's repair put three buffers on the 231 um path to ``scan_en_trunk_35`` and read
+no slew miss at either corner, against one before.
+
+``make signoff SIGNOFF_FLAGS=--record`` started at 22:42 in the clean clone of the second run, pulled to
+commit 85f65b5, with ``build`` the second run's build folder. The slice's layout is unchanged, since no
+input of its stages changed, so make redid the top from synthesis, both sign-offs, the hand-off and the
+own checks. The top's synthesis, floorplan, grid and scan swap had been made from 22:23 to 22:36 by
+``make top-route`` in the same clone at commit 5c34a1b, which was stopped in global placement when the
+release run started. The commits in between change only the model, the cases, the documents and the
+top's ECO script, so make took those four stages as they were. Beside the run, CI of 85f65b5 ran in a
+clean clone with an empty HOME at a nice level of 19 (22:43 to 23:23, status 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC)
+   * - Top synthesis to scan stitching (worst slack +13.9 ps at placement)
+     - 22:56
+   * - Top clock tree (+20.2 ps at SS, hold +4.6 ps at FF), global and detailed route (0 violations)
+     - 23:39
+   * - ECO round 1: 130 slew misses at SS, -31.6 ps, hold -13.7 ps at FF before; 77 long-wire buffers,
+       203 from ``repair_design``, 93 for hold, 307 nets rerouted; after, +8.1 ps, hold -1.2 ps at FF,
+       no slew miss, 0 router violations
+     - 00:05
+   * - ECO round 2: 12 clock cells swapped in Vt, 14 buffers, 1 hold buffer, 12 nets rerouted; +20.2 ps,
+       hold +5.0 ps at FF, no slew miss
+     - 00:33
+   * - ECO round 3: 10 clock cells swapped in Vt, 1 hold buffer (``repair_design`` stopped with RSZ-0074);
+       +20.2 ps, hold +5.2 ps at FF, no slew miss, 0 router violations
+     - 00:59
+   * - Top fill and GDS
+     - 01:04
+   * - Slice sign-off with ``--record``: SIGNOFF PASS, 28 passed (beside the top's stages)
+     - 23:44
+
+In round 1 the long-wire step also put buffers on short paths: where several loads of one net were over
+the limit, each got its own buffer, some within a few um of the driver (scan inputs of the distributor's
+registers). The routed result of the round had no slew miss, and the later rounds added no long-wire
+buffer.
+
+The slice's sign-off gave the figures of the second run to the last digit (setup +12.459 ps at SS, hold
++2.792 ps at FF, clock slew 49.126 ps, 45.091 mW, IR 0.380% and 0.404%), and its bench, mutants and
+coverage ran on the new cases (mutants 28 of 30 and 16 of 20 in control, coverage 100%).
+
+The top's sign-off with ``--record`` ran from 01:06 to 03:13 (7,665 s, its DRC deck last)::
+
+    SIGNOFF PASS cpd_top: 30 passed; not applicable: frozen, antenna, faults, record
+    slack       setup/func/SS 0.020195 ns, u_top_regs.control_mu[1]$_SDFFE_PN1P_/QN to
+                u_window.air_slot[6]$_SDFFE_PN0P_/D; hold/func/FF 0.005218 ns,
+                u_dist.gen_drop[2].desc_re_mask[11]$_DFF_P_/QN to u_dist.gen_drop[2].desc_section[5]$_DFF_P_/SI;
+                setup/shift/SS 0.38595 ns
+    electrical  slew/func/SS 0 pins over; worst u_slice_4/ring_in_data[4] 0.2957 ns (at most 0.32)
+    clocks      slew/func/TT 35.296 ps (at most 60); port_skew/func/FF/clk 0.021167 ns (at most 0.04705)
+    power       393.5 mW on the run test=workload, mode func, corner TT
+    ir          drop/VDD 0.81443 %, drop/VSS 1.0349 % (at most 1.9), at wire11957
+    mutants     30 of 30 caught, control 19 of 20 (95%); coverage 100% of lines, 99.821% of branches
+    routing     0 of 31561 signal nets open, 0 shorts, 0 violations; drc deck of 258 rules and lvs pass
+
+The one branch that the top's bench does not take is ``rtl/top/cpd_window.v`` line 145. ``--record``
+renewed both levels' rows of runs/signoff.csv. The slice's rows are the second run's figures again, and the
+top's are setup +20.2 ps, hold +5.2 ps, 393.51 mW and 17,299 cells at synthesis.
+
+``make top-ir-maps`` ran on the final databases and sign-off results after the top's sign-off. It solves
+the top again with each slice's M6 pins as wires and a probe at each of its M5 to M6 vias, and adds the
+slice's own drop. Its worst figures at 1.25 times peak power, in mV and percent of 0.7 V::
+
+    rail where       block   pins  slice    sum    peak   x1.25
+    VDD  cpd_top      5.70   7.77   0.00   7.77  1.110%  1.387%
+    VDD  u_slice_7    4.25  11.62   2.66  14.29  2.041%  2.551%   (worst slice instance on VDD)
+    VSS  cpd_top      7.24   7.89   0.00   7.89  1.127%  1.408%
+    VSS  u_slice_0    6.59  13.43   2.83  16.26  2.323%  2.904%   (worst slice instance on VSS)
+
+Every instance is within the specification's 3% at 1.25 times peak, u_slice_0 on VSS by 0.1 point. The
+maps and tables of doc/ir_drop.rst were not renewed from this run and remain release 1.2's.
+
+Own checks. The hand-off views were written from 03:13, and the own checks ran after them in the same
+``make signoff``::
+
+    PASS fourstate: 3594 core and 336 ring cycles, 3320 responses, RTL
+    PASS fourstate_netlist: 3594 core and 336 ring cycles, 3320 responses, netlist
+         build/signoff/cpd_top/layout/final.v, build/signoff/cpd_slice/layout/final.v
+    MISS scan_shift: cannot run: vvp timed out after 1800 s, see build/own/scan_shift/scan_shift.log
+
+The scan shift simulation of both final netlists had logged 1,639 of its 1,732 shift cycles when the
+check's time-out of 1,800 s stopped it. The machine was running the IR maps and the hand-off beside it.
+The check is a miss and is listed in signoff/pending. Flat timing, the boundary hold view and the targets
+(utilization, channels, SLVT share, cell counts, port clock skew, the clock balance between the levels and
+IR at 1.25 times peak over every instance) were still running when this landing was made, so none of
+their figures is given here.
+
+
 Not run
 -------
 
-- The top's sign-off to its end, the mend of its one slew miss, the hand-off views, the own checks and the
-  IR drop maps (doc/ir_drop.rst) of release 1.4. doc/bump_map.rst was generated again on the top's final
-  database, and doc/integration.rst's generated tables on both final databases (no table changed).
-- One ``make signoff`` from a clean checkout and an empty folder through both levels (the release issue's
-  "done when"): the two runs together took about ten hours.
-- The top's sign-off with the release bars.
+- One ``make signoff`` from a clean checkout and an empty folder through both levels. The three runs
+  together took about twelve hours, and the third reused the slice's layout and the top's first four
+  stages (above).
+- The own checks after the scan shift: flat timing, the boundary hold view and the targets had not ended
+  at landing, and the scan shift flush timed out (above).
+- Sign-off of the final top with the release bars. The slice passed them in the second run on the same
+  slice layout.
+- The clock tables, port bounds, scan chain and estimate figures of doc/integration.rst were not
+  regenerated from this run's hand-off, and the maps and tables of doc/ir_drop.rst not from this run's
+  ``make top-ir-maps``.

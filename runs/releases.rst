@@ -72,14 +72,18 @@ UTC, and every build ran its stages at 8 threads.
        ``ir_drop_eco``, utilization and SLVT run again after a fix (see the record).
 
    * - 1.4
-     - cebc5b1 (RTL, bench, constraints and flow; later commits change documents)
-     - `release_1_4.rst`_. Two runs of ``make signoff SIGNOFF_FLAGS=--record`` in clean clones. The first,
+     - 85f65b5 (RTL, bench, constraints and flow; later commits change documents)
+     - `release_1_4.rst`_. Three runs of ``make signoff SIGNOFF_FLAGS=--record`` in clean clones. The first,
        at f00a40d with an empty build folder, from 06:59, was stopped at about 12:20 after the slice's
-       sign-off had failed (26 passed; setup -19.3 ps at SS, clock slew 64.4 ps at TT). The second, at
-       cebc5b1 in a copy of the first's build folder, from 16:06 to past 20:40 (still in the top's sign-off at landing), redid the slice from its clock
-       slew stage and the top from its clock-tree stage, both sign-offs, the hand-off and the own checks.
-       Not one ``make signoff``, and not from an empty folder. The slice's sign-off with the release bars ran by hand from 17:37 to 18:37 in the same checkout.
-     - SIGNOFF PASS ``cpd_slice`` (28 passed) and no verdict for ``cpd_top`` at landing (``electrical`` failed on one pin: 330.2 ps of slew at ``scan_en_trunk_35/A`` against 320 ps), with ``--record``. With the release bars: SIGNOFF PASS ``cpd_slice`` (29 passed). Hand-off and own checks had not run at landing. Release 1.4 is not signed off at the top.
+       sign-off had failed (setup -19.3 ps at SS, clock slew 64.4 ps at TT). The second, at cebc5b1 in a
+       copy of the first's build folder, redid the slice from its clock slew stage and the top from its
+       clock-tree stage; the top's sign-off failed ``electrical`` on one pin. The third, at 85f65b5 in the
+       second's folder, from 22:42 to past 04:05 (in the own checks at landing), redid the top from synthesis (its first four stages made at
+       5c34a1b by ``make top-route`` in the same clone, with the same inputs), both sign-offs, the hand-off
+       and the own checks, in one invocation. Not from an empty folder.
+     - SIGNOFF PASS ``cpd_slice`` (28 passed) and ``cpd_top`` (30 passed) with ``--record`` in the third
+       run. Own checks: both four-state runs passed, the scan shift flush missed on its time-out, and flat timing, boundary hold and the targets had not ended at landing. The release bars have not run on the final top; the slice passed them (29 passed)
+       on the same slice layout in the second run.
 
 In every SIGNOFF PASS above, the checks not counted as passed had nothing to judge: frozen, antenna,
 rebuilt, levels and faults for the slice, and frozen, antenna and faults for the top, and ``record`` in a
@@ -105,37 +109,37 @@ top's figures moved as follows; release 1.4's IR drop is on the lattice and at t
      - +12.2 ps
      - +23.9 ps
      - +24.4 ps
-     - +12.3 ps
+     - +20.2 ps
    * - Hold at FF
      - +5.1 ps
      - +4.9 ps
      - +5.2 ps
-     - +4.8 ps
+     - +5.2 ps
    * - Setup, ``shift`` at SS
      - +323.8 ps
      - +338.7 ps
      - +259.8 ps
-     - +380.2 ps
+     - +386.0 ps
    * - Port register skew, clock slew
      - 28.2 and 48.3 ps
      - 35.8 and 32.8 ps
      - 37.2 and 36.4 ps
-     - not read at landing
+     - 21.2 and 35.3 ps
    * - Power, static IR drop at peak
      - 384.7 mW, 0.93%
      - 384.3 mW, 0.77%
      - 384.2 mW, 0.76%
-     - 393.35 mW, 0.78% VDD and 0.97% VSS
+     - 393.51 mW, 0.81% VDD and 1.03% VSS
    * - ``clk`` between the levels, SS and FF (own check, limit 15 ps)
      - 17.5 and 19.0 ps (miss)
      - 11.1 and 10.6 ps
      - 10.5 and 10.7 ps
-     - not run
+     - not ended at landing
    * - ``ring_clk`` between the levels, SS and FF
      - not reported
      - 14.7 and 16.8 ps (miss)
      - 5.9 and 6.8 ps
-     - not run
+     - not ended at landing
 
 Release 1.0
 -----------

@@ -43,19 +43,19 @@ cpd_top,bench_burst_end_ns,10737.9
 cpd_top,bench_burst_start_ns,9563.48
 cpd_top,bench_read_cycles_per_prb,1
 cpd_top,bench_read_latency_cycles,4
-cpd_top,cell_area_um2,4760.54
+cpd_top,cell_area_um2,4784.16
 cpd_top,core_area_um2,204994
 cpd_top,die_area_um2,205361
 cpd_top,excepted_endpoints,276
 cpd_top,exceptions,16
-cpd_top,hold_slack_ns,0.004752
-cpd_top,max_delays_ns,4.06025
+cpd_top,hold_slack_ns,0.005218
+cpd_top,max_delays_ns,4.09272
 cpd_top,period_ns,0.941
-cpd_top,power_mw,393.352
-cpd_top,setup_slack_ns,0.012298
-cpd_top,synth_cells,17358
+cpd_top,power_mw,393.51
+cpd_top,setup_slack_ns,0.020195
+cpd_top,synth_cells,17299
 cpd_top,timed_endpoints,29316
-cpd_top,wire_length_um,653812
+cpd_top,wire_length_um,654627
 cpd_top_eco,bench_beam_interval_cycles,19.5
 cpd_top_eco,bench_beam_load_cycles,19
 cpd_top_eco,bench_burst_end_ns,10737.9

@@ -8,85 +8,70 @@ partition `cpd_slice` and 48 SRAMs.
 
 ![cpd_top, release 1.4, from its final GDS: the eight slices along the south edge and the top strip to the north, cells coloured by unit, SRAMs outlined (runs/release_1_4.rst)](runs/release_1_4_top.png)
 
-The last release signed off at both levels is 1.3 (run record runs/release_1_3.rst). Release 1.4 (run record
-runs/release_1_4.rst; its RTL, bench, constraints and flow are commit cebc5b1, and later commits change documents
-only) has its slice signed off: SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record`, and with the release bars
-(29 passed). Its top is not signed off: in the same run, its sign-off failed `electrical` on one pin, the input of
-the scan-enable trunk buffer `scan_en_trunk_35`, at 330.2 ps of slew at SS against 320 ps, and the rest of that
-sign-off had not ended when this landing was made. Release 1.3 (`ENTRIES_PEAK` as an ECO on release 1.2's routed
-slice) keeps its ECO in the tree outside the build and CI (eco/entries_peak, flow/eco, scripts/eco_src.py,
-scripts/eco_patch.py, `signoff/cpd_slice_eco.toml`, `signoff/cpd_top_eco.toml`), and it runs at commit 6ddf889.
-runs/releases.rst lists every release with its commit, build and verdict.
+Release 1.4 is signed off at both levels. Its RTL, bench, constraints and flow are commit 85f65b5, and later
+commits change documents and run records only. One `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+that commit gave SIGNOFF PASS for `cpd_slice` (28 passed) and `cpd_top` (30 passed), then built the
+hand-off views and ran the own checks (the four-state runs on the RTL and on the final netlists passed, the scan shift flush missed on a time-out, and flat timing, the boundary hold view and the targets had not ended when this landing was made). The run reused the build folder of release 1.4's earlier
+runs, so the slice's layout, whose inputs did not change, was not built again (run record runs/release_1_4.rst).
+Release 1.3 (`ENTRIES_PEAK` as an ECO on release 1.2's routed slice) keeps its ECO in the tree outside the build
+and CI (eco/entries_peak, flow/eco, scripts/eco_src.py, scripts/eco_patch.py, `signoff/cpd_slice_eco.toml`,
+`signoff/cpd_top_eco.toml`), and it runs at commit 6ddf889. runs/releases.rst lists every release with its
+commit, build and verdict.
 
 ## Release 1.4
 
-Release 1.4 holds `ENTRIES_PEAK` in the sources and mends three faults at the ports. Each fault has a case in the
-bench run `test=extensions` that fails on release 1.3's RTL and passes on release 1.4's (runs/release_1_4.rst):
+Release 1.4 holds `ENTRIES_PEAK` in the sources and mends faults at the ports. Each fault has a case in the
+bench run `test=extensions` that fails on the RTL before the mend and passes on release 1.4's
+(runs/release_1_4.rst):
 
-| Fault in release 1.3 | Mend | Interface text |
+| Fault before release 1.4 | Mend | Interface text |
 |---|---|---|
 | A weight load whose message ends in the beat of its extension-1 header left the weight path armed, so a later rejected reload wrote its beam | `load_on` is not set when the parser's abort arrives in the cycle of the forwarding decision | none (the admission rule already says so) |
 | Extension 6: rbgSize codes 5 to 7 gave 8, 16 and malformed | codes 1 to 7 give 1, 2, 3, 4, 6, 8 and 16 PRBs | the extension 6 table, `dist_desc_rbg_size` |
-| Extension 6: the symbols were symbolMask ANDed with the numSymbol range | the symbolMask bits from startSymbolId on, numSymbol unused; rule 1, rule 2's first symbol and the freeing symbol follow that set | "Decoded section", rule 1, `dist_desc_symbol*` |
+| Extension 6: the symbols were symbolMask ANDed with the numSymbol range, and then the bits from startSymbolId on | every symbolMask bit, whatever startSymbolId and numSymbol are; rule 1, rule 2's first symbol and the freeing symbol follow that set | "Decoded section", rule 1, `dist_desc_symbol*` |
 | Extension 6: rbgMask groups were counted from startPrbc | groups on the grid from PRB 0; the slice keeps startPrbc mod rbgSize in each entry | "Decoded section", `dist_desc_rbg_mask` |
 | Extensions 11, 19 and 20 read a one-byte extLen and were malformed | their two-byte extLen is read and the walk counter is 16 bits | the extension chain sentence |
 
 The supply changes with it. Both rails are fed from one bump lattice on a 50 um pitch (84 bumps, the rails
-alternating by column, a VDD and a VSS bump 50 um apart), where releases 1.0 to 1.3 were analysed on a separate
-50 um array for each rail with VSS 25 um off VDD in x and y (162 bumps, the two rails 35.36 um apart), which the
-requirements do not allow. The M8 and M9 straps follow the new lattice (doc/bump_map.rst, doc/power_grid.rst). The
-slice's sign-off takes its power over the weight burst of `test=workload`, as the top's does, so every IR figure
-of release 1.4 is at peak power, where release 1.3's slice figures were over the whole run.
-
-Release 1.4 was laid out in two runs of `make signoff SIGNOFF_FLAGS=--record` in clean checkouts
-(runs/release_1_4.rst). The first, from an empty build folder at f00a40d, built both levels to GDS; the slice's
-sign-off failed on setup (-19.3 ps at SS) and clock slew (64.4 ps at TT), which the stages after the slice's ECO
-had left, and the top was not signed off. The second, at cebc5b1 in a copy of the first's build folder, mended
-both in the slice's clock slew stage and a new setup stage, and redid only what depends on them: the slice from
-its clock slew stage and the top from its clock-tree stage, then both sign-offs. The slice passes; the top fails
-`electrical` on one pin of its scan-enable tree, and its sign-off, the hand-off and the own checks had not ended
-when this landing was made. One `make signoff` from an empty folder through both levels has not been run for
-release 1.4.
+alternating by column, a VDD and a VSS bump 50 um apart). The M8 and M9 straps follow the lattice
+(doc/bump_map.rst, doc/power_grid.rst). The slice's sign-off takes its power over the weight burst of
+`test=workload`, as the top's does, so every IR figure of release 1.4 is at peak power.
 
 ## Targets and results
 
-The results are those of release 1.4's second run (runs/release_1_4.rst): sign-off of both levels by `make
-signoff SIGNOFF_FLAGS=--record` and the slice's sign-off with the release bars. The top's sign-off had not ended
-at landing, so its rows give what had been read by then, and the hand-off and own checks had not run. Every IR figure is on the 50 um lattice of both rails, at the power over the weight burst of
-`test=workload`.
+The results are those of release 1.4's sign-off of both levels by `make signoff SIGNOFF_FLAGS=--record` at
+85f65b5 and of the own checks in the same run (runs/release_1_4.rst). Every IR figure is on the 50 um lattice of
+both rails, at the power over the weight burst of `test=workload`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice +12.5 ps; top +12.3 ps; `shift` +232.3 ps (slice) and +380.2 ps (top) | release 1.4 sign-off |
-| Hold, both modes, SS and FF | no violation | slice +2.8 ps at FF; top +4.8 ps at FF | release 1.4 sign-off |
-| Flat timing across the levels (own check) | no violation | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own flat timing of release 1.4 |
-| Top registers against every slice instance's registers (own check) | within 15 ps at SS and FF | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own targets `level_clock_balance` of release 1.4 |
-| Top's hold view against flat timing, boundary paths | within 10 ps | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own check `boundary_hold` of release 1.4 |
-| Port register clock skew | within 47 ps of the mean | slice 27.3 ps; top not read (the top's clocks check had not ended at landing); flat not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | release 1.4 sign-off; own targets `port_clock_skew` |
-| Clock slew | 60 ps | slice 49.1 ps; top not read (as above) | release 1.4 sign-off |
-| Scan shift, mode `shift` | 100 MHz | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own scan shift of release 1.4 |
-| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.38% VDD and 0.40% VSS at 45.09 mW; top 0.78% VDD and 0.97% VSS at 393.35 mW (limit 1.9%); own check not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | release 1.4 sign-off; own targets `ir_drop` |
+| Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice +12.5 ps; top +20.2 ps; `shift` +232.3 ps (slice) and +386.0 ps (top) | release 1.4 sign-off |
+| Hold, both modes, SS and FF | no violation | slice +2.8 ps at FF; top +5.2 ps at FF | release 1.4 sign-off |
+| Flat timing across the levels (own check) | no violation | had not ended at landing (own checks run after both sign-offs) | own flat timing of release 1.4 |
+| Top registers against every slice instance's registers (own check) | within 15 ps at SS and FF | had not ended at landing (own checks run after both sign-offs) | own targets `level_clock_balance` of release 1.4 |
+| Top's hold view against flat timing, boundary paths | within 10 ps | had not ended at landing (own checks run after both sign-offs) | own check `boundary_hold` of release 1.4 |
+| Port register clock skew | within 47 ps of the mean | slice 27.3 ps; top 21.2 ps; flat had not ended at landing (own checks run after both sign-offs) | release 1.4 sign-off; own targets `port_clock_skew` |
+| Clock slew | 60 ps | slice 49.1 ps; top 35.3 ps | release 1.4 sign-off |
+| Scan shift, mode `shift` | 100 MHz | miss: the flush of every chain on the final netlists could not finish, because its simulation reached the check's 1,800 s time-out after 1,639 of its 1,732 shift cycles, on a machine loaded by the IR maps and the hand-off; a time-out is a miss | own scan shift of release 1.4 |
+| Static IR drop at 1.25 x peak power, each rail | 3% (1.9% top, 0.5% slice at peak) | slice 0.38% VDD and 0.40% VSS at 45.09 mW; top 0.81% VDD and 1.03% VSS at 393.51 mW (limit 1.9%); own check had not ended at landing (own checks run after both sign-offs); `make top-ir-maps` with the slices solved as wires reads at most 2.90% (VSS, u_slice_0) and 2.55% (VDD, u_slice_7) at 1.25 x peak | release 1.4 sign-off; own targets `ir_drop` |
 | Same grid in all eight slices, meeting the top's straps at the bump pitch | | all eight slices meet the M7 straps alike (2,058 M6-M7 vias each), every bump on an M9 strap of its own rail; sign-off's grid check passes at both levels | release 1.4's grid stage; release 1.4 sign-off |
-| Slice utilization | 54% | 52.9% (slice sign-off's utilisation figure); own targets not run on release 1.4 | own targets of release 1.4 |
-| Channel between slices | at most 10 um | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own targets of release 1.4 |
-| SLVT share | at most 28% of cells | not run on release 1.4 (the own checks follow the top's sign-off, which had not ended at landing) | own targets of release 1.4 |
-| Cells at synthesis | about 193,000 | slice 22,271 (sign-off); own targets not run on release 1.4 | own targets of release 1.4 |
-| Placed instances, by kind | reported | slice 25,505 (sign-off); own targets not run on release 1.4 | own targets of release 1.4 |
-| Detailed routing, router violations | none | slice 0 after its clock slew and setup stages; top 0 after its ECO rounds; sign-off's DRC passes at the top, its routing check had not ended at landing; sign-off's routing, DRC and LVS pass at both levels | release 1.4 sign-off |
+| Slice utilization | 54% | 52.9% (slice sign-off); own targets had not ended at landing (own checks run after both sign-offs) | release 1.4 sign-off; own targets |
+| Channel between slices | at most 10 um | had not ended at landing (own checks run after both sign-offs) | own targets of release 1.4 |
+| SLVT share | at most 28% of cells | had not ended at landing (own checks run after both sign-offs) | own targets of release 1.4 |
+| Cells at synthesis | about 193,000 | slice 22,271 and top 17,299 (sign-off), 195,467 in all with the eight slices; own targets had not ended at landing (own checks run after both sign-offs) | own targets of release 1.4 |
+| Placed instances, by kind | reported | slice 25,505 and top 28,420 (sign-off); own targets had not ended at landing (own checks run after both sign-offs) | own targets of release 1.4 |
+| Detailed routing, router violations | none | 0 at both levels after their last stage on the routed database; sign-off's routing, DRC and LVS pass at both levels | release 1.4 sign-off |
 | Beam load, 64 TRX of 9-bit weights | 19 cycles | 19 (extension 1 alone); 19.5 cycles a section with its header | bench, `test=workload` |
 | Read rate per slice | one PRB per cycle | 1.0 | bench, `test=workload` |
 | Read latency | at most 5 cycles | 4 | bench, `test=workload` |
 | Pass-through latency | 2 cycles | 2, checked in every cycle of every run | bench |
-| Testbench | every run passes | 16 of 16 bench items pass at both levels, with `test=extensions` | release 1.4 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 (93.3%) and 16 of 20 in control (80%); top passes (sign-off's mutants check, 2 of 2 items); survivors listed in doc/verification.rst | release 1.4 sign-off |
-| Coverage (from RTL freeze) | 90% of lines and branches | slice 100% of both; top passes (sign-off's coverage check, 3 of 3 items) | release 1.4 sign-off |
+| Testbench | every run passes | 16 of 16 bench items pass at both levels | release 1.4 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 (93.3%) and 16 of 20 in control (80%); top 30 of 30 and 19 of 20 in control (95%); survivors listed in doc/verification.rst | release 1.4 sign-off |
+| Coverage (from RTL freeze) | 90% of lines and branches | slice 100% of both; top 100% of lines and 99.8% of branches (557 of 558) | release 1.4 sign-off |
 
-Sign-off of release 1.4's slice, in both modes at SS, TT and FF, passes 28 checks with `--record` and 29 with the
-release bars, and the rest have nothing to judge (frozen, antenna, rebuilt, levels and faults; with `--record`,
-`record` renews runs/signoff.csv instead of comparing with it). The top's sign-off had failed `electrical` at
-landing and passed every other check that had ended (lock, design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, crossings, placement, macros, grid, lvs, parasitics, slack, corners, power, constrained, sdc, ir and
-drc). The
+Sign-off of release 1.4, in both modes at SS, TT and FF, passes 28 checks on the slice and 30 on the top with
+`--record`, and the rest have nothing to judge (frozen, antenna, faults and record at both levels, and rebuilt
+and levels on the slice; with `--record`, `record` renews runs/signoff.csv instead of comparing with it). The
 project's own checks (`make own`, doc/own_checks.rst) stand beside sign-off: the four-state simulation, the scan
 shift flush of every chain, flat timing across the levels in sta, the top's hold view of the slice pins against
 flat timing, and the targets that sign-off does not measure.
@@ -95,8 +80,8 @@ flat timing, and the targets that sign-off does not measure.
 
 | Criterion | State | Run |
 |---|---|---|
-| Static IR drop at 1.25 x peak within 3% per rail in every slice instance and in the top, fed from bumps on a 50 um pitch | not shown for release 1.4 as a whole. Slice 0.38% VDD and 0.40% VSS at 45.09 mW, top 0.78% VDD and 0.97% VSS at peak; slice and top together 1.16% VDD and 1.37% VSS at peak, about 1.7% at 1.25 x by scaling, against 3%; the own check at 1.25 x over every slice instance was not run on release 1.4 | release 1.4 sign-off; own targets `ir_drop` of release 1.4 |
-| Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | met in sign-off of both levels (slice +12.5 ps setup, +2.8 ps hold; top +12.3 ps and +4.8 ps); flat timing not run on release 1.4 | release 1.4 sign-off and own flat timing |
+| Static IR drop at 1.25 x peak within 3% per rail in every slice instance and in the top, fed from bumps on a 50 um pitch | met by the top's own solve with the slices as wires: at 1.25 x peak the worst slice instance reads 2.90% on VSS (u_slice_0) and 2.55% on VDD (u_slice_7), the top's cells 1.41% and 1.39%, all within 3%; the own check `ir_drop` had not ended at landing (own checks run after both sign-offs) | release 1.4 sign-off; own targets `ir_drop` of release 1.4 |
+| Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | met in sign-off of both levels (slice +12.5 ps setup, +2.8 ps hold; top +20.2 ps and +5.2 ps); flat timing had not ended at landing (own checks run after both sign-offs) | release 1.4 sign-off and own flat timing |
 | The same grid in all eight instances, meeting the top's straps at the bump pitch | met: all eight slices meet the M7 straps alike (2,058 M6-M7 vias each), every bump on an M9 strap of its own rail, and sign-off's grid check passes at both levels | release 1.4's grid stage (runs/release_1_4.rst), doc/bump_map.rst; release 1.4 sign-off |
 
 ## Closed and open
@@ -112,24 +97,25 @@ both levels from synthesis through scan, clock trees, routing and fill to GDS, t
 mutant bars, coverage in CI, the beam-load figure as the specification counts it, the hand-off scripts
 (`make handoff`), and the supply documents (doc/bump_map.rst, doc/ir_drop.rst, doc/power_grid.rst).
 
-Open (nothing is in signoff/pending):
+Open (signoff/pending lists the own check `scan_shift`, which timed out):
 
-- The two runs of release 1.4 together took about 10 hours, past a session's length: the slice's ECO reroute (93 minutes) and cleanup
-  stage (92 minutes) are most of it (runs/release_1_4.rst).
+- One `make signoff` from an empty build folder through both levels has not been run for release 1.4. Its runs
+  took about ten hours in all, past a session's length: the slice's ECO reroute (93 minutes) and cleanup stage
+  (92 minutes) are most of it (runs/release_1_4.rst).
+- Sign-off with the release bars has not run on release 1.4's final top. The slice's passed with them on the
+  same slice layout before the last run, and `record` of both levels now compares with the rows of the last run.
+- The maps and tables of doc/ir_drop.rst and the clock tables, port bounds, scan chain and estimate figures of
+  doc/integration.rst are release 1.2's. Release 1.4's `make top-ir-maps` figures are in its run record (worst
+  slice instance 2.90% on VSS at 1.25 x peak, u_slice_0), and its hand-off was not read into the document.
 - The slice's ECO stage still ends with two 8-pass cleanup rounds that raise the router's markers (43 to 391 in
   release 1.4's first run), which the cleanup stage then takes down to 2 in four rounds, three of which change
   nothing. Changing either stage reruns the slice's ECO, so neither was changed for release 1.4.
-- The two flow stages added for release 1.4 repeat about 12 lines of session set-up of the ECO stage
+- The two slice stages added for release 1.4 repeat about 12 lines of session set-up of the ECO stage
   (`flow/slice/setup_repair.tcl` and `flow/slice/eco.tcl`). Moving them into a shared file would change a
   prerequisite of the slice's ECO and cleanup stages and run them again.
-- Release 1.4's top is not signed off. Its sign-off fails `electrical`: the net from the repair buffer `wire15178`
-  (BUFx16f in RVT) to the trunk buffers `scan_en_trunk_37` and `scan_en_trunk_35`, 172 um away, gives 330.2 ps
-  of slew at SS, 326.8 at TT and 328.2 at FF against 320 ps, on that one pin. A mend is an ECO stage on the top's
-  routed database (SLVT on the driver, or a buffer on the far branch and an incremental reroute, as the slice's
-  new stages do), then the top's sign-off again; neither has run. The rest of the top's sign-off, the hand-off and
-  the own checks of release 1.4 had not ended at landing.
-- One `make signoff` from an empty build folder through both levels has not been run for release 1.4; the
-  top's sign-off with the release bars has not run.
+- The top's ECO gives a buffer to every load over the slew limit on the extracted wires. Where several loads of
+  one net are over, each gets its own, some within a few um of the driver (round 1 of release 1.4's top, on
+  scan inputs of the distributor's registers), where a stronger driver would do.
 - Slice placement-stage slack against sign-off's, endpoint by endpoint: the placement estimate reads the worst
   slack 3.8 ps kinder than extraction (10.4 against 6.6 ps) and the 20 worst endpoints 14.1 ps kinder on average,
   12 of them by more than 15 ps, up to 36.2 ps (runs/slice_rc_calibration.rst, on release 1.2's slice).
