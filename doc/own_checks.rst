@@ -478,8 +478,9 @@ bump lattice, slice power at peak", third run), ``fourstate`` and
 ``fourstate_netlist`` passed with the same 3,320 responses. ``scan_shift``
 missed, because its simulation of both final netlists reached the 1,800 s
 time-out after 1,639 of its 1,732 shift cycles on a loaded machine.
-Flat timing, ``boundary_hold`` and the targets had not ended when that run
-was recorded.
+``flat_timing`` passed: func setup +12.5 ps at SS and hold +5.1 ps at FF,
+shift setup +199.7 ps at SS and hold +5.2 ps at FF. ``boundary_hold`` and
+the targets had not ended when that run was recorded.
 
 .. list-table::
    :header-rows: 1

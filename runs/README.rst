@@ -399,7 +399,7 @@ The releases, with the build that made each and its verdict, are listed in `rele
      - 0 (router), deck clean
      - 52.9% slice (sign-off)
    * - Release 1.4, third run: every symbolMask bit, the top from synthesis at 85f65b5 (`release_1_4.rst`_)
-     - sign-off with ``--record``: SIGNOFF PASS at both levels; own four-state runs pass, scan shift missed on a time-out, the rest not ended at landing
+     - sign-off with ``--record``: SIGNOFF PASS at both levels; own four-state runs and flat timing pass, scan shift missed on a time-out, the rest not ended at landing
      - slice +12.5, top +20.2 (sign-off)
      - 0
      - slice +2.8 FF, top +5.2 FF

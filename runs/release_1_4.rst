@@ -425,10 +425,12 @@ Own checks. The hand-off views were written from 03:13, and the own checks ran a
     PASS fourstate_netlist: 3594 core and 336 ring cycles, 3320 responses, netlist
          build/signoff/cpd_top/layout/final.v, build/signoff/cpd_slice/layout/final.v
     MISS scan_shift: cannot run: vvp timed out after 1800 s, see build/own/scan_shift/scan_shift.log
+    PASS flat_timing: func at slow: setup 12.5 ps, hold 24.4 ps; func at fast: setup 185.4 ps, hold 5.1 ps;
+         shift at slow: setup 199.7 ps, hold 29.5 ps; shift at fast: setup 423.3 ps, hold 5.2 ps
 
 The scan shift simulation of both final netlists had logged 1,639 of its 1,732 shift cycles when the
 check's time-out of 1,800 s stopped it. The machine was running the IR maps and the hand-off beside it.
-The check is a miss and is listed in signoff/pending. Flat timing, the boundary hold view and the targets
+The check is a miss and is listed in signoff/pending. The boundary hold view and the targets
 (utilization, channels, SLVT share, cell counts, port clock skew, the clock balance between the levels and
 IR at 1.25 times peak over every instance) were still running when this landing was made, so none of
 their figures is given here.
@@ -440,8 +442,8 @@ Not run
 - One ``make signoff`` from a clean checkout and an empty folder through both levels. The three runs
   together took about twelve hours, and the third reused the slice's layout and the top's first four
   stages (above).
-- The own checks after the scan shift: flat timing, the boundary hold view and the targets had not ended
-  at landing, and the scan shift flush timed out (above).
+- The own checks after flat timing: the boundary hold view and the targets had not ended at landing, and
+  the scan shift flush timed out (above).
 - Sign-off of the final top with the release bars. The slice passed them in the second run on the same
   slice layout.
 - The clock tables, port bounds, scan chain and estimate figures of doc/integration.rst were not

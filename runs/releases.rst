@@ -82,7 +82,7 @@ UTC, and every build ran its stages at 8 threads.
        5c34a1b by ``make top-route`` in the same clone, with the same inputs), both sign-offs, the hand-off
        and the own checks, in one invocation. Not from an empty folder.
      - SIGNOFF PASS ``cpd_slice`` (28 passed) and ``cpd_top`` (30 passed) with ``--record`` in the third
-       run. Own checks: both four-state runs passed, the scan shift flush missed on its time-out, and flat timing, boundary hold and the targets had not ended at landing. The release bars have not run on the final top; the slice passed them (29 passed)
+       run. Own checks: both four-state runs and flat timing passed, the scan shift flush missed on its time-out, and boundary hold and the targets had not ended at landing. The release bars have not run on the final top; the slice passed them (29 passed)
        on the same slice layout in the second run.
 
 In every SIGNOFF PASS above, the checks not counted as passed had nothing to judge: frozen, antenna,

@@ -11,7 +11,7 @@ partition `cpd_slice` and 48 SRAMs.
 Release 1.4 is signed off at both levels. Its RTL, bench, constraints and flow are commit 85f65b5, and later
 commits change documents and run records only. One `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
 that commit gave SIGNOFF PASS for `cpd_slice` (28 passed) and `cpd_top` (30 passed), then built the
-hand-off views and ran the own checks (the four-state runs on the RTL and on the final netlists passed, the scan shift flush missed on a time-out, and flat timing, the boundary hold view and the targets had not ended when this landing was made). The run reused the build folder of release 1.4's earlier
+hand-off views and ran the own checks (the four-state runs on the RTL and on the final netlists passed, flat timing passed, the scan shift flush missed on a time-out, and the boundary hold view and the targets had not ended when this landing was made). The run reused the build folder of release 1.4's earlier
 runs, so the slice's layout, whose inputs did not change, was not built again (run record runs/release_1_4.rst).
 Release 1.3 (`ENTRIES_PEAK` as an ECO on release 1.2's routed slice) keeps its ECO in the tree outside the build
 and CI (eco/entries_peak, flow/eco, scripts/eco_src.py, scripts/eco_patch.py, `signoff/cpd_slice_eco.toml`,
@@ -47,7 +47,7 @@ both rails, at the power over the weight burst of `test=workload`.
 |---|---|---|---|
 | Setup, mode `func`, SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | slice +12.5 ps; top +20.2 ps; `shift` +232.3 ps (slice) and +386.0 ps (top) | release 1.4 sign-off |
 | Hold, both modes, SS and FF | no violation | slice +2.8 ps at FF; top +5.2 ps at FF | release 1.4 sign-off |
-| Flat timing across the levels (own check) | no violation | had not ended at landing (own checks run after both sign-offs) | own flat timing of release 1.4 |
+| Flat timing across the levels (own check) | no violation | pass: `func` setup +12.5 ps at SS and hold +5.1 ps at FF; `shift` setup +199.7 ps at SS and hold +5.2 ps at FF | own flat timing of release 1.4 |
 | Top registers against every slice instance's registers (own check) | within 15 ps at SS and FF | had not ended at landing (own checks run after both sign-offs) | own targets `level_clock_balance` of release 1.4 |
 | Top's hold view against flat timing, boundary paths | within 10 ps | had not ended at landing (own checks run after both sign-offs) | own check `boundary_hold` of release 1.4 |
 | Port register clock skew | within 47 ps of the mean | slice 27.3 ps; top 21.2 ps; flat had not ended at landing (own checks run after both sign-offs) | release 1.4 sign-off; own targets `port_clock_skew` |
@@ -81,7 +81,7 @@ flat timing, and the targets that sign-off does not measure.
 | Criterion | State | Run |
 |---|---|---|
 | Static IR drop at 1.25 x peak within 3% per rail in every slice instance and in the top, fed from bumps on a 50 um pitch | met by the top's own solve with the slices as wires: at 1.25 x peak the worst slice instance reads 2.90% on VSS (u_slice_0) and 2.55% on VDD (u_slice_7), the top's cells 1.41% and 1.39%, all within 3%; the own check `ir_drop` had not ended at landing (own checks run after both sign-offs) | release 1.4 sign-off; own targets `ir_drop` of release 1.4 |
-| Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | met in sign-off of both levels (slice +12.5 ps setup, +2.8 ps hold; top +20.2 ps and +5.2 ps); flat timing had not ended at landing (own checks run after both sign-offs) | release 1.4 sign-off and own flat timing |
+| Setup and hold closed in `func` and `shift` at SS and FF with the grid in place, in sign-off and in flat timing | met in sign-off of both levels (slice +12.5 ps setup, +2.8 ps hold; top +20.2 ps and +5.2 ps) and in flat timing (`func` +12.5 ps setup at SS, +5.1 ps hold at FF; `shift` +199.7 ps and +5.2 ps) | release 1.4 sign-off and own flat timing |
 | The same grid in all eight instances, meeting the top's straps at the bump pitch | met: all eight slices meet the M7 straps alike (2,058 M6-M7 vias each), every bump on an M9 strap of its own rail, and sign-off's grid check passes at both levels | release 1.4's grid stage (runs/release_1_4.rst), doc/bump_map.rst; release 1.4 sign-off |
 
 ## Closed and open
