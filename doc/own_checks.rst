@@ -140,6 +140,11 @@ count once more, a buffer not at all. When a chain fails, the script looks
 for the delay and polarity at which the output does follow, and names
 them, or reports an output that stays constant or unknown.
 
+The simulation has a time-out of 3,600 s (``--seconds``), twice the
+1,800 s that a run on the final netlists of release 1.4 reached after
+1,639 of its 1,732 shift cycles on a loaded machine. A time-out is a
+miss, never a pass.
+
 Flat timing
 -----------
 

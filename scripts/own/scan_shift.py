@@ -215,7 +215,7 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "own" / "scan_shift"))
     parser.add_argument("--extra", type=int, default=96, help="shift cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=20261220)
-    parser.add_argument("--seconds", type=int, default=1800)
+    parser.add_argument("--seconds", type=int, default=3600)
     arguments = parser.parse_args()
     try:
         misses, summary = check(arguments)
