@@ -8,13 +8,16 @@ its bump arrays, and times it with the slice's Liberty views or flat with
 the slice's netlist and parasitics. What the ports do cycle by cycle is
 given in *Interface of the C-plane section decoder*.
 
-The placement, pin and supply pin tables are generated from the final
-databases of release 1.4 (run record "Release 1.4: faults at the ports
-mended, one bump lattice, slice power at peak") by ``make handoff-doc``.
-The clock tables, port bounds, scan chain and estimate figures further on
-are release 1.2's, measured by ``make handoff`` on its databases, and were
-not measured again on release 1.4's. Both levels of release 1.4 are signed
-off.
+Every measured figure below comes from the final databases of release 1.4
+(run record "Release 1.4: faults at the ports mended, one bump lattice,
+slice power at peak"). The placement, pin and supply pin tables are
+generated from them by ``make handoff-doc``. The clock tables, port
+bounds and ring hops were measured by ``make handoff`` in that record's
+third run, which ran ``make signoff SIGNOFF_FLAGS=--record`` at commit
+85f65b5. The scan chain lengths are those of each level's scan stitch
+stage, the top's from the third run and the slice's from the record's first
+run, since the third run kept the slice's layout. Both levels of release
+1.4 are signed off.
 
 Release 1.4 holds the slice register ``ENTRIES_PEAK`` (0x1C of nodes 1 to
 8) in its sources, which release 1.3 added as an ECO on release 1.2's
@@ -109,18 +112,19 @@ fails the file if a command is outside standard SDC, or if it holds a
 variable, ``[expr``, ``source`` or a call of a procedure outside braces.
 ``make handoff-check-bad`` runs it on a copy of the committed constraints,
 which it must fail. Read alone with the hand-off SPEF, the function-mode SDC
-of each level gave the same worst setup and hold slack at SS, TT and FF as
-the committed constraints on the same database (for example setup -40.7 ps
-at SS in the slice, hold -20.1 ps at FF in the top). Mode ``shift`` was not
+of each level gives the same worst setup and hold slack at SS, TT and FF as
+the committed constraints on the same database (for example setup +12.5 ps
+at SS in the slice, hold +5.2 ps at FF in the top). Mode ``shift`` was not
 compared. Read the SPEF after the SDC, because OpenSTA times a port load
 that is set after the parasitics wrongly until they are read again.
 
 The kit's views of the clock gate ``ICGx1_ASAP7_75t_R`` make its clock arc
 conditional on ``(ENA) + (!ENA * SE)``, and OpenSTA drops that arc while
-``scan_en`` is held high, which in mode ``shift`` leaves 2,551 of the
-slice's scan flops without a clock. Sign-off reads the kit's sequential
-views without that condition, and so do the sessions that resolve the
-hand-off SDC. Mode ``shift`` must be timed the same way.
+``scan_en`` is held high, which in mode ``shift`` leaves every flop behind
+a clock gate without a clock, 2,555 of the slice's 4,000 scan flops.
+Sign-off reads the kit's sequential views without that condition, and so do
+the sessions that resolve the hand-off SDC. Mode ``shift`` must be timed the
+same way.
 
 The kit has no layout for its SRAMs, so ``fakeram7_64x256`` and
 ``fakeram_256x64`` are empty cells in both streams, and their layout must
@@ -318,31 +322,30 @@ the slices in the top.
      - FF mean (range)
    * - ``cpd_slice``
      - ``clk``
-     - 3,844
-     - 370.7 (326.9 to 396.0)
-     - 280.4 (250.0 to 295.5)
-     - 228.6 (205.4 to 243.4)
+     - 3,930
+     - 366.3 (326.8 to 400.1)
+     - 277.7 (250.9 to 307.7)
+     - 226.7 (206.7 to 254.8)
    * - ``cpd_slice``
      - ``ring_clk``
      - 74
-     - 161.1 (160.0 to 162.3)
-     - 124.4 (123.5 to 125.5)
-     - 103.6 (102.7 to 104.7)
+     - 179.3 (177.9 to 179.8)
+     - 140.1 (138.9 to 140.6)
+     - 117.8 (116.8 to 118.3)
    * - ``cpd_top``
      - ``clk``
-     - 4,865
-     - 644.4 (627.1 to 669.2)
-     - 498.1 (481.7 to 524.5)
-     - 417.7 (401.6 to 444.9)
+     - 4,909
+     - 647.2 (632.9 to 671.9)
+     - 497.1 (483.7 to 521.4)
+     - 413.7 (399.7 to 437.8)
    * - ``cpd_top``
      - ``ring_clk``
      - 74
-     - 596.9 (568.5 to 602.3)
-     - 468.6 (435.5 to 474.2)
-     - 399.9 (362.7 to 406.1)
+     - 622.6 (613.3 to 636.4)
+     - 484.5 (473.9 to 494.6)
+     - 408.9 (398.0 to 417.1)
 
-Mode ``shift`` gives the same figures, and the SS means equal the clock
-latency that sign-off reports for each level.
+Mode ``shift`` gives the same figures.
 The slice's figures count from its own clock pins, which the top's trees
 reach at these times:
 
@@ -354,17 +357,16 @@ reach at these times:
      - TT
      - FF
    * - ``clk``
-     - 281.4 (``u_slice_2``) to 291.0 (``u_slice_6``)
-     - 221.7 to 225.8
-     - 186.7 to 196.5
+     - 287.0 (``u_slice_2``) to 296.6 (``u_slice_6``)
+     - 227.8 to 230.9
+     - 191.8 to 201.7
    * - ``ring_clk``
-     - 444.6 (``u_slice_2``) to 447.9 (``u_slice_0``)
-     - 354.0 to 357.2
-     - 304.2 to 310.2
+     - 444.7 (``u_slice_2``) to 449.9 (``u_slice_1``)
+     - 355.4 to 357.6
+     - 306.7 to 310.6
 
 These figures are from the function-mode SDC sessions of ``make handoff``
-on the databases named above (``reports/LEVEL.func.clocks`` and
-``reports/cpd_top.slice_clocks``).
+(``reports/LEVEL.func.clocks`` and ``reports/cpd_top.slice_clocks``).
 
 Port budgets and environment
 ----------------------------
@@ -424,13 +426,13 @@ resolves it, at SS. Every input, the clocks included, is driven by a
    * - ``rst_n``
      - North
      - ``clk``
-     - bound 941 + mean arrival, 1,585.4
-     - bound 941 + mean arrival, 1,585.4
+     - bound 941 + mean arrival, 1,588.2
+     - bound 941 + mean arrival, 1,588.2
    * - ``ring_rst_n``
      - West
      - ``ring_clk``
-     - bound 941 + mean arrival, 1,537.9
-     - bound 941 + mean arrival, 1,537.9
+     - bound 941 + mean arrival, 1,563.6
+     - bound 941 + mean arrival, 1,563.6
 
 .. list-table:: Budgets of ``cpd_slice``, which the top must meet at the slice's pins (ps)
    :header-rows: 1
@@ -453,8 +455,8 @@ resolves it, at SS. Every input, the clocks included, is driven by a
    * - ``slice_id[2:0]``
      - North
      - ``clk``
-     - input 100, and into ``ring_clk`` a bound of 941 + mean arrival, 1,311.7
-     - input 100, and into ``ring_clk`` a bound of 941 + mean arrival, 1,311.7
+     - input 100, and into ``ring_clk`` a bound of 941 + mean arrival, 1,307.3
+     - input 100, and into ``ring_clk`` a bound of 941 + mean arrival, 1,307.3
    * - ``bf_req_*``
      - South
      - ``clk``
@@ -483,13 +485,13 @@ resolves it, at SS. Every input, the clocks included, is driven by a
    * - ``rst_n``
      - North
      - ``clk``
-     - bound 350 + mean arrival, 720.7
-     - bound 350 + mean arrival, 720.7
+     - bound 350 + mean arrival, 716.3
+     - bound 350 + mean arrival, 716.3
    * - ``ring_rst_n``
      - North
      - ``ring_clk``
-     - bound 350 + mean arrival, 511.2
-     - bound 350 + mean arrival, 511.2
+     - bound 350 + mean arrival, 529.3
+     - bound 350 + mean arrival, 529.3
 
 Resets
 ------
@@ -538,10 +540,15 @@ when ``L`` is odd.
      - Clock
      - Flops
      - At ``scan_out``
-   * - 0, 1, 2
-     - top chains 0 to 2
+   * - 0, 1
+     - top chains 0 and 1
      - ``clk``
-     - 1,621 each
+     - 1,636 each
+     - as shifted in
+   * - 2
+     - top chain 2
+     - ``clk``
+     - 1,635
      - inverted
    * - 3
      - top chain 3
@@ -551,12 +558,12 @@ when ``L`` is odd.
    * - ``4s+4``, ``4s+5``
      - slice ``s`` chains 0 and 1
      - ``clk``
-     - 1,281 each
-     - inverted
+     - 1,310 each
+     - as shifted in
    * - ``4s+6``
      - slice ``s`` chain 2
      - ``clk``
-     - 1,280
+     - 1,308
      - as shifted in
    * - ``4s+7``
      - slice ``s`` chain 3
@@ -569,10 +576,10 @@ The order of the flops in each chain is listed in
 written by the scan stitch stage of each level. To shift, hold ``scan_en``
 high and both resets inactive, and clock ``clk`` and ``ring_clk`` together
 at 10 ns (mode ``shift``). The tester gets 4 ns of the period at the scan
-pins each way. A full load takes 1,621 cycles, the longest chain. Our scan
-shift simulation passes every chain this way on the netlists of the top's
-routing pass and the slice after its ECO stage ("Own checks", section "Scan
-shift").
+pins each way. A full load takes 1,636 cycles, the longest chain. Our scan
+shift simulation ("Own checks", section "Scan shift") flushes every chain
+this way on the final netlists of both levels, and on release 1.4's it
+passes all 36 chains in 1,732 shift cycles.
 
 Register ring
 -------------
@@ -588,8 +595,7 @@ the two slices.
 
 In the top each hop is timed through the slices' timing views, whose
 clock-to-output and setup arcs include the slice's own ``ring_clk`` tree.
-From the function-mode session of ``make handoff`` on the databases named
-above (``reports/cpd_top.ring_hops``):
+From the function-mode session of ``make handoff`` (``reports/cpd_top.ring_hops``):
 
 .. list-table:: Ring hops in the top (ps)
    :header-rows: 1
@@ -598,38 +604,38 @@ above (``reports/cpd_top.ring_hops``):
      - Setup slack, SS
      - Hold slack, FF
    * - ``u_ring_node`` to ``u_slice_0``
-     - 8,873.1
-     - 126.5
+     - 8,862.9
+     - 158.6
    * - ``u_slice_0`` to ``u_slice_1``
-     - 9,049.2
-     - 160.8
+     - 9,115.5
+     - 167.2
    * - ``u_slice_1`` to ``u_slice_2``
-     - 9,038.5
-     - 150.5
+     - 9,099.8
+     - 160.5
    * - ``u_slice_2`` to ``u_slice_3``
-     - 9,050.8
-     - 156.4
+     - 9,112.9
+     - 166.4
    * - ``u_slice_3`` to ``u_slice_4``
-     - 9,024.7
-     - 143.8
+     - 9,091.0
+     - 154.3
    * - ``u_slice_4`` to ``u_slice_5``
-     - 9,050.6
-     - 157.2
+     - 9,113.7
+     - 166.5
    * - ``u_slice_5`` to ``u_slice_6``
-     - 9,041.2
-     - 155.6
+     - 9,105.5
+     - 162.2
    * - ``u_slice_6`` to ``u_slice_7``
-     - 9,050.7
-     - 159.3
+     - 9,113.8
+     - 166.5
    * - ``u_slice_7`` to ``ring_out_*``
-     - 4,979.8
+     - 5,000.7
      - 431.4
 
-``ring_clk`` reaches the slices' pins between 444.6 ps (``u_slice_2``) and
-447.9 ps (``u_slice_0``) at SS. Setup has most of the period to spare, so
-the hold slack, at least 143.8 ps at FF between slices and 126.5 ps from the
-ring node, is the figure to watch when the
-``ring_clk`` tree of the top changes.
+``ring_clk`` reaches the slices' pins between 444.7 ps (``u_slice_2``) and
+449.9 ps (``u_slice_1``) at SS. Setup has most of the period to spare, so
+the hold slack, at least 154.3 ps at FF between slices (``u_slice_3`` to
+``u_slice_4``) and 158.6 ps from the ring node, is the figure to watch when
+the ``ring_clk`` tree of the top changes.
 
 Supply
 ------
