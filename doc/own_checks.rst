@@ -310,7 +310,8 @@ which is how the bad inputs are given.
   ``scan_en_port_buffer*``), clock tree (``clkbuf_*`` with our own
   ``clkbuf_sram_*``, ``clkload*``, ``delaybuf_*``, ``balance_*``,
   ``*_clk_buffer``), repair buffers (``wire*``, ``load_slew*``,
-  ``rebuffer*``, ``split*``, ``clone*``, ``slice_output_buffer_*``), hold
+  ``rebuffer*``, ``split*``, ``clone*``, ``slice_output_buffer_*``,
+  ``long_wire_buffer_*``, ``setup_buf_*``), hold
   buffers (``hold*``), ties (any ``TIEHI`` or ``TIELO`` cell) and other
   (the scan-enable tree, ``scan_en_leaf_*`` and ``scan_en_trunk_*``).
   Taps, fill and the top's slice instances are counted apart. An instance

@@ -30,7 +30,7 @@ ADDED = [
     ("port", r"(input|output)\d+|scan_in_buffer_\d+|scan_in_\d+_port_buffer\d*|scan_en_port_buffer\d*"),
     ("clock", r"clkbuf_.+|clkload\d+|delaybuf_\d+_.+|balance_\d+_.+|.+_clk_buffer|clkdelay_\d+_.+|clkslice_.+|clksplit_\d+_.+"
               r"|(clk|ring_clk)_port_buffer\d*"),
-    ("repair", r"(rebuffer|split|clone|wire|load_slew)\d+|slice_output_buffer_\d+|long_wire_buffer_\d+"),
+    ("repair", r"(rebuffer|split|clone|wire|load_slew)\d+|slice_output_buffer_\d+|long_wire_buffer_\d+|setup_buf_\d+"),
     ("hold", r"hold\d+"),
     ("other", r"scan_en_(leaf|trunk)_\d+"),
 ]
