@@ -6,10 +6,11 @@ straps, and its M6 straps are its supply pins. The top adds its own rails and M5
 straps in the strips and channels, M7 strap pairs over the whole die, and M8 and M9 straps
 fed from one bump array of both rails on a 50 um pitch. This record gives the current that the
 grid carries, how the drop budget is shared, what was built and why, and the margin left. The
-currents come from release 1.2 (commit b6514c3), the build of run record "Release 1.2: both
-levels built by make signoff, with ring_clk's register branch at its root", from its sign-off
-of each level. The drops on the present bump array are our own runs of the top on its grid
-database, with the slices drawing release 1.2's power (see "Drop on the grid database" below).
+currents and the drops found come from release 1.4 (run record "Release 1.4: faults at the ports
+mended, one bump lattice, slice power at peak"), from the sign-off of each level in its third
+run and from ``make top-ir-maps`` on that run's final databases ("Static IR drop"). The bump
+lattice was chosen on the grid database, before routing, with release 1.2's power (see "Drop
+on the grid database" below).
 
 Current
 -------
@@ -23,25 +24,25 @@ Currents are at the 0.7 V of the typical corner, where IR is analyzed. Power is 
    * - Path
      - Peak (mA)
      - 1.25 x peak (mA)
-   * - Whole die, each rail (384.2 mW)
-     - 548.9
-     - 686.1
-   * - Top's own cells (32.5 mW)
-     - 46.4
-     - 58.0
-   * - One slice (43.97 mW), of which SRAMs 57.1 and cells 5.8
-     - 62.8
-     - 78.5
+   * - Whole die, each rail (393.51 mW)
+     - 562.2
+     - 702.7
+   * - Top's own cells (32.78 mW)
+     - 46.8
+     - 58.5
+   * - One slice (45.09 mW), of which SRAMs 57.1 and cells 7.3
+     - 64.4
+     - 80.5
    * - One bump (42 a rail)
-     - 13.1
-     - 16.3
+     - 13.4
+     - 16.7
    * - One M7 strap over a slice, 8 of each rail across its width (a slice's current / 8)
-     - 7.85
-     - 9.81
+     - 8.05
+     - 10.1
    * - One M6 pin of a slice (42 a rail)
      - 1.5
      - 1.9
-   * - One ``fakeram_256x64`` (5.99 mW) and one ``fakeram7_64x256`` (7.99 mW)
+   * - One ``fakeram_256x64`` (5.99 mW) and one ``fakeram7_64x256`` (8.00 mW)
      - 8.6 and 11.4
      - 10.7 and 14.3
 
@@ -53,7 +54,7 @@ the two levels add, so we share the 2.4% as 1.9% in the top and 0.5% in each sli
 top's current comes from all eight slices through the upper layers. Sign-off holds each
 level to its share at the workload's power. "Static IR drop" adds the two for every instance
 from our own run of the top, which feeds each slice's current in where the slice draws it. The
-figures found here are those of the grid database (see "Drop on the grid database").
+figures found are those of the final layout of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -62,22 +63,22 @@ figures found here are those of the grid database (see "Drop on the grid databas
      - Share at peak
      - At 1.25 x peak
      - Found at peak, VDD and VSS
-   * - Top, bumps to the M6 straps of its rows
+   * - Top, bumps to its cells
      - 1.9%, 13.3 mV
      - 2.375%, 16.6 mV
-     - 4.21 and 5.77 mV (slices as blocks)
+     - 5.70 and 7.24 mV (top sign-off, slices as blocks)
    * - Top, bumps to the slice pins
      - 1.9%, 13.3 mV
      - 2.375%, 16.6 mV
-     - 12.09 and 12.92 mV (probe run)
+     - 11.62 (``u_slice_7``) and **13.43 mV** (``u_slice_0``) (probe run)
    * - Slice, M6 pins to its cells
      - 0.5%, 3.5 mV
      - 0.625%, 4.4 mV
-     - 2.75 and 2.63 mV (slice sign-off, release 1.2)
+     - 2.66 and 2.83 mV (slice sign-off)
    * - Sum in the worst instance
      - 2.4%, 16.8 mV
      - 3%, 21.0 mV
-     - 14.84 (``u_slice_7``) and 15.55 mV (``u_slice_0``)
+     - 14.29 (``u_slice_7``) and 16.26 mV (``u_slice_0``)
 
 Straps and vias as built
 ------------------------
@@ -150,7 +151,7 @@ The resistances are the kit's, as sign-off uses them: 0.401 ohm a square on M7 t
 11.8 ohm a cut on V5, 8.2 on V6 and V7 and 6.3 on V8. An M7 strap of one rail (1.632 um of
 metal) is then 0.246 ohm/um, an M8 strap (6.4 um of metal) 0.063 ohm/um and an M9 strap
 (14.4 um) 0.028 ohm/um. The via arrays between M7, M8 and M9 (147 and 196 cuts) are 0.06 and
-0.03 ohm, and the 1,050 M6 to M7 vias of a slice take 60 uA each through 1.4 ohm. Neither
+0.03 ohm, and the 1,050 M6 to M7 vias of a slice take 61 uA each through 1.4 ohm. Neither
 matters. The drop builds up along four wires in turn, and for a load spread evenly over a
 slice (3.4 uA/um2) it goes as follows.
 
@@ -175,9 +176,9 @@ slice (3.4 uA/um2) it goes as follows.
        edge of ``u_slice_7``)
      - 85 x 0.063 x 59.4^2 / 2 = 9.4 mV
    * - M7 strap over a slice
-     - 7.85 mA over 242 um, 32 uA/um
+     - 8.05 mA over 242 um, 33 uA/um
      - at the M8 straps of its net, every 25 um
-     - 32 x 0.246 x 25^2 / 8 = 0.6 mV at mid-span
+     - 33 x 0.246 x 25^2 / 8 = 0.6 mV at mid-span
 
 Both rails share one bump lattice, so each rail has a bump column only every 100 um, and M8
 has to carry the current across half that distance, or 59.4 um at the outer edges, where the
@@ -189,16 +190,16 @@ packed closer. Each M9 strap carries the current of a 100 um band, so it is wide
 
 Over the SRAMs the load is not even. A schedule macro draws 8.6 mA on 16.7 x 42 um, 3.6
 times the slice's mean density, and the slice's M6 pins (1.32 ohm/um) carry it sideways to
-the nearest M7 wire of the rail, a few microns away. That adds up to about 2 mV. Our run on
-the grid database puts the top's worst drop at the slice pins at the outer edges, 12.9 mV on
-VSS over the west schedule macros of ``u_slice_0`` and 12.1 mV on VDD over the east ones of
-``u_slice_7``, where the M8 overhang, M9, M7 and the M6 pins add.
+the nearest M7 wire of the rail, a few microns away. That adds up to about 2 mV. On the final
+layout the top's worst drop at the slice pins lies at the outer edges, 13.43 mV on VSS over
+the west macros of ``u_slice_0`` and 11.62 mV on VDD over the east ones of ``u_slice_7``,
+where the M8 overhang, M9, M7 and the M6 pins add.
 
 In the slice the drop gathers at the SRAMs too. Each M5 strap over a macro takes the macro's
 current from its M4 bars to the M6 pins through vias of two V5 cuts, 5.9 ohm each. A
 schedule macro of the east stack lies under 3 M5 straps and 7 M6 pins of each rail, so its
-8.6 mA leaves through 21 vias, 0.41 mA and 2.4 mV each. The slice's worst drop, 2.75 mV, lies
-beside ``u_sched_3``. The weight tables spread 11.4 mA over 7 straps and 8 pins (56 vias),
+8.6 mA leaves through 21 vias, 0.41 mA and 2.4 mV each. The slice's worst drop, 2.83 mV on VSS
+and 2.66 mV on VDD, lies at the clock buffer of ``u_sched_2``. The weight tables spread 11.4 mA over 7 straps and 8 pins (56 vias),
 1.2 mV.
 
 Changes
@@ -320,17 +321,17 @@ above it on VSS. The slice's own worst drop is release 1.2's sign-off figure.
 Margin
 ------
 
-At 1.25 times peak the worst drop on the grid database is 2.78% (VSS, ``u_slice_0``), 0.22
-points under the 3% limit, so the grid would carry 1.08 times that current before the limit.
+At 1.25 times peak the worst drop of the final layout is 2.90% (VSS, ``u_slice_0``), 0.10
+points under the 3% limit, so the grid would carry 1.03 times that current before the limit.
 This figure adds the top's worst drop at the slice's pins to the slice's own worst, which lie
-in different places. Each share holds at peak: the top's drop at the slice pins is 1.85% of
-1.9%, and the slice's own drop 0.38% of 0.5%. Sign-off's view, with each slice as one node,
-reads at most 0.91% at the top.
+in different places. The slice's own drop holds its share at peak (0.40% of 0.5%). The top's
+drop at the slice pins does not hold its share on VSS in ``u_slice_0``, 1.92% against 1.9%,
+and holds it on VDD (1.66%). Sign-off's view, with each slice as one node, reads 1.03% at the
+top.
 These figures rest on the SRAMs counted with their Liberty power and the specification's
-estimate, 1.8 times the estimate alone, and on release 1.2's power of the slice over the whole
-workload. The bump lattice is the specification's and cannot be made denser, so more room
-would have to come from M8, whose wires are at the minimum spacing, or from the slice's M6
-pins and M5 straps over the outer schedule macros.
+estimate, 1.8 times the estimate alone. The bump lattice is the specification's and cannot be
+made denser, so more room would have to come from M8, whose wires are at the minimum spacing,
+or from the slice's M6 pins and M5 straps over the outer schedule and weight macros.
 
 Open
 ----
@@ -338,11 +339,8 @@ Open
 * In every slice 42 of the VDD vias onto the M6 pins are slivers 0.04 um wide at the slice's
   east edge, where the first wire of the next VDD strap overhangs the outline. No deck has
   judged them on their own.
-* Sign-off's top run ties each slice's pins into one node. On the grid database that view
-  reads 3.1 to 6.4 mV there, against 7.4 to 12.9 mV in our probe run. The own targets script
-  still adds sign-off's figure.
-* The drops above take release 1.2's slice power, counted over the whole workload. Both
-  levels' sign-off now count the activity over the weight burst, and the grid has not been
-  solved at that power yet.
+* Sign-off's top run ties each slice's pins into one node. On the final layout that view
+  reads 3.14 to 4.25 mV on VDD and 4.53 to 6.59 mV on VSS there, against 7.66 to 13.43 mV in
+  our probe run. The own targets script still adds sign-off's figure.
 * One M7 to M8 via of VSS at the west edge is 0.288 um tall, where the single M7 wire that
   pdngen keeps there overlaps the lowest VSS M8 wire by that much. No deck has judged it yet.
