@@ -480,13 +480,23 @@ passed, and ``fourstate_netlist`` too:
 * ``fourstate_netlist``: the same 3,320 responses on the final netlists.
 
 On release 1.4 (run record "Release 1.4: faults at the ports mended, one
-bump lattice, slice power at peak", third run), ``fourstate`` and
-``fourstate_netlist`` passed with the same 3,320 responses. ``scan_shift``
-missed, because its simulation of both final netlists reached the 1,800 s
-time-out after 1,639 of its 1,732 shift cycles on a loaded machine.
-``flat_timing`` passed: func setup +12.5 ps at SS and hold +5.1 ps at FF,
-shift setup +199.7 ps at SS and hold +5.2 ps at FF. ``boundary_hold`` and
-the targets had not ended when that run was recorded.
+bump lattice, slice power at peak", fourth run), with the final netlists
+and the extraction of sign-off with the release bars at both levels, every
+check of ``make own`` passed:
+
+* ``fourstate`` and ``fourstate_netlist``: 3,594 core and 336 ring cycles,
+  3,320 responses, on the RTL and on the final netlists.
+* ``scan_shift``: 36 chains of 72 to 1,636 flops, 1,732 shift cycles.
+* ``flat_timing``: func setup +12.5 ps at SS and hold +5.1 ps at FF; shift
+  setup +199.7 ps at SS and hold +5.2 ps at FF.
+* ``boundary_hold``: 4,240 slice pins; the top's view minus flat runs from
+  -106.5 to +0.2 ps, the worst hold is 11.2 ps in the top's view and
+  20.6 ps flat, and 3,154 pins read more than 10 ps worse in the top's
+  view.
+* ``targets``: utilization 52.9%, channels 8.640 um, SLVT 4.8%, 195,515
+  cells at synthesis, port clock skew within 33 ps at SS and 24 ps at FF,
+  ``level_clock_balance`` 10.0 and 10.9 ps on ``clk`` and 12.3 and 14.6 ps
+  on ``ring_clk`` at SS and FF, IR 1.23% on VDD and 1.68% on VSS.
 
 .. list-table::
    :header-rows: 1

@@ -168,9 +168,9 @@ Cells and placed instances
 The specification's 193,000 counts the logic at synthesis, and our own
 check ``synthesis_cells`` holds it to 10% from the synthesis statistics of
 each level (``synth_stat.txt`` beside ``1_synth.v``). In the synthesis
-behind the routed databases of release 1.2 (``DESC_DEPTH`` 19) the top has
-16,793 cells of its own and each slice 21,707 with its six SRAMs, 16,793 +
-8 x 21,707 = 190,449 cells, 1.3% under the estimate.
+behind the routed databases of release 1.4 (``DESC_DEPTH`` 19) the top has
+17,299 cells of its own and each slice 22,277 with its six SRAMs, 17,299 +
+8 x 22,277 = 195,515 cells, 1.3% over the estimate.
 
 The physical stages add port buffers, the clock trees, repair buffers for
 slew, wire length and setup, hold buffers and ties. The same check counts
@@ -180,7 +180,7 @@ scan only swaps the master of a flop, so it is found by name in
 ``1_synth.v``. Every other instance is told apart by the name that its
 stage gives it, and one that fits no kind fails the check.
 
-.. list-table:: Placed instances by kind, release 1.2 (run record "Release 1.2: both levels built by make signoff, with ring_clk's register branch at its root", own targets script)
+.. list-table:: Placed instances by kind, release 1.4 (run record "Release 1.4: faults at the ports mended, one bump lattice, slice power at peak", own targets script)
    :header-rows: 1
 
    * - Kind
@@ -190,32 +190,32 @@ stage gives it, and one that fits no kind fails the check.
      - Top and 8 slices
    * - Synthesis cells, SRAMs included
      - as in ``1_synth.v``
-     - 21,702
-     - 16,791
-     - 190,407
+     - 22,267
+     - 17,296
+     - 195,432
    * - Port buffers
      - ``input*``, ``output*``, ``scan_in_*``, ``scan_en_port_buffer*``
-     - 531
+     - 530
      - 3,620
-     - 7,868
+     - 7,860
    * - Clock tree
      - ``clkbuf_*``, ``clkload*``, ``delaybuf_*``, ``balance_*``,
        ``*_clk_buffer``, ``clkdelay_*``, ``clkslice_*``, ``clksplit_*``,
        ``clk_port_buffer*``, ``ring_clk_port_buffer*``
-     - 573
-     - 554
-     - 5,138
+     - 566
+     - 591
+     - 5,119
    * - Repair buffers
      - ``wire*``, ``load_slew*``, ``rebuffer*``, ``split*``, ``clone*``,
-       ``slice_output_buffer_*``, ``long_wire_buffer_*``
-     - 1,507
-     - 5,415
-     - 17,471
+       ``slice_output_buffer_*``, ``long_wire_buffer_*``, ``setup_buf_*``
+     - 1,591
+     - 5,480
+     - 18,208
    * - Hold buffers
      - ``hold*``
-     - 297
-     - 926
-     - 3,302
+     - 371
+     - 1,120
+     - 4,088
    * - Ties
      - ``TIEHI`` and ``TIELO`` cells
      - 6
@@ -223,33 +223,29 @@ stage gives it, and one that fits no kind fails the check.
      - 78
    * - Other
      - ``scan_en_leaf_*``, ``scan_en_trunk_*``
-     - 175
-     - 258
-     - 1,658
+     - 180
+     - 283
+     - 1,723
    * - Placed, all kinds
      -
-     - 24,791
-     - 27,594
-     - 225,922
+     - 25,511
+     - 28,420
+     - 232,508
    * - Taps, besides
      -
      - 2,433
      - 16,044
      - 35,508
 
-Five cells of the slice's netlist and two of the top's are gone (ties,
-which tie repair replaced by a tie at each load, among them), and the top's
+Ten cells of the slice's netlist and three of the top's are gone (among
+them ties, which tie repair replaced by a tie at each load), and the top's
 eight slice instances are not counted as cells. The physical stages add
-about 35,500 instances, 18.7% on top of the cells at synthesis. Repair
+about 37,100 instances, 19.0% on top of the cells at synthesis. Repair
 buffers are half of them, and the top alone has 3,620 port buffers, one at
-nearly every one of its ports. Against the routed databases of the earlier
-top routing and slice ECO runs (231,434 placed), the slice's hold buffers
-fell from 1,312 to 297, with its SRAM clock pins on a branch ahead of the
-flops (run record "Slice: SRAMs clocked ahead of the flops, and the weight
-tables' pin face"), and the whole design's from 11,429 to 3,153. The top's
-rose again from 777 to 1,393 once the slice's views carried the slice's
-derates in their setup and hold values, which had read every path into a
-slice about 15 ps too good, and fell to 963 in release 1.1 and 926 in release 1.2.
+nearly every one of its ports. The slice's SRAM clock pins hang on a branch
+ahead of the flops, which keeps the slice's hold buffers to 371 (run record
+"Slice: SRAMs clocked ahead of the flops, and the weight tables' pin
+face").
 
 Memories
 --------
