@@ -406,6 +406,14 @@ The releases, with the build that made each and its verdict, are listed in `rele
      - 0
      - 0 (router), deck clean
      - 52.9% slice (sign-off)
+   * - Release 1.4, fourth run: the third run's layout signed off with the release bars, hand-off and own checks (`release_1_4.rst`_)
+     - SIGNOFF PASS at both levels with the release bars (29 and 31 passed); every own check passes, ``synthesis_cells`` after its kind name fix
+     - slice +12.5, top +20.2 (sign-off)
+     - 0
+     - slice +2.8 FF, top +5.2 FF; flat +5.1 FF
+     - 0
+     - 0 (router), deck clean
+     - 52.9% slice (own targets)
    * - Boundary hold, the top's view of the slice pins against flat timing, run E (`boundary_hold.rst`_)
      - own check on sign-off's databases
      - not run

@@ -1,5 +1,5 @@
 Release 1.4: faults at the ports mended, one bump lattice, slice power at peak
-===========================================================================
+==============================================================================
 
 Release 1.4 is a new layout run of both levels from the RTL. It holds release 1.3's register
 ``ENTRIES_PEAK`` in the sources, mends three faults at the ports that lose or corrupt data, feeds both
@@ -436,16 +436,86 @@ IR at 1.25 times peak over every instance) were still running when this landing 
 their figures is given here.
 
 
+Fourth run: release bars and own checks
+---------------------------------------
+
+The fourth run signed off the third run's layout again with the release bars, and ran the hand-off and
+the own checks to their end. It ran in the third run's clone, brought to 2cabbb9, whose RTL, bench,
+constraints and flow are those of 85f65b5, so make rebuilt no stage. ``make signoff`` started at 04:49
+with both sign-offs side by side. At 05:05 the machine ran out of memory, with a build from an empty
+folder beside it, and the kernel stopped the top's sign-off. That build was stopped, the slice's sign-off
+ran on, and ``make signoff-top`` signed off the top again from 05:09 to 07:02. ``make handoff own`` then
+ran from 07:03 to 07:59. Sign-off, hand-off and own checks were therefore three invocations, not one.
+
+Both levels passed with the release bars, and ``record`` found every figure equal to the third run's::
+
+    SIGNOFF PASS cpd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cpd_top: 31 passed; not applicable: frozen, antenna, faults
+    slack       cpd_top setup/func/SS 0.020195 ns, hold/func/FF 0.005218 ns, setup/shift/SS 0.38595 ns
+                cpd_slice setup/func/SS 0.012459 ns, hold/func/FF 0.002792 ns, setup/shift/SS 0.23234 ns
+    electrical  cpd_top slew/func/SS 0 pins over; worst u_slice_4/ring_in_data[4] 0.2957 ns (at most 0.32)
+    ir          cpd_top drop/VDD 0.81443 %, drop/VSS 1.0349 % (at most 1.9)
+                cpd_slice drop/VDD 0.38043 %, drop/VSS 0.40429 % (at most 0.5)
+    power       cpd_top 393.51 mW, cpd_slice 45.091 mW
+
+The own checks, from the same run's output::
+
+    PASS fourstate: 3594 core and 336 ring cycles, 3320 responses, RTL
+    PASS fourstate_netlist: 3594 core and 336 ring cycles, 3320 responses, netlist ...
+    PASS scan_shift: 36 chains of 72 to 1636 flops, 1732 shift cycles, in build/signoff/cpd_top/layout/final.v, ...
+    PASS flat_timing: func at slow: setup 12.5 ps, hold 24.4 ps; func at fast: setup 185.4 ps, hold 5.1 ps; ...
+    PASS boundary_hold: 4240 slice pins at FF in func, top's view minus flat from -106.5 to +0.2 ps;
+         worst hold 11.2 ps in the top's view, 20.6 ps flat
+    PASS level_clock_balance: clk 10.0 ps at slow and 10.9 ps at fast; ring_clk 12.3 and 14.6 ps
+    PASS ir_drop: VDD 1.23% at u_slice_7, VSS 1.68% at u_slice_0
+    MISS synthesis_cells: 2 placed instances of cpd_slice are of no kind or of two, such as setup_buf_26504
+         (BUFx4f_ASAP7_75t_SL), setup_buf_16503 (BUFx4f_ASAP7_75t_SL)
+
+The scan shift flush, now with a time-out of 3,600 s, took 31 minutes with its compile. A run of the same
+script on copies of the third run's final netlists had passed in 39 minutes beside the sign-offs, so the
+third run's time-out of 1,800 s was too short for both final netlists on this machine. ``synthesis_cells`` missed because the placed count by kind
+did not know the names that the slice's setup repair stage gives its buffers. With ``setup_buf_*``
+added to the repair buffers (8b4119e), ``make own-targets`` passed at 08:05 with 195,515 cells at
+synthesis and the placed counts of doc/spec.rst, and signoff/pending is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Third run
+     - Fourth run
+   * - ``scan_shift``
+     - miss, time-out after 1,639 of 1,732 cycles
+     - pass, 36 chains
+   * - ``boundary_hold``
+     - not ended at landing
+     - pass, worst 11.2 ps in the top's view, 20.6 ps flat
+   * - ``level_clock_balance``
+     - not ended at landing
+     - pass, at most 14.6 ps (``ring_clk`` at FF)
+   * - ``ir_drop`` at 1.25 times peak, sign-off's pin node plus the slice
+     - not ended at landing
+     - pass, 1.23% VDD and 1.68% VSS
+   * - ``synthesis_cells``
+     - not ended at landing
+     - miss, then pass with the new kind name
+
+``make top-ir-maps`` ran again on the release sign-off's results (07:03 to 07:23) with the maps' colour
+scale raised to 16 mV, since the worst square of VSS (15.56 mV) had run past the old 12 mV. Its figures
+equal the third run's (worst 2.904% on VSS in u_slice_0 at 1.25 times peak), and doc/ir_drop.rst,
+doc/power_grid.rst, the hand-off tables of doc/integration.rst and the counts of doc/spec.rst now give
+release 1.4's figures.
+
+The build from an empty folder that was stopped at 05:05 started again from an empty folder at 05:33, at a
+nice level of 10, in a clean clone of 2cabbb9. Its slice stages up to the ECO repair gave databases of the
+same size to the byte as those of the signed-off slice, and its synthesis netlist differs from that slice's
+only in the source paths. It was
+still running when this landing was made.
+
 Not run
 -------
 
-- One ``make signoff`` from a clean checkout and an empty folder through both levels. The three runs
-  together took about twelve hours, and the third reused the slice's layout and the top's first four
-  stages (above).
-- The own checks after flat timing: the boundary hold view and the targets had not ended at landing, and
-  the scan shift flush timed out (above).
-- Sign-off of the final top with the release bars. The slice passed them in the second run on the same
-  slice layout.
-- The clock tables, port bounds, scan chain and estimate figures of doc/integration.rst were not
-  regenerated from this run's hand-off, and the maps and tables of doc/ir_drop.rst not from this run's
-  ``make top-ir-maps``.
+- One ``make signoff`` from a clean checkout and an empty folder through both levels, in one invocation.
+  The build of 2cabbb9 from an empty folder (above) had not ended at landing.
+- The fourth run's sign-off, hand-off and own checks ran as three invocations in a folder with the third
+  run's layout (above), not as one ``make signoff``.

@@ -72,18 +72,22 @@ UTC, and every build ran its stages at 8 threads.
        ``ir_drop_eco``, utilization and SLVT run again after a fix (see the record).
 
    * - 1.4
-     - 85f65b5 (RTL, bench, constraints and flow; later commits change documents)
+     - 85f65b5 (RTL, bench, constraints and flow; later commits change documents and own checks)
      - `release_1_4.rst`_. Three runs of ``make signoff SIGNOFF_FLAGS=--record`` in clean clones. The first,
        at f00a40d with an empty build folder, from 06:59, was stopped at about 12:20 after the slice's
        sign-off had failed (setup -19.3 ps at SS, clock slew 64.4 ps at TT). The second, at cebc5b1 in a
        copy of the first's build folder, redid the slice from its clock slew stage and the top from its
        clock-tree stage; the top's sign-off failed ``electrical`` on one pin. The third, at 85f65b5 in the
-       second's folder, from 22:42 to past 04:05 (in the own checks at landing), redid the top from synthesis (its first four stages made at
+       second's folder, from 22:42 to 04:05, redid the top from synthesis (its first four stages made at
        5c34a1b by ``make top-route`` in the same clone, with the same inputs), both sign-offs, the hand-off
-       and the own checks, in one invocation. Not from an empty folder.
-     - SIGNOFF PASS ``cpd_slice`` (28 passed) and ``cpd_top`` (30 passed) with ``--record`` in the third
-       run. Own checks: both four-state runs and flat timing passed, the scan shift flush missed on its time-out, and boundary hold and the targets had not ended at landing. The release bars have not run on the final top; the slice passed them (29 passed)
-       on the same slice layout in the second run.
+       and the own checks, in one invocation. The fourth, at 2cabbb9 in the same folder, rebuilt nothing
+       and ran sign-off with the release bars (the top's twice, since the first was stopped for lack of
+       memory), the hand-off and the own checks, from 04:49 to 07:59, in three invocations. Not from an
+       empty folder.
+     - SIGNOFF PASS ``cpd_slice`` (29 passed) and ``cpd_top`` (31 passed) with the release bars in the
+       fourth run, with the third run's figures to the last digit. Every own check passed, after
+       ``synthesis_cells`` had missed on the names of the slice's setup repair buffers and been mended in
+       8b4119e.
 
 In every SIGNOFF PASS above, the checks not counted as passed had nothing to judge: frozen, antenna,
 rebuilt, levels and faults for the slice, and frozen, antenna and faults for the top, and ``record`` in a
@@ -134,12 +138,12 @@ top's figures moved as follows; release 1.4's IR drop is on the lattice and at t
      - 17.5 and 19.0 ps (miss)
      - 11.1 and 10.6 ps
      - 10.5 and 10.7 ps
-     - not ended at landing
+     - 10.0 and 10.9 ps
    * - ``ring_clk`` between the levels, SS and FF
      - not reported
      - 14.7 and 16.8 ps (miss)
      - 5.9 and 6.8 ps
-     - not ended at landing
+     - 12.3 and 14.6 ps
 
 Release 1.0
 -----------
