@@ -120,8 +120,10 @@ that is set after the parasitics wrongly until they are read again.
 
 The kit's views of the clock gate ``ICGx1_ASAP7_75t_R`` make its clock arc
 conditional on ``(ENA) + (!ENA * SE)``, and OpenSTA drops that arc while
-``scan_en`` is held high, which in mode ``shift`` leaves every flop behind
-a clock gate without a clock, 2,555 of the slice's 4,000 scan flops.
+``scan_en`` is held high, so in mode ``shift`` every flop behind a clock
+gate loses its clock. That was seen on release 1.2's slice (2,551 flops).
+Release 1.4's slice has 2,555 of its 4,000 scan flops behind its 53 clock
+gates, counted in its final netlist, and the loss was not measured again.
 Sign-off reads the kit's sequential views without that condition, and so do
 the sessions that resolve the hand-off SDC. Mode ``shift`` must be timed the
 same way.
