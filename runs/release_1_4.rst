@@ -507,15 +507,16 @@ doc/power_grid.rst, the hand-off tables of doc/integration.rst and the counts of
 release 1.4's figures.
 
 The build from an empty folder that was stopped at 05:05 started again from an empty folder at 05:33, at a
-nice level of 10, in a clean clone of 2cabbb9. Its slice stages up to the ECO repair gave databases of the
-same size to the byte as those of the signed-off slice, and its synthesis netlist differs from that slice's
-only in the source paths. It was
-still running when this landing was made.
+nice level of 10, in a clean clone of 2cabbb9. Its slice stages through the ECO gave databases of the same
+size to the byte as those of the signed-off slice, and its synthesis netlist differs from that slice's only in
+the source paths. It was stopped at 10:18 to land, in the slice's cleanup stage, whose fourth and last round
+had logged 2 violations left, as in the signed-off slice. Make deleted that stage's output, so the folder
+holds the stages up to the ECO.
 
 Not run
 -------
 
 - One ``make signoff`` from a clean checkout and an empty folder through both levels, in one invocation.
-  The build of 2cabbb9 from an empty folder (above) had not ended at landing.
+  The build of 2cabbb9 from an empty folder (above) was stopped in the slice's cleanup stage to land.
 - The fourth run's sign-off, hand-off and own checks ran as three invocations in a folder with the third
   run's layout (above), not as one ``make signoff``.

@@ -105,7 +105,8 @@ empty.
 Open:
 
 - One `make signoff` from an empty build folder through both levels, in one invocation, has not ended for
-  release 1.4. A build of 2cabbb9 from an empty folder was running at landing (runs/release_1_4.rst, fourth run).
+  release 1.4. A build of 2cabbb9 from an empty folder reached the slice's cleanup stage in about five hours,
+  at a nice level beside the sign-offs, and was stopped there to land (runs/release_1_4.rst, fourth run).
   Release 1.4's runs took about ten hours in all, past a session's length: the slice's ECO reroute (93 minutes)
   and cleanup stage (92 minutes) are most of it.
 - At peak, the top's drop at the slice pins of u_slice_0 on VSS is 1.92% in our own solve, over the 1.9% that our
