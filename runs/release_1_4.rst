@@ -510,7 +510,7 @@ The build from an empty folder that was stopped at 05:05 started again from an e
 nice level of 10, in a clean clone of 2cabbb9. Its slice stages through the ECO gave databases of the same
 size to the byte as those of the signed-off slice, and its synthesis netlist differs from that slice's only in
 the source paths. It was stopped at 10:18 to land, in the slice's cleanup stage, whose fourth and last round
-had logged 2 violations left, as in the signed-off slice. Make deleted that stage's output, so the folder
+had logged 2 violations left, as in the signed-off slice. No output of that stage was left, so the folder
 holds the stages up to the ECO.
 
 Not run
